@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working concrete cases
+through it. Each fault below was shown with a failing case, the plan was fixed, and the last
+column names the test or run that covers the fix. Runs of the testbench are named by their
+``+test`` plusarg, and flow runs by their record under ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A FLUSH beat closes a camera while the sweep is inside its sector. The next pair of that
+       camera waits for the flush, the flush waits for every pair of the camera, and the
+       dispatcher stalls for ever.
+     - serious
+     - A band bit per camera, toggled in stream order at each closure and stamped on every pair.
+       The flush waits only for the camera's pairs already dispatched, and later pairs wait
+       behind it.
+     - Murphi model of the depth pipeline (``make model``), ``+test=flush`` with a FLUSH beat
+       mid-sector and at the end of a sweep, under a progress watchdog
+   * - R2
+     - Time differences formed in binary32 break at the wrap of the tick counter, and the
+       reference model repeats the error.
+     - serious
+     - Every time difference is a signed 32-bit modular difference converted once. No absolute
+       time is converted.
+     - ``+test=wrap`` (identical bands with every time offset across 2^32), the model's
+       double-precision accuracy check
+   * - R3
+     - A reset of one domain in mid-packet leaves the decoder taking the next beats as the rest
+       of an IMU or CALIB packet.
+     - serious
+     - START and TYPE on every beat, INDEX to detect a broken packet, packet state cleared by
+       either reset with the partial packet flagged, beats discarded up to a START.
+     - ``+test=resets`` (each reset after every beat of an IMU and a CALIB packet, then a fresh
+       case compared with the model)
+   * - R4
+     - After core reset a COLUMN beat before any IMU packet reads an unwritten pose and X reaches
+       grants and write enables.
+     - serious
+     - A held-sample count cleared by core reset. With fewer than two samples points are dropped
+       and counted. A camera is used only after a FRAME beat that followed its CALIB.
+     - four-state reset run (``scripts/fourstate_reset.sh``), ``+test=directed``
+   * - R5
+     - The throughput figure, counted only while every lane is busy, could not fail and could not
+       be measured on a netlist.
+     - serious
+     - A fixed window after fill and before drain, a multiple of 64 cycles, counting depth writes
+       at the bench's bank models, on a workload whose pairs all pass the exact test.
+     - ``+test=workload`` on RTL and on the routed netlist, ``+test=workload_gap`` which must
+       report less than 46.875
+   * - R6
+     - The z-buffer array did not fit in the east third of the outline with its channels.
+     - serious
+     - The array is about 100 x 90 um at the east edge with two channels of about 16 um, region
+       bounds derived from the macro sizes in the floorplan script.
+     - floorplan region report, region densities at global placement, channel mouth overflow
+   * - R7
+     - Two pairs in flight do not cover a lane's latency at SS, so the issue interval would grow
+       past 64.
+     - serious
+     - Three operand contexts per lane and a schedule table derived from the unit latencies at
+       SS.
+     - the lane schedule generator's report, ``FIGURE pairs_per_kcycle``
+   * - R8
+     - ``in_ready`` stayed high for up to three ingest cycles after a reset pin fell.
+     - moderate
+     - ``in_ready`` is gated directly by the ingest reset synchronizer, which asserts
+       asynchronously. For the core reset see case S4 below.
+     - ``+test=resets`` (each pin falling at several ingest clock phases with ``in_valid`` high)
+   * - R9
+     - The band flush was planned at one beat per cycle, but every address needs a read and a
+       write on one port.
+     - moderate
+     - One beat per two cycles, so a band takes at least 257 cycles and a FLUSH beat's eight
+       bands at least 2,056.
+     - ``+test=flush`` (header to ``out_last`` counted with ``out_ready`` high)
+   * - R10
+     - In a time-ordered stream every column took the fallback pose, because its newer IMU sample
+       came after its points.
+     - moderate
+     - The source must send an IMU sample newer than a column before its COLUMN beat.
+     - ``+test=workload`` keeps ``status_fallback`` clear, ``+test=directed`` breaks the rule and
+       sets it
+   * - R11
+     - Hold buffers at 1,800 SRAM inputs break the size and area budgets.
+     - moderate
+     - SRAM clock pins are clocked about 40 ps ahead of the flops' mean, and hold and scan buffers
+       are counted in the size table.
+     - hold-buffer count after repair, ``placed_cells``
+   * - R12
+     - Static IR drop over the z-buffer array is at or over 3%.
+     - moderate
+     - 16 um pads as sources on the M9 straps under them, a VDD and VSS pair over the array's
+       centre, widened M8 and M9 over the array, IR run at the floorplan.
+     - ``signoff`` ir on the placed floorplan and on every routed run
+   * - R13
+     - The scan swap after the floorplan raises the utilization by about three points.
+     - minor
+     - Flops are counted at scan size when the outline is computed.
+     - floorplan report, CI floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Points were projected with a static calibration that is fixed to the moving vehicle.
+       Driving at 20 m/s, a static object 10 m ahead is placed 20 m away once the vehicle has
+       moved 10 m from the pose origin.
+     - serious
+     - At each FRAME beat the interpolator combines the camera's calibration with the vehicle
+       pose and velocity at t_f into K, o and d, and the lanes project with them, moving the
+       camera by the velocity over the row time.
+     - the model's double-precision accuracy check on a moving workload, ``+test=workload``
+   * - S2
+     - q and -q are one rotation. Interpolating between samples at 179.9 and 180.1 degrees of yaw
+       sent with opposite signs gives a yaw of 0 degrees.
+     - serious
+     - The dot product of the bracketing quaternions is formed and one of them is negated when it
+       is negative.
+     - ``+test=directed`` (180 degree yaw with a sign flip)
+   * - S3
+     - Two closures of one camera during one pending flush return the band bit to the value of
+       the band still waiting, so a new pair is taken for an old one.
+     - serious
+     - A COLUMN or FLUSH beat that would close a camera whose flush has not ended waits until it
+       has. The Murphi model has three bands.
+     - Murphi model, ``+test=directed`` (second closure while a flush is pending)
+   * - S4
+     - A reset of one domain changes signals of the other, running domain between its clock
+       edges: ``in_ready`` can fall inside the source's setup window on a core reset, and a core
+       reset copy used synchronously clears some decoder flops and not others.
+     - serious
+     - Each reset reaches the other domain through a synchronizer that is synchronous on both
+       edges, so ``in_ready`` falls on an ingest edge after a core reset. The FIFO is cleared by
+       a handshake, and the minimum reset length covers it.
+     - ingest unit testbench, ``+test=resets``
+   * - S5
+     - After an ingest reset that lost a COLUMN beat, the next POINT beats attach to the previous
+       column's pose and sector.
+     - moderate
+     - After either reset, and after a dropped COLUMN, POINT beats are dropped and counted until
+       the next valid COLUMN beat.
+     - ``+test=resets``, decoder unit testbench
+   * - S6
+     - With no point queue, the lanes run empty for about 200 cycles at every column change, and
+       a window inside one long column hides it.
+     - moderate
+     - A 16-entry point queue between the decoder and the transform, COLUMN jobs that reach the
+       interpolator ahead of the queued points, and a measuring window that spans several
+       columns.
+     - ``+test=workload`` (window over at least eight column changes)
