@@ -345,3 +345,33 @@ Clock gates (``ICGx*`` behind ``ldp_clock_gate``, test enable on ``SE`` from ``s
 clock of each lane, the pose interpolator, the transform, each depth unit and the flush engine
 when they are idle. The SRAMs keep a free clock and use ``ce_in``. In the scan modes
 ``test_mode`` bypasses the reset synchronizers.
+
+Clocking
+--------
+
+The block has two clocks, which are asynchronous to each other.
+
+============  ========  ==============  ==================================================
+Clock         Period    Source          Registers
+============  ========  ==============  ==================================================
+clk_core      1.25 ns   south centre    everything but the ingest write side, and the
+                                        read side of the two FIFO register files
+clk_ingest    2.5 ns    south centre    ingest write side, write side of the register
+                                        files, the ingest reset synchronizer
+============  ========  ==============  ==================================================
+
+The core rate follows the LPDDR5X-6400 controller of the SoC. Signals cross between the clocks
+only through these paths, each bounded by a maximum delay of one core period:
+
+* the FIFO's Gray-coded write and read pointers, through two-stage synchronizers,
+* the reset copies and the FIFO clear handshake, through two-stage synchronizers,
+* the FIFO words, written on ``clk_ingest`` and read on ``clk_core`` from the register file
+  only after the write pointer that covers them has passed its synchronizer.
+
+``clk_core`` is one tree from the south centre, balanced to the flops' mean arrival. The SRAM
+clock pins are taken off before the tree is built and hung on it afterwards, about 40 ps (at the
+fast corner) ahead of the flops' mean. An SRAM input then meets its 50 ps hold with few buffers,
+and the read in cycle G+1 of the depth loop gains that time. ``clk_ingest`` has a small tree of
+its own in the west, next to the FIFO.
+
+In the ``shift`` mode both clocks run at 10 ns, ``test_mode`` is 1 and ``scan_en`` is timed.
