@@ -1,0 +1,932 @@
+// Themisto-LDP top-level testbench
+
+`timescale 1ns/1ps
+
+module themisto_ldp_tb;
+
+  import ldp_pkg::*;
+
+  localparam real INGEST_PERIOD_NS = 2.5;
+  localparam int RESET_CORE_CYCLES = 16;
+  localparam int RESET_INGEST_CYCLES = 8;
+  localparam int BAND_BEATS = 129;
+  localparam int BAND_CYCLES_MIN = 257;
+  localparam int BAND_CYCLES_MAX = 273;
+  localparam int CLEAR_CYCLES = 128;
+  localparam int CLEAR_LIMIT_CYCLES = 200;
+  localparam int LOOP_CYCLES = 4;
+  localparam int PROGRESS_LIMIT = 6000;
+  localparam int ERROR_LIMIT = 20;
+  localparam real PAIRS_GOAL = 46.875;
+
+  // Window of the throughput measurement, in core cycles
+  localparam int FILL_CYCLES = 1024;
+  localparam int OBSERVE_CYCLES = 256;
+  localparam int WINDOW_CYCLES = 64 * 80;
+  localparam int STALL_START = 64;
+  localparam int DRY_CYCLES = 256;
+  localparam int WINDOW_COLUMNS_MIN = 3;
+
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_BURSTS} ready_mode_t;
+  typedef enum int {RESET_CORE, RESET_INGEST, RESET_BOTH} reset_kind_t;
+  typedef enum int {
+    MEASURE_OFF, MEASURE_WAIT, MEASURE_FILL, MEASURE_OBSERVE, MEASURE_ALIGN, MEASURE_WINDOW, MEASURE_DONE
+  } measure_state_t;
+
+  class bench_case;
+    string name;
+    logic [131:0] beats[$];
+    logic [128:0] outs[$];
+    longint meta[string];
+  endclass
+
+  // Run settings
+  string test_name = "workload";
+  string case_folder = "tests/cases";
+  int unsigned seed = 1;
+  real core_period = 1.25;
+  real ingest_phase = 0.3;
+  longint cycle_limit = 400000;
+
+  // Clocks and reset pins
+  logic clk_core = 1'b0;
+  logic clk_ingest = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_ingest_n = 1'b0;
+  real core_rise_ns = -1.0;
+  real ingest_rise_ns = -1.0;
+
+  // Design ports
+  logic         in_valid = 1'b0;
+  logic [127:0] in_data = '0;
+  logic         in_ready;
+  logic         out_valid;
+  logic [127:0] out_data;
+  logic         out_last;
+  logic         out_ready = 1'b0;
+  logic [7:0]   scan_out;
+  logic         status_busy;
+  logic         status_error;
+  logic         status_fallback;
+  logic         status_drop;
+  logic [15:0]  status_point_drops;
+
+  themisto_ldp dut (
+    .clk_core           (clk_core),
+    .clk_ingest         (clk_ingest),
+    .rst_core_n         (rst_core_n),
+    .rst_ingest_n       (rst_ingest_n),
+    .in_valid           (in_valid),
+    .in_data            (in_data),
+    .in_ready           (in_ready),
+    .out_valid          (out_valid),
+    .out_data           (out_data),
+    .out_last           (out_last),
+    .out_ready          (out_ready),
+    .scan_en            (1'b0),
+    .test_mode          (1'b0),
+    .scan_in            (8'd0),
+    .scan_out           (scan_out),
+    .status_busy        (status_busy),
+    .status_error       (status_error),
+    .status_fallback    (status_fallback),
+    .status_drop        (status_drop),
+    .status_point_drops (status_point_drops)
+  );
+
+  // Error reporting
+  int error_count = 0;
+  longint core_cycle = 0;
+  longint ingest_cycle = 0;
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0) begin
+      $display("themisto_ldp_tb: %s passed after %0d core cycles", test_name, core_cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    end
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH ERROR at %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, error_count);
+      $finish;
+    end
+  endfunction
+
+  // Random numbers, one generator per process
+  int unsigned control_state = 32'h1234_5678;
+  int unsigned source_state = 32'h8765_4321;
+  int unsigned sink_state = 32'h0bad_cafe;
+
+  function automatic int unsigned step_random(int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic int unsigned control_random(int unsigned range);
+    control_state = step_random(control_state);
+    return control_state % range;
+  endfunction
+
+  // Case files
+  function automatic int hex_digit(byte character);
+    if (character >= "0" && character <= "9") return character - "0";
+    if (character >= "a" && character <= "f") return character - "a" + 10;
+    if (character >= "A" && character <= "F") return character - "A" + 10;
+    return -1;
+  endfunction
+
+  function automatic int parse_hex(string line, output logic [131:0] value);
+    int digits;
+    value = '0;
+    digits = 0;
+    for (int i = 0; i < line.len(); i++) begin
+      byte character;
+      int nibble;
+      character = line[i];
+      if (character == "/" || character == "#") break;
+      if (character == " " || character == "\t" || character == "\n" || character == "\r" || character == "_") continue;
+      nibble = hex_digit(character);
+      if (nibble < 0) return -1;
+      value = {value[127:0], nibble[3:0]};
+      digits++;
+    end
+    return digits;
+  endfunction
+
+  function automatic bench_case load_case(string name);
+    bench_case loaded;
+    string path;
+    string line;
+    int file;
+    int digits;
+    int number;
+    logic [131:0] value;
+
+    loaded = new();
+    loaded.name = name;
+
+    path = {case_folder, "/", name, ".in.hex"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return loaded;
+    end
+    number = 0;
+    while ($fgets(line, file) > 0) begin
+      number++;
+      digits = parse_hex(line, value);
+      if (digits == 33) loaded.beats.push_back(value);
+      else if (digits != 0) fail($sformatf("%s line %0d: %0d hex digits, not 33", path, number, digits));
+    end
+    $fclose(file);
+
+    path = {case_folder, "/", name, ".out.hex"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return loaded;
+    end
+    number = 0;
+    while ($fgets(line, file) > 0) begin
+      number++;
+      digits = parse_hex(line, value);
+      if (digits == 33 && value[131:129] == 3'd0) loaded.outs.push_back(value[128:0]);
+      else if (digits != 0) fail($sformatf("%s line %0d: not a 33-digit output beat", path, number));
+    end
+    $fclose(file);
+
+    path = {case_folder, "/", name, ".meta"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return loaded;
+    end
+    while ($fgets(line, file) > 0) begin
+      string key;
+      longint meta_value;
+      if (line.len() == 0 || line[0] == "#" || line[0] == "/") continue;
+      if ($sscanf(line, "%s %d", key, meta_value) == 2) loaded.meta[key] = meta_value;
+    end
+    $fclose(file);
+
+    if (loaded.meta.exists("beats") && loaded.meta["beats"] != loaded.beats.size())
+      fail($sformatf("%s: %0d beats read, the meta file gives %0d", name, loaded.beats.size(), loaded.meta["beats"]));
+    if (loaded.meta.exists("out_beats") && loaded.meta["out_beats"] != loaded.outs.size())
+      fail($sformatf("%s: %0d output beats read, the meta file gives %0d", name, loaded.outs.size(), loaded.meta["out_beats"]));
+    $display("themisto_ldp_tb: loaded %s, %0d beats in, %0d beats out", name, loaded.beats.size(), loaded.outs.size());
+    return loaded;
+  endfunction
+
+  // Beat fields
+  function automatic logic [2:0] beat_type(logic [127:0] beat);
+    return beat[BEAT_TYPE_HI:BEAT_TYPE_LO];
+  endfunction
+
+  function automatic logic [3:0] beat_index(logic [127:0] beat);
+    return beat[BEAT_INDEX_HI:BEAT_INDEX_LO];
+  endfunction
+
+  function automatic logic [127:0] make_beat(logic start, logic [2:0] kind, logic [3:0] index, logic [119:0] body);
+    return {start, kind, index, body};
+  endfunction
+
+  function automatic logic [127:0] point_beat(int number);
+    logic [119:0] body;
+    body = '0;
+    body[31:0] = 32'h3F80_0000 + number;
+    body[63:32] = 32'h4000_0000;
+    body[95:64] = 32'h4120_0000;
+    return make_beat(1'b1, TYPE_POINT, 4'd0, body);
+  endfunction
+
+  function automatic logic [127:0] flush_beat();
+    return make_beat(1'b1, TYPE_FLUSH, 4'd0, '0);
+  endfunction
+
+  // Bench filler: a START beat of unknown type, dropped whole by the decoder
+  function automatic logic [127:0] junk_beat(int number);
+    logic [119:0] body;
+    body = '0;
+    body[31:0] = number;
+    return make_beat(1'b1, 3'd7, 4'd0, body);
+  endfunction
+
+  // Shift every time stamp of a beat, for the wrap run
+  function automatic logic [127:0] shift_time(logic [127:0] beat, logic [31:0] offset);
+    logic [127:0] shifted;
+    shifted = beat;
+    if (beat_type(beat) == TYPE_COLUMN || beat_type(beat) == TYPE_FRAME) shifted[63:32] = beat[63:32] + offset;
+    if (beat_type(beat) == TYPE_IMU && beat_index(beat) == 4'd0) shifted[31:0] = beat[31:0] + offset;
+    return shifted;
+  endfunction
+
+  // Source on clk_ingest
+  logic [131:0] source_queue[$];
+  bit           source_pause = 1'b0;
+  bit           source_jitter = 1'b0;
+  int           source_clear_requests = 0;
+  int           source_clear_done = 0;
+  bit           source_head_loaded = 1'b0;
+  int           source_idle_left = 0;
+  int           beats_accepted = 0;
+  int           columns_accepted = 0;
+  int           accepted_at_ready_rise = 0;
+  longint       last_accept_ingest_cycle = 0;
+  logic         in_ready_before = 1'b0;
+
+  function automatic bit source_empty();
+    return source_queue.size() == 0 && !in_valid;
+  endfunction
+
+  always @(posedge clk_ingest) begin
+    bit taken;
+    ingest_cycle <= ingest_cycle + 1;
+    taken = in_valid && in_ready;
+    if (in_ready && !in_ready_before) accepted_at_ready_rise <= beats_accepted;
+    in_ready_before <= in_ready;
+
+    if (taken) begin
+      beats_accepted <= beats_accepted + 1;
+      last_accept_ingest_cycle <= ingest_cycle;
+      if (in_data[BEAT_START] && beat_type(in_data) == TYPE_COLUMN) columns_accepted <= columns_accepted + 1;
+    end
+
+    if (source_clear_requests != source_clear_done) begin
+      source_queue.delete();
+      source_head_loaded = 1'b0;
+      in_valid <= 1'b0;
+      source_clear_done <= source_clear_requests;
+    end else if (taken || !in_valid) begin
+      if (source_queue.size() != 0 && !source_pause) begin
+        if (!source_head_loaded) begin
+          source_idle_left = source_queue[0][131:128];
+          source_head_loaded = 1'b1;
+        end
+        if (source_idle_left != 0) begin
+          source_idle_left--;
+          in_valid <= 1'b0;
+        end else begin
+          in_valid <= 1'b1;
+          in_data <= source_queue[0][127:0];
+          void'(source_queue.pop_front());
+          source_head_loaded = 1'b0;
+        end
+      end else begin
+        in_valid <= 1'b0;
+      end
+    end else if (source_jitter) begin
+      // Withdraw an offered beat now and then, which the interface allows
+      source_state = step_random(source_state);
+      if (source_state % 8 == 0) begin
+        in_valid <= 1'b0;
+        source_queue.push_front({4'd0, in_data});
+        source_head_loaded = 1'b0;
+      end
+    end
+  end
+
+  task automatic push_beat(logic [127:0] beat, int idle = 0);
+    source_queue.push_back({idle[3:0], beat});
+  endtask
+
+  task automatic push_case_beats(bench_case source, int first = 0, int count = -1, logic [31:0] offset = 32'd0);
+    int last;
+    last = count < 0 ? source.beats.size() : first + count;
+    for (int i = first; i < last; i++)
+      source_queue.push_back({source.beats[i][131:128], shift_time(source.beats[i][127:0], offset)});
+  endtask
+
+  task automatic clear_source();
+    source_clear_requests++;
+    while (source_clear_done != source_clear_requests) @(posedge clk_ingest);
+  endtask
+
+  task automatic wait_source_empty(string what);
+    longint start;
+    start = core_cycle;
+    while (!source_empty()) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 200000) begin
+        fail($sformatf("%s: %0d beats still unsent after 200000 cycles", what, source_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  // Reset pins and what they must do to in_ready
+  int     ingest_fall_count = 0;
+  int     core_fall_count = 0;
+  int     core_rise_count = 0;
+  real    core_release_ns = -1.0;
+  bit     core_clear_pending = 1'b0;
+  int     ingest_fall_seen = 0;
+  int     core_fall_seen_ingest = 0;
+  int     ingest_edges_after_release = 3;
+  int     ingest_edges_after_core_fall = 0;
+  bit     late_ready_reported = 1'b0;
+
+  always @(negedge rst_ingest_n) ingest_fall_count++;
+
+  always @(negedge rst_core_n) begin
+    core_fall_count++;
+    core_clear_pending = 1'b1;
+  end
+
+  always @(posedge rst_core_n) begin
+    core_rise_count++;
+    core_release_ns = $realtime;
+    late_ready_reported = 1'b0;
+  end
+
+  always @(posedge clk_ingest) begin
+    if (!rst_ingest_n || ingest_fall_count != ingest_fall_seen) begin
+      if (in_ready) fail("in_ready high at an ingest edge after rst_ingest_n fell");
+      ingest_fall_seen <= ingest_fall_count;
+      ingest_edges_after_release <= 0;
+    end else if (ingest_edges_after_release < 3) begin
+      if (in_ready) fail("in_ready rose before the ingest reset synchronizer and the logic behind it were released");
+      ingest_edges_after_release <= ingest_edges_after_release + 1;
+    end
+
+    if (!rst_core_n || core_fall_count != core_fall_seen_ingest) begin
+      int edge_number;
+      edge_number = core_fall_count != core_fall_seen_ingest ? 1 : ingest_edges_after_core_fall + 1;
+      if (edge_number >= 4 && in_ready) fail("in_ready still high 3 ingest cycles after rst_core_n fell");
+      core_fall_seen_ingest <= core_fall_count;
+      ingest_edges_after_core_fall <= edge_number;
+    end else if (core_clear_pending) begin
+      if (in_ready) begin
+        if ($realtime < core_release_ns + CLEAR_CYCLES * core_period)
+          fail($sformatf("in_ready rose %0.2f ns after rst_core_n rose, before a bank clear of %0d cycles could end",
+                         $realtime - core_release_ns, CLEAR_CYCLES));
+        core_clear_pending = 1'b0;
+      end else if (rst_ingest_n && !late_ready_reported &&
+                   $realtime > core_release_ns + CLEAR_LIMIT_CYCLES * core_period + 4 * INGEST_PERIOD_NS) begin
+        fail($sformatf("in_ready still low %0d core cycles after rst_core_n rose", CLEAR_LIMIT_CYCLES));
+        late_ready_reported = 1'b1;
+      end
+    end
+  end
+
+  // in_ready may change only on an ingest edge, or fall with rst_ingest_n
+  always @(in_ready) begin
+    if (ingest_rise_ns >= 0.0 && $realtime != ingest_rise_ns && !(in_ready == 1'b0 && rst_ingest_n == 1'b0))
+      fail($sformatf("in_ready changed to %0b at %0.3f ns, between ingest edges", in_ready, $realtime));
+  end
+
+  // Sink on clk_core
+  logic [128:0] expect_queue[$];
+  ready_mode_t  ready_mode = READY_ALWAYS;
+  int           ready_low_left = 0;
+  string        sink_label = "";
+  int           sink_beats = 0;
+  int           band_beat = 0;
+  int           bands_received = 0;
+  longint       band_header_cycle = 0;
+  bit           band_ready_held = 1'b1;
+  int           band_span_min = 0;
+  int           band_span_max = 0;
+  int           band_spans = 0;
+  int           mismatches = 0;
+  bit           hold_pending = 1'b0;
+  logic [128:0] hold_value = '0;
+  int           core_fall_seen_core = 0;
+  int           core_edges_after_fall = 0;
+  longint       core_release_cycle = -1;
+  int           core_rise_seen = 0;
+  longint       last_progress_cycle = 0;
+  int           accepted_seen = 0;
+  int unsigned  writes_progress = 0;
+
+  function automatic logic next_ready();
+    sink_state = step_random(sink_state);
+    case (ready_mode)
+      READY_RANDOM: return sink_state % 4 != 0;
+      READY_BURSTS: begin
+        if (ready_low_left > 0) begin
+          ready_low_left--;
+          return 1'b0;
+        end
+        if (sink_state % 32 == 0) ready_low_left = 1 + (sink_state >> 8) % 40;
+        return 1'b1;
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void receive_beat(logic [128:0] beat);
+    logic [128:0] expected;
+
+    // Band structure, from the interface alone
+    if (band_beat == 0) begin
+      band_header_cycle = core_cycle;
+      band_ready_held = 1'b1;
+      if (beat[127:48] != '0) fail($sformatf("%s: band header with bits [127:48] set: %h", sink_label, beat[127:0]));
+    end
+    if (beat[128] != (band_beat == BAND_BEATS - 1))
+      fail($sformatf("%s: out_last is %0b on beat %0d of band %0d", sink_label, beat[128], band_beat, bands_received));
+
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("%s: unexpected output beat %0d (band beat %0d): %0b %h", sink_label, sink_beats, band_beat,
+                     beat[128], beat[127:0]));
+    end else begin
+      expected = expect_queue.pop_front();
+      if (beat !== expected) begin
+        mismatches++;
+        if (mismatches <= 8)
+          fail($sformatf("%s: output beat %0d (band %0d, beat %0d) expected %0b %h, got %0b %h", sink_label, sink_beats,
+                         bands_received, band_beat, expected[128], expected[127:0], beat[128], beat[127:0]));
+        else
+          error_count++;
+      end
+    end
+    sink_beats++;
+
+    if (beat[128] || band_beat == BAND_BEATS - 1) begin
+      int span;
+      span = int'(core_cycle - band_header_cycle) + 1;
+      if (band_ready_held) begin
+        if (span < BAND_CYCLES_MIN || span > BAND_CYCLES_MAX)
+          fail($sformatf("%s: band %0d took %0d cycles from header to out_last with out_ready high, not %0d to %0d",
+                         sink_label, bands_received, span, BAND_CYCLES_MIN, BAND_CYCLES_MAX));
+        band_span_min = band_spans == 0 || span < band_span_min ? span : band_span_min;
+        band_span_max = span > band_span_max ? span : band_span_max;
+        band_spans++;
+      end
+      bands_received++;
+      band_beat = 0;
+    end else begin
+      band_beat++;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    if (core_cycle > cycle_limit) begin
+      fail($sformatf("watchdog: %s still running after %0d core cycles", test_name, cycle_limit));
+      finish_run();
+    end
+
+    if (!rst_core_n || core_fall_count != core_fall_seen_core) begin
+      int edge_number;
+      edge_number = core_fall_count != core_fall_seen_core ? 1 : core_edges_after_fall + 1;
+      if (edge_number >= 2) begin
+        if (out_valid) fail("out_valid high during core reset");
+        if (status_error || status_fallback || status_drop || status_point_drops != 16'd0)
+          fail($sformatf("status not cleared by core reset: error %0b fallback %0b drop %0b point drops %0d",
+                         status_error, status_fallback, status_drop, status_point_drops));
+      end
+      core_fall_seen_core <= core_fall_count;
+      core_edges_after_fall <= edge_number;
+      expect_queue.delete();
+      band_beat = 0;
+      hold_pending <= 1'b0;
+      last_progress_cycle <= core_cycle;
+    end else begin
+      if (core_rise_count != core_rise_seen) begin
+        core_rise_seen <= core_rise_count;
+        core_release_cycle <= core_cycle;
+      end
+      if (core_clear_pending && out_valid) fail("out_valid high before the bank clear after core reset ended");
+      if (core_release_cycle >= 0 && core_cycle == core_release_cycle + 64 && !status_busy)
+        fail("status_busy low during the bank clear after core reset");
+      if (out_valid && !status_busy) fail("status_busy low while a band beat is offered");
+
+      // Valid/ready rule on the band stream
+      if (hold_pending && !(out_valid && {out_last, out_data} == hold_value))
+        fail($sformatf("%s: band beat changed or withdrawn before its transfer: held %0b %h, now valid %0b %0b %h",
+                       sink_label, hold_value[128], hold_value[127:0], out_valid, out_last, out_data));
+      hold_pending <= out_valid && !out_ready;
+      hold_value <= {out_last, out_data};
+
+      if (out_valid && !out_ready && band_beat != 0) band_ready_held = 1'b0;
+      if (out_valid && out_ready) begin
+        receive_beat({out_last, out_data});
+        last_progress_cycle <= core_cycle;
+      end
+    end
+
+    // Progress watchdog
+    if (beats_accepted != accepted_seen || writes_seen != writes_progress) begin
+      accepted_seen <= beats_accepted;
+      writes_progress <= writes_seen;
+      last_progress_cycle <= core_cycle;
+    end else if ((!source_empty() && !source_pause || expect_queue.size() != 0) &&
+                 core_cycle - last_progress_cycle > PROGRESS_LIMIT) begin
+      fail($sformatf("no progress for %0d cycles: %0d beats unsent, %0d band beats expected, in_ready %0b, out_valid %0b, status_busy %0b",
+                     PROGRESS_LIMIT, source_queue.size(), expect_queue.size(), in_ready, out_valid, status_busy));
+      finish_run();
+    end
+
+    out_ready <= next_ready();
+  end
+
+  // Depth writes seen by the bank models, sampled between core edges
+  int unsigned writes_seen = 0;
+
+  always @(negedge clk_core) writes_seen <= ldp_bench_pkg::zbuf_update_writes;
+
+  // Throughput window
+  measure_state_t measure_state = MEASURE_OFF;
+  bit             stall_test = 1'b0;
+  longint         measure_anchor = 0;
+  longint         window_start = 0;
+  real            window_start_ns = 0.0;
+  real            window_end_ns = 0.0;
+  int unsigned    window_writes_start = 0;
+  int unsigned    window_writes = 0;
+  int             window_columns_start = 0;
+  int             window_columns = 0;
+  int             window_sources_left = 0;
+  int             window_phase = 0;
+  bit [63:0]      write_phases = '0;
+  int unsigned    writes_before = 0;
+  longint         last_write_cycle = 0;
+  longint         stall_begin = -1;
+  longint         stall_end = -1;
+
+  function automatic int quiet_phase(bit [63:0] busy);
+    int best_start;
+    int best_length;
+    best_start = 0;
+    best_length = 0;
+    for (int start = 0; start < 64; start++) begin
+      int length;
+      length = 0;
+      while (length < 64 && !busy[(start + length) % 64]) length++;
+      if (length > best_length) begin
+        best_length = length;
+        best_start = start;
+      end
+    end
+    return (best_start + best_length / 2) % 64;
+  endfunction
+
+  always @(negedge clk_core) begin
+    int unsigned writes_now;
+    writes_now = ldp_bench_pkg::zbuf_update_writes;
+    if (writes_now != writes_before) last_write_cycle <= core_cycle;
+
+    case (measure_state)
+      MEASURE_WAIT: begin
+        if (writes_now != 0) begin
+          measure_anchor <= core_cycle;
+          measure_state <= MEASURE_FILL;
+        end
+      end
+      MEASURE_FILL: begin
+        if (core_cycle >= measure_anchor + FILL_CYCLES) begin
+          write_phases <= '0;
+          measure_state <= MEASURE_OBSERVE;
+        end
+      end
+      MEASURE_OBSERVE: begin
+        if (writes_now != writes_before) write_phases[(core_cycle - measure_anchor) % 64] <= 1'b1;
+        if (core_cycle >= measure_anchor + FILL_CYCLES + OBSERVE_CYCLES) begin
+          window_phase <= quiet_phase(write_phases);
+          measure_state <= MEASURE_ALIGN;
+        end
+      end
+      MEASURE_ALIGN: begin
+        if ((core_cycle - measure_anchor) % 64 == window_phase) begin
+          window_start <= core_cycle;
+          window_start_ns <= $realtime;
+          window_writes_start <= writes_now;
+          window_columns_start <= columns_accepted;
+          measure_state <= MEASURE_WINDOW;
+        end
+      end
+      MEASURE_WINDOW: begin
+        if (stall_test && stall_begin < 0 && core_cycle == window_start + STALL_START) begin
+          source_pause <= 1'b1;
+          stall_begin <= core_cycle;
+        end
+        if (stall_test && source_pause && core_cycle - last_write_cycle > DRY_CYCLES) begin
+          source_pause <= 1'b0;
+          stall_end <= core_cycle;
+        end
+        if (core_cycle == window_start + WINDOW_CYCLES) begin
+          window_end_ns <= $realtime;
+          window_writes <= writes_now - window_writes_start;
+          window_columns <= columns_accepted - window_columns_start;
+          window_sources_left <= source_queue.size();
+          measure_state <= MEASURE_DONE;
+        end
+      end
+      default: ;
+    endcase
+    writes_before <= writes_now;
+  end
+
+  // Controller helpers
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // Move off every clock edge, so that a pin never changes with a clock
+  task automatic move_off_edges();
+    real half_core;
+    real half_ingest;
+    real core_offset;
+    real ingest_offset;
+    half_core = core_period / 2.0;
+    half_ingest = INGEST_PERIOD_NS / 2.0;
+    forever begin
+      core_offset = $realtime - half_core * $floor($realtime / half_core);
+      ingest_offset = ($realtime - ingest_phase) - half_ingest * $floor(($realtime - ingest_phase) / half_ingest);
+      if (core_offset > 0.05 && core_offset < half_core - 0.05 && ingest_offset > 0.05 && ingest_offset < half_ingest - 0.05)
+        break;
+      #0.1;
+    end
+  endtask
+
+  function automatic real reset_minimum_ns();
+    real core_ns;
+    real ingest_ns;
+    core_ns = RESET_CORE_CYCLES * core_period;
+    ingest_ns = RESET_INGEST_CYCLES * INGEST_PERIOD_NS;
+    return core_ns > ingest_ns ? core_ns : ingest_ns;
+  endfunction
+
+  function automatic string kind_name(reset_kind_t kind);
+    case (kind)
+      RESET_CORE: return "core";
+      RESET_INGEST: return "ingest";
+      default: return "both";
+    endcase
+  endfunction
+
+  // Pull one or both pins low for length_ns, starting off the clock edges
+  task automatic pulse_reset(reset_kind_t kind, real length_ns);
+    move_off_edges();
+    if (kind != RESET_INGEST) rst_core_n = 1'b0;
+    if (kind != RESET_CORE) rst_ingest_n = 1'b0;
+    #(length_ns);
+    move_off_edges();
+    rst_core_n = 1'b1;
+    rst_ingest_n = 1'b1;
+  endtask
+
+  task automatic wait_in_ready(string what);
+    longint start;
+    start = ingest_cycle;
+    while (!(in_ready === 1'b1)) begin
+      @(posedge clk_ingest);
+      if (ingest_cycle - start > 2000) begin
+        fail($sformatf("%s: in_ready still low after 2000 ingest cycles", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_outputs(string what);
+    longint start;
+    start = core_cycle;
+    while (expect_queue.size() != 0) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 200000) begin
+        fail($sformatf("%s: %0d band beats still missing", what, expect_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(string what);
+    int quiet;
+    longint start;
+    quiet = 0;
+    start = core_cycle;
+    while (quiet < 32) begin
+      @(posedge clk_core);
+      quiet = status_busy ? 0 : quiet + 1;
+      if (core_cycle - start > 20000) begin
+        fail($sformatf("%s: status_busy still high 20000 cycles after the last band beat", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_status(string what, int error, int fallback, int drop, int point_drops);
+    if (error >= 0 && status_error !== error[0])
+      fail($sformatf("%s: status_error %0b, expected %0d", what, status_error, error));
+    if (fallback >= 0 && status_fallback !== fallback[0])
+      fail($sformatf("%s: status_fallback %0b, expected %0d", what, status_fallback, fallback));
+    if (drop >= 0 && status_drop !== drop[0])
+      fail($sformatf("%s: status_drop %0b, expected %0d", what, status_drop, drop));
+    if (point_drops >= 0 && status_point_drops !== point_drops[15:0])
+      fail($sformatf("%s: status_point_drops %0d, expected %0d", what, status_point_drops, point_drops));
+  endtask
+
+  function automatic int meta_value(bench_case source, string key);
+    return source.meta.exists(key) ? int'(source.meta[key]) : -1;
+  endfunction
+
+  // Band numbers of each camera since core reset
+  int band_number[8];
+
+  // Reset one domain or both, and wait for the block to take beats again
+  task automatic reset_block(reset_kind_t kind, real length_ns, string what);
+    pulse_reset(kind, length_ns);
+    wait_in_ready(what);
+    if (kind != RESET_INGEST) for (int camera = 0; camera < 8; camera++) band_number[camera] = 0;
+  endtask
+
+  // Expected bands of a FLUSH after no pairs: eight empty bands
+  task automatic expect_empty_bands();
+    for (int camera = 0; camera < 8; camera++) begin
+      logic [127:0] header;
+      header = '0;
+      header[2:0] = camera;
+      header[15:8] = band_number[camera];
+      expect_queue.push_back({1'b0, header});
+      for (int address = 0; address < 128; address++) expect_queue.push_back({address == 127, {128{1'b1}}});
+      band_number[camera]++;
+    end
+  endtask
+
+  // Play a case and compare its bands and status
+  task automatic play_case(bench_case source, string label, int error_override = -1, logic [31:0] offset = 32'd0);
+    sink_label = label;
+    sink_beats = 0;
+    bands_received = 0;
+    mismatches = 0;
+    $display("themisto_ldp_tb: %s: playing %s at core cycle %0d", label, source.name, core_cycle);
+    foreach (source.outs[i]) expect_queue.push_back(source.outs[i]);
+    push_case_beats(source, 0, -1, offset);
+    finish_case(source, label, error_override);
+  endtask
+
+  task automatic finish_case(bench_case source, string label, int error_override = -1);
+    wait_source_empty(label);
+    wait_outputs(label);
+    wait_quiet(label);
+    check_status(label, error_override >= 0 ? error_override : meta_value(source, "status_error"),
+                 meta_value(source, "status_fallback"), meta_value(source, "status_drop"),
+                 meta_value(source, "status_point_drops"));
+    $display("themisto_ldp_tb: %s: %0d beats in, %0d band beats in %0d bands, %0d mismatches, at core cycle %0d",
+             label, source.beats.size(), sink_beats, bands_received, mismatches, core_cycle);
+  endtask
+
+  // Probe beats whose outcome needs no model: points before any COLUMN are dropped and counted
+  task automatic probe(string what, int points, int counted_before, int counted_extra, bit with_flush);
+    int low;
+    int high;
+    sink_label = what;
+    for (int i = 0; i < points; i++) push_beat(point_beat(i));
+    if (with_flush) begin
+      push_beat(flush_beat());
+      expect_empty_bands();
+    end
+    wait_source_empty(what);
+    wait_outputs(what);
+    wait_quiet(what);
+    low = counted_before + points;
+    high = low + counted_extra;
+    if (status_point_drops < low || status_point_drops > high)
+      fail($sformatf("%s: status_point_drops %0d, expected %0d to %0d", what, status_point_drops, low, high));
+    if (status_drop !== (high != 0))
+      fail($sformatf("%s: status_drop %0b after %0d to %0d point drops", what, status_drop, low, high));
+  endtask
+
+  // Sustained workload and its throughput window
+  task automatic run_workload(string name, bit stall);
+    bench_case workload;
+    real pairs;
+    workload = load_case(name);
+    stall_test = stall;
+    ready_mode = READY_ALWAYS;
+    measure_state = MEASURE_WAIT;
+    play_case(workload, stall ? "stall" : "workload");
+    if (measure_state != MEASURE_DONE) begin
+      fail($sformatf("%s: the throughput window did not complete (state %0d)", name, measure_state));
+      return;
+    end
+    pairs = window_writes * 1000.0 / WINDOW_CYCLES;
+    $display("themisto_ldp_tb: window of %0d cycles from core cycle %0d (phase %0d after the first write), %0d depth writes, %0d COLUMN beats taken, %0d beats left to send",
+             WINDOW_CYCLES, window_start, window_phase, window_writes, window_columns, window_sources_left);
+    if (window_sources_left == 0) fail("the input ran out before the throughput window ended");
+    if (window_columns < WINDOW_COLUMNS_MIN)
+      fail($sformatf("the throughput window spans %0d COLUMN beats, fewer than %0d", window_columns, WINDOW_COLUMNS_MIN));
+    if (stall) begin
+      $display("themisto_ldp_tb: input held from core cycle %0d to %0d", stall_begin, stall_end);
+      $display("STALL pairs_per_kcycle %0.3f", pairs);
+      if (stall_begin < 0 || stall_end < 0 || stall_end > window_start + WINDOW_CYCLES)
+        fail("the input gap did not end inside the throughput window");
+      if (pairs >= PAIRS_GOAL) fail($sformatf("a gap in the input left the throughput at %0.3f, not below %0.3f", pairs, PAIRS_GOAL));
+    end else begin
+      $display("FIGURE pairs_per_kcycle %0.3f", pairs);
+      $display("FIGURE depth_loop_cycles %0d", ldp_bench_pkg::zbuf_max_loop_span);
+      $display("FIGURE window_start_ns %0.3f", window_start_ns);
+      $display("FIGURE window_end_ns %0.3f", window_end_ns);
+      if (ldp_bench_pkg::zbuf_update_writes == 0) fail("the bank models counted no depth writes");
+      if (ldp_bench_pkg::zbuf_max_loop_span != LOOP_CYCLES)
+        fail($sformatf("depth loop spans %0d cycles from read to write, not %0d", ldp_bench_pkg::zbuf_max_loop_span, LOOP_CYCLES));
+    end
+  endtask
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("period_ns=%f", core_period)) ;
+    if ($value$plusargs("cases=%s", case_folder)) ;
+    control_state = 32'h9E37_79B9 ^ (seed * 32'd2654435761);
+    source_state = control_state ^ 32'h5555_0000;
+    sink_state = control_state ^ 32'h0000_AAAA;
+    for (int i = 0; i < 4; i++) void'(control_random(2));
+    ingest_phase = core_period / 2.0 * ((seed % 4) + 0.2 + 0.2 * ((seed / 4) % 4));
+    if ($value$plusargs("ingest_phase_ns=%f", ingest_phase)) ;
+    for (int camera = 0; camera < 8; camera++) band_number[camera] = 0;
+    $display("themisto_ldp_tb: test %s, seed %0d, clk_core %0.4f ns, clk_ingest %0.4f ns from %0.4f ns",
+             test_name, seed, core_period, INGEST_PERIOD_NS, ingest_phase);
+
+    fork
+      forever begin
+        #(core_period / 2.0);
+        clk_core = 1'b1;
+        core_rise_ns = $realtime;
+        #(core_period / 2.0);
+        clk_core = 1'b0;
+      end
+      begin
+        #(ingest_phase);
+        forever begin
+          clk_ingest = 1'b1;
+          ingest_rise_ns = $realtime;
+          #(INGEST_PERIOD_NS / 2.0);
+          clk_ingest = 1'b0;
+          #(INGEST_PERIOD_NS / 2.0);
+        end
+      end
+    join_none
+
+    // Power-up: both pins low from time zero
+    rst_core_n = 1'b0;
+    rst_ingest_n = 1'b0;
+    #(reset_minimum_ns() + 1.0);
+    move_off_edges();
+    rst_core_n = 1'b1;
+    rst_ingest_n = 1'b1;
+    wait_in_ready("power-up reset");
+
+    case (test_name)
+      "workload": run_workload("workload", 1'b0);
+      "stall": run_workload("workload", 1'b1);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Nothing more may leave the block
+    wait_core(300);
+    if (expect_queue.size() != 0) fail($sformatf("%0d band beats never came", expect_queue.size()));
+    finish_run();
+  end
+
+endmodule
