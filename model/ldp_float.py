@@ -30,15 +30,17 @@ def interpolate(time, sample_a, sample_b):
         qb = [-component for component in qb]
     q = [a + weight * (b - a) for a, b in zip(qa, qb)]
     t = [a + weight * (b - a) for a, b in zip(as_float(sample_a["t"]), as_float(sample_b["t"]))]
+    return {"rotation": rotation_matrix(q), "translation": t, "rate": rate, "same": same}
+
+
+def rotation_matrix(q):
     norm = math.sqrt(dot(q, q))
     qw, qx, qy, qz = [component / norm for component in q]
-
-    rotation = [
+    return [
         [1 - 2 * (qy * qy + qz * qz), 2 * (qx * qy - qw * qz), 2 * (qx * qz + qw * qy)],
         [2 * (qx * qy + qw * qz), 1 - 2 * (qx * qx + qz * qz), 2 * (qy * qz - qw * qx)],
         [2 * (qx * qz - qw * qy), 2 * (qy * qz + qw * qx), 1 - 2 * (qx * qx + qy * qy)],
     ]
-    return {"rotation": rotation, "translation": t, "rate": rate, "same": same}
 
 
 def frame_calibration(pose, sample_a, sample_b, words):

@@ -295,6 +295,7 @@ class Model:
         # Transform
         self.column = None
         self.column_pose = None
+        self.column_job = None
 
         # Outputs and status
         self.out_beats = []
@@ -398,6 +399,7 @@ class Model:
             self.counts["fallback_jobs"] += 1
         self.column = column
         self.column_pose = pose
+        self.column_job = (time, sample_a, sample_b)
         if self.keep_trace:
             self.trace["columns"].append({"column": column, "time": time, "ok": ok, "fallback": fallback,
                                           "a": sample_a, "b": sample_b, "pose": pose})
@@ -422,6 +424,7 @@ class Model:
             self.counts["fallback_jobs"] += 1
         pose = interpolate(time, sample_a, sample_b)
         calibration = frame_calibration(pose, sample_a, sample_b, self.history.calib[index])
+        calibration["job"] = (time, sample_a, sample_b, self.history.calib[index])
         camera.calibration = calibration
         camera.ready = True
         camera.slot ^= 1
@@ -465,6 +468,7 @@ class Model:
             result = project(camera.calibration, world, camera.u0, camera.v0, camera.k)
             if self.keep_trace:
                 self.trace["pairs"].append({"camera": camera.index, "column": self.column, "point": point,
+                                            "column_job": self.column_job,
                                             "world": world, "u0": camera.u0, "v0": camera.v0,
                                             "k": camera.k, "calibration": camera.calibration, **result})
             if not result["keep"]:
