@@ -27,7 +27,7 @@ module themisto_ldp_tb;
   localparam int DRY_CYCLES = 256;
   localparam int WINDOW_COLUMNS_MIN = 3;
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_BURSTS} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_BURSTS, READY_NEVER} ready_mode_t;
   typedef enum int {RESET_CORE, RESET_INGEST, RESET_BOTH} reset_kind_t;
   typedef enum int {
     MEASURE_OFF, MEASURE_WAIT, MEASURE_FILL, MEASURE_OBSERVE, MEASURE_ALIGN, MEASURE_WINDOW, MEASURE_DONE
@@ -248,6 +248,14 @@ module themisto_ldp_tb;
     return make_beat(1'b1, TYPE_POINT, 4'd0, body);
   endfunction
 
+  function automatic logic [127:0] column_beat(int column);
+    logic [119:0] body;
+    body = '0;
+    body[15:0] = column;
+    body[63:32] = 32'd1000 + column;
+    return make_beat(1'b1, TYPE_COLUMN, 4'd0, body);
+  endfunction
+
   function automatic logic [127:0] flush_beat();
     return make_beat(1'b1, TYPE_FLUSH, 4'd0, '0);
   endfunction
@@ -279,7 +287,8 @@ module themisto_ldp_tb;
   int           source_idle_left = 0;
   int           beats_accepted = 0;
   int           columns_accepted = 0;
-  int           accepted_at_ready_rise = 0;
+  int           points_accepted = 0;
+  int           points_at_ready_rise = 0;
   longint       last_accept_ingest_cycle = 0;
   logic         in_ready_before = 1'b0;
 
@@ -291,13 +300,14 @@ module themisto_ldp_tb;
     bit taken;
     ingest_cycle <= ingest_cycle + 1;
     taken = in_valid && in_ready;
-    if (in_ready && !in_ready_before) accepted_at_ready_rise <= beats_accepted;
+    if (in_ready && !in_ready_before) points_at_ready_rise <= points_accepted;
     in_ready_before <= in_ready;
 
     if (taken) begin
       beats_accepted <= beats_accepted + 1;
       last_accept_ingest_cycle <= ingest_cycle;
       if (in_data[BEAT_START] && beat_type(in_data) == TYPE_COLUMN) columns_accepted <= columns_accepted + 1;
+      if (in_data[BEAT_START] && beat_type(in_data) == TYPE_POINT) points_accepted <= points_accepted + 1;
     end
 
     if (source_clear_requests != source_clear_done) begin
@@ -459,6 +469,7 @@ module themisto_ldp_tb;
         if (sink_state % 32 == 0) ready_low_left = 1 + (sink_state >> 8) % 40;
         return 1'b1;
       end
+      READY_NEVER: return 1'b0;
       default: return 1'b1;
     endcase
   endfunction
@@ -590,6 +601,7 @@ module themisto_ldp_tb;
   int             window_phase = 0;
   bit [63:0]      write_phases = '0;
   int unsigned    writes_before = 0;
+  int unsigned    measure_base = 0;
   longint         last_write_cycle = 0;
   longint         stall_begin = -1;
   longint         stall_end = -1;
@@ -618,7 +630,7 @@ module themisto_ldp_tb;
 
     case (measure_state)
       MEASURE_WAIT: begin
-        if (writes_now != 0) begin
+        if (writes_now != measure_base) begin
           measure_anchor <= core_cycle;
           measure_state <= MEASURE_FILL;
         end
@@ -697,6 +709,10 @@ module themisto_ldp_tb;
     return core_ns > ingest_ns ? core_ns : ingest_ns;
   endfunction
 
+  function automatic real reset_random_ns();
+    return reset_minimum_ns() + 0.1 * control_random(400);
+  endfunction
+
   function automatic string kind_name(reset_kind_t kind);
     case (kind)
       RESET_CORE: return "core";
@@ -705,21 +721,32 @@ module themisto_ldp_tb;
     endcase
   endfunction
 
-  // Pull one or both pins low for length_ns, starting off the clock edges
-  task automatic pulse_reset(reset_kind_t kind, real length_ns);
+  // Band numbers of each camera since core reset
+  int band_number[8];
+
+  task automatic assert_reset(reset_kind_t kind);
     move_off_edges();
     if (kind != RESET_INGEST) rst_core_n = 1'b0;
     if (kind != RESET_CORE) rst_ingest_n = 1'b0;
-    #(length_ns);
+    if (kind != RESET_INGEST) for (int camera = 0; camera < 8; camera++) band_number[camera] = 0;
+  endtask
+
+  task automatic release_reset();
     move_off_edges();
     rst_core_n = 1'b1;
     rst_ingest_n = 1'b1;
   endtask
 
+  task automatic pulse_reset(reset_kind_t kind, real length_ns);
+    assert_reset(kind);
+    #(length_ns);
+    release_reset();
+  endtask
+
   task automatic wait_in_ready(string what);
     longint start;
     start = ingest_cycle;
-    while (!(in_ready === 1'b1)) begin
+    while (in_ready !== 1'b1) begin
       @(posedge clk_ingest);
       if (ingest_cycle - start > 2000) begin
         fail($sformatf("%s: in_ready still low after 2000 ingest cycles", what));
@@ -749,7 +776,7 @@ module themisto_ldp_tb;
       @(posedge clk_core);
       quiet = status_busy ? 0 : quiet + 1;
       if (core_cycle - start > 20000) begin
-        fail($sformatf("%s: status_busy still high 20000 cycles after the last band beat", what));
+        fail($sformatf("%s: status_busy still high after 20000 cycles", what));
         return;
       end
     end
@@ -766,21 +793,18 @@ module themisto_ldp_tb;
       fail($sformatf("%s: status_point_drops %0d, expected %0d", what, status_point_drops, point_drops));
   endtask
 
+  task automatic check_point_drops(string what, int low, int high);
+    if (status_point_drops < low || status_point_drops > high)
+      fail($sformatf("%s: status_point_drops %0d, expected %0d to %0d", what, status_point_drops, low, high));
+    if (status_drop !== (status_point_drops != 0))
+      fail($sformatf("%s: status_drop %0b with %0d point drops", what, status_drop, status_point_drops));
+  endtask
+
   function automatic int meta_value(bench_case source, string key);
     return source.meta.exists(key) ? int'(source.meta[key]) : -1;
   endfunction
 
-  // Band numbers of each camera since core reset
-  int band_number[8];
-
-  // Reset one domain or both, and wait for the block to take beats again
-  task automatic reset_block(reset_kind_t kind, real length_ns, string what);
-    pulse_reset(kind, length_ns);
-    wait_in_ready(what);
-    if (kind != RESET_INGEST) for (int camera = 0; camera < 8; camera++) band_number[camera] = 0;
-  endtask
-
-  // Expected bands of a FLUSH after no pairs: eight empty bands
+  // Expected bands of a FLUSH while no pair has been made: eight empty bands
   task automatic expect_empty_bands();
     for (int camera = 0; camera < 8; camera++) begin
       logic [127:0] header;
@@ -793,18 +817,14 @@ module themisto_ldp_tb;
     end
   endtask
 
-  // Play a case and compare its bands and status
-  task automatic play_case(bench_case source, string label, int error_override = -1, logic [31:0] offset = 32'd0);
+  function automatic void start_label(string label);
     sink_label = label;
     sink_beats = 0;
     bands_received = 0;
     mismatches = 0;
-    $display("themisto_ldp_tb: %s: playing %s at core cycle %0d", label, source.name, core_cycle);
-    foreach (source.outs[i]) expect_queue.push_back(source.outs[i]);
-    push_case_beats(source, 0, -1, offset);
-    finish_case(source, label, error_override);
-  endtask
+  endfunction
 
+  // Finish a case: every beat sent, every band beat seen, the block idle, the status as the model gives it
   task automatic finish_case(bench_case source, string label, int error_override = -1);
     wait_source_empty(label);
     wait_outputs(label);
@@ -812,29 +832,23 @@ module themisto_ldp_tb;
     check_status(label, error_override >= 0 ? error_override : meta_value(source, "status_error"),
                  meta_value(source, "status_fallback"), meta_value(source, "status_drop"),
                  meta_value(source, "status_point_drops"));
-    $display("themisto_ldp_tb: %s: %0d beats in, %0d band beats in %0d bands, %0d mismatches, at core cycle %0d",
-             label, source.beats.size(), sink_beats, bands_received, mismatches, core_cycle);
+    $display("themisto_ldp_tb: %s: done at core cycle %0d, %0d band beats in %0d bands, %0d mismatches",
+             label, core_cycle, sink_beats, bands_received, mismatches);
   endtask
 
-  // Probe beats whose outcome needs no model: points before any COLUMN are dropped and counted
-  task automatic probe(string what, int points, int counted_before, int counted_extra, bit with_flush);
-    int low;
-    int high;
-    sink_label = what;
-    for (int i = 0; i < points; i++) push_beat(point_beat(i));
-    if (with_flush) begin
-      push_beat(flush_beat());
-      expect_empty_bands();
-    end
-    wait_source_empty(what);
-    wait_outputs(what);
+  task automatic play_case(bench_case source, string label, int error_override = -1, logic [31:0] offset = 32'd0);
+    start_label(label);
+    $display("themisto_ldp_tb: %s: playing %s (%0d beats) at core cycle %0d", label, source.name, source.beats.size(), core_cycle);
+    foreach (source.outs[i]) expect_queue.push_back(source.outs[i]);
+    push_case_beats(source, 0, -1, offset);
+    finish_case(source, label, error_override);
+  endtask
+
+  // Core reset between cases, of random length
+  task automatic fresh_start(string what);
     wait_quiet(what);
-    low = counted_before + points;
-    high = low + counted_extra;
-    if (status_point_drops < low || status_point_drops > high)
-      fail($sformatf("%s: status_point_drops %0d, expected %0d to %0d", what, status_point_drops, low, high));
-    if (status_drop !== (high != 0))
-      fail($sformatf("%s: status_drop %0b after %0d to %0d point drops", what, status_drop, low, high));
+    pulse_reset(RESET_CORE, reset_random_ns());
+    wait_in_ready(what);
   endtask
 
   // Sustained workload and its throughput window
@@ -844,6 +858,7 @@ module themisto_ldp_tb;
     workload = load_case(name);
     stall_test = stall;
     ready_mode = READY_ALWAYS;
+    measure_base = ldp_bench_pkg::zbuf_update_writes;
     measure_state = MEASURE_WAIT;
     play_case(workload, stall ? "stall" : "workload");
     if (measure_state != MEASURE_DONE) begin
@@ -867,9 +882,294 @@ module themisto_ldp_tb;
       $display("FIGURE depth_loop_cycles %0d", ldp_bench_pkg::zbuf_max_loop_span);
       $display("FIGURE window_start_ns %0.3f", window_start_ns);
       $display("FIGURE window_end_ns %0.3f", window_end_ns);
-      if (ldp_bench_pkg::zbuf_update_writes == 0) fail("the bank models counted no depth writes");
+      if (ldp_bench_pkg::zbuf_update_writes == measure_base) fail("the bank models counted no depth writes");
       if (ldp_bench_pkg::zbuf_max_loop_span != LOOP_CYCLES)
         fail($sformatf("depth loop spans %0d cycles from read to write, not %0d", ldp_bench_pkg::zbuf_max_loop_span, LOOP_CYCLES));
+    end
+  endtask
+
+  // Time stamps moved to straddle 2^32, bands unchanged
+  task automatic run_wrap(string name);
+    bench_case sweep;
+    logic [31:0] earliest;
+    logic [31:0] latest;
+    logic [31:0] offset;
+    logic [31:0] stamp;
+    sweep = load_case(name);
+    earliest = '1;
+    latest = '0;
+    foreach (sweep.beats[i]) begin
+      logic [127:0] beat;
+      beat = sweep.beats[i][127:0];
+      if (beat_type(beat) == TYPE_COLUMN || beat_type(beat) == TYPE_FRAME) stamp = beat[63:32];
+      else if (beat_type(beat) == TYPE_IMU && beat_index(beat) == 4'd0) stamp = beat[31:0];
+      else continue;
+      earliest = stamp < earliest ? stamp : earliest;
+      latest = stamp > latest ? stamp : latest;
+    end
+    offset = 32'd0 - earliest - (latest - earliest) / 2;
+    $display("themisto_ldp_tb: wrap: time stamps %h to %h moved to %h to %h", earliest, latest, earliest + offset, latest + offset);
+    ready_mode = READY_RANDOM;
+    play_case(sweep, "wrap", -1, offset);
+  endtask
+
+  // A short burst of points, then a reset in a chosen core cycle of its crossing
+  task automatic transfer_reset(reset_kind_t kind, int offset, bit with_flush);
+    string what;
+    int counted_before;
+    int points_before;
+    int points_at_fall;
+    int points_after;
+    what = $sformatf("%s reset %0d core cycles into a crossing", kind_name(kind), offset);
+    start_label(what);
+    wait_quiet(what);
+    counted_before = status_point_drops;
+    points_before = points_accepted;
+
+    for (int i = 0; i < 4; i++) push_beat(point_beat(i));
+    wait (points_accepted != points_before);
+    repeat (offset) @(posedge clk_core);
+    assert_reset(kind);
+    points_at_fall = points_accepted;
+    #(reset_minimum_ns());
+    release_reset();
+    wait_in_ready(what);
+
+    for (int i = 0; i < 6; i++) push_beat(point_beat(16 + i));
+    if (with_flush) begin
+      push_beat(flush_beat());
+      expect_empty_bands();
+    end
+    wait_source_empty(what);
+    wait_outputs(what);
+    wait_quiet(what);
+
+    points_after = points_accepted - points_at_ready_rise;
+    if (kind == RESET_INGEST)
+      check_point_drops(what, counted_before + points_after, counted_before + points_at_fall - points_before + points_after);
+    else
+      check_point_drops(what, points_after, points_after);
+    check_status(what, 0, 0, -1, -1);
+    $display("themisto_ldp_tb: %s: %0d points counted, core cycle %0d", what, status_point_drops, core_cycle);
+  endtask
+
+  // A stream of points with a reset pin falling at a given time after an ingest edge
+  task automatic phase_reset(reset_kind_t kind, real delay_ns, bit with_flush);
+    string what;
+    int counted_before;
+    int points_before;
+    int points_at_fall;
+    int points_after;
+    what = $sformatf("%s reset %0.2f ns after an ingest edge", kind_name(kind), delay_ns);
+    start_label(what);
+    wait_quiet(what);
+    counted_before = status_point_drops;
+    points_before = points_accepted;
+
+    for (int i = 0; i < 40; i++) push_beat(point_beat(i));
+    wait (points_accepted >= points_before + 8);
+    @(posedge clk_ingest);
+    #(delay_ns);
+    if (in_valid !== 1'b1) fail($sformatf("%s: the source was not offering a beat", what));
+    assert_reset(kind);
+    points_at_fall = points_accepted;
+    #(reset_random_ns());
+    release_reset();
+    wait_in_ready(what);
+
+    if (with_flush) begin
+      push_beat(flush_beat());
+      expect_empty_bands();
+    end
+    wait_source_empty(what);
+    wait_outputs(what);
+    wait_quiet(what);
+
+    points_after = points_accepted - points_at_ready_rise;
+    if (kind == RESET_INGEST)
+      check_point_drops(what, counted_before + points_after, counted_before + points_at_fall - points_before + points_after);
+    else
+      check_point_drops(what, points_after, points_after);
+    check_status(what, 0, 0, -1, -1);
+    $display("themisto_ldp_tb: %s: %0d points counted, core cycle %0d", what, status_point_drops, core_cycle);
+  endtask
+
+  // A reset while a FLUSH streams its empty bands: a core reset cuts them, an ingest reset leaves them whole
+  task automatic band_reset(reset_kind_t kind);
+    string what;
+    int counted_before;
+    what = $sformatf("%s reset during a band", kind_name(kind));
+    start_label(what);
+    wait_quiet(what);
+    counted_before = status_point_drops;
+    ready_mode = READY_RANDOM;
+    push_beat(flush_beat());
+    expect_empty_bands();
+    while (sink_beats < 200) @(posedge clk_core);
+    pulse_reset(kind, reset_random_ns());
+    wait_in_ready(what);
+    if (kind != RESET_INGEST && expect_queue.size() != 0) fail($sformatf("%s: band beats still expected", what));
+    wait_outputs(what);
+    wait_quiet(what);
+    check_point_drops(what, kind == RESET_INGEST ? counted_before : 0, kind == RESET_INGEST ? counted_before : 0);
+    $display("themisto_ldp_tb: %s: %0d band beats taken, core cycle %0d", what, sink_beats, core_cycle);
+  endtask
+
+  // A reset while beats wait in the FIFO behind a stalled band: they must be lost, not counted
+  task automatic fifo_reset(reset_kind_t kind);
+    string what;
+    int counted_before;
+    what = $sformatf("%s reset with beats waiting in the FIFO", kind_name(kind));
+    start_label(what);
+    wait_quiet(what);
+    counted_before = status_point_drops;
+
+    // Hold the band stream so that the second FLUSH, then the COLUMN jobs and entries, back up to the decoder
+    ready_mode = READY_NEVER;
+    push_beat(flush_beat());
+    expect_empty_bands();
+    push_beat(flush_beat());
+    expect_empty_bands();
+    for (int i = 0; i < 20; i++) push_beat(column_beat(i));
+    for (int i = 0; i < 40; i++) push_beat(point_beat(i));
+    wait_source_empty(what);
+    wait_core(400);
+    if (out_valid !== 1'b1) fail($sformatf("%s: no band beat offered while out_ready is low", what));
+
+    pulse_reset(kind, reset_random_ns());
+    wait_in_ready(what);
+    ready_mode = READY_ALWAYS;
+    if (kind != RESET_INGEST) begin
+      if (expect_queue.size() != 0) fail($sformatf("%s: band beats still expected", what));
+      counted_before = 0;
+    end
+    for (int i = 0; i < 5; i++) push_beat(point_beat(i));
+    push_beat(flush_beat());
+    expect_empty_bands();
+    wait_source_empty(what);
+    wait_outputs(what);
+    wait_quiet(what);
+    check_point_drops(what, counted_before + 5, counted_before + 5);
+    check_status(what, -1, 0, 1, -1);
+    $display("themisto_ldp_tb: %s: %0d points counted, core cycle %0d", what, status_point_drops, core_cycle);
+  endtask
+
+  // First START beat at or after a share of the case that begins a packet other than POINT
+  function automatic int packet_boundary(bench_case source, int percent);
+    for (int i = source.beats.size() * percent / 100; i < source.beats.size(); i++)
+      if (source.beats[i][BEAT_START] && beat_type(source.beats[i][127:0]) != TYPE_POINT) return i;
+    return source.beats.size();
+  endfunction
+
+  // A core reset, or both resets, while a case runs, then a fresh case
+  task automatic reset_in_traffic(bench_case traffic, bench_case fresh, reset_kind_t kind, real length_ns);
+    string what;
+    int target;
+    real fall_ns;
+    what = $sformatf("%s reset of %0.1f ns in traffic", kind_name(kind), length_ns);
+    start_label(what);
+    foreach (traffic.outs[i]) expect_queue.push_back(traffic.outs[i]);
+    target = beats_accepted + traffic.beats.size() * (30 + control_random(50)) / 100;
+    push_case_beats(traffic);
+    wait (beats_accepted >= target);
+    $display("themisto_ldp_tb: %s: after beat %0d of %s, core cycle %0d", what, target, traffic.name, core_cycle);
+
+    // Offer the fresh case only once in_ready has fallen, since beats taken before are discarded
+    assert_reset(kind);
+    fall_ns = $realtime;
+    clear_source();
+    while (in_ready !== 1'b0) @(posedge clk_ingest);
+    push_case_beats(fresh);
+    #(fall_ns + length_ns - $realtime);
+    release_reset();
+    wait_in_ready(what);
+    if (expect_queue.size() != 0) fail($sformatf("%s: band beats still expected after core reset", what));
+
+    start_label({what, ", then ", fresh.name});
+    foreach (fresh.outs[i]) expect_queue.push_back(fresh.outs[i]);
+    finish_case(fresh, sink_label);
+  endtask
+
+  // An ingest reset while bench filler crosses behind a case's packet boundary, then the rest of the case
+  task automatic ingest_reset_in_traffic(bench_case traffic, real length_ns);
+    string what;
+    int boundary;
+    int target;
+    real fall_ns;
+    what = $sformatf("ingest reset of %0.1f ns in traffic", length_ns);
+    start_label(what);
+    boundary = packet_boundary(traffic, 30 + control_random(40));
+    foreach (traffic.outs[i]) expect_queue.push_back(traffic.outs[i]);
+    target = beats_accepted + boundary + 72 + control_random(40);
+    push_case_beats(traffic, 0, boundary);
+
+    // Filler of unknown type: once 72 are taken, every beat of the case has left the 64-beat FIFO
+    for (int i = 0; i < 200; i++) push_beat(junk_beat(i));
+    wait (beats_accepted >= target);
+    $display("themisto_ldp_tb: %s: before beat %0d of %s, core cycle %0d", what, boundary, traffic.name, core_cycle);
+
+    assert_reset(RESET_INGEST);
+    fall_ns = $realtime;
+    clear_source();
+    #(fall_ns + length_ns - $realtime);
+    release_reset();
+    push_case_beats(traffic, boundary);
+    finish_case(traffic, what, 1);
+  endtask
+
+  // A packet cut after count beats by a reset, its tail sent on, then the case checked whole
+  task automatic reset_in_packet(bench_case fresh, int packet, int count, reset_kind_t kind);
+    string what;
+    int length;
+    int error;
+    length = beat_type(fresh.beats[packet][127:0]) == TYPE_IMU ? 3 : 6;
+    what = $sformatf("%s reset after beat %0d of the %s packet at beat %0d", kind_name(kind), count,
+                     length == 3 ? "IMU" : "CALIB", packet);
+    start_label(what);
+    fresh_start(what);
+    foreach (fresh.outs[i]) expect_queue.push_back(fresh.outs[i]);
+
+    if (kind == RESET_INGEST) begin
+      push_case_beats(fresh, 0, packet);
+      wait_source_empty(what);
+      wait_quiet(what);
+    end
+    push_case_beats(fresh, packet, count);
+    wait_source_empty(what);
+    wait_core(100);
+    pulse_reset(kind, reset_random_ns());
+    wait_in_ready(what);
+
+    if (count < length) push_case_beats(fresh, packet + count, length - count);
+    if (kind == RESET_INGEST) begin
+      if (count < length) push_case_beats(fresh, packet, length);
+      push_case_beats(fresh, packet + length);
+    end else begin
+      if (kind == RESET_CORE) expect_queue.delete();
+      foreach (fresh.outs[i]) expect_queue.push_back(fresh.outs[i]);
+      push_case_beats(fresh);
+    end
+    error = count < length ? 1 : meta_value(fresh, "status_error");
+    finish_case(fresh, what, error);
+  endtask
+
+  function automatic int find_packet(bench_case source, logic [2:0] kind, int skip);
+    foreach (source.beats[i])
+      if (source.beats[i][BEAT_START] && beat_type(source.beats[i][127:0]) == kind) begin
+        if (skip == 0) return i;
+        skip--;
+      end
+    fail($sformatf("%s has too few packets of type %0d", source.name, kind));
+    return 0;
+  endfunction
+
+  task automatic play_cases(string names[$], bit first_reset = 1'b1);
+    foreach (names[i]) begin
+      bench_case source;
+      source = load_case(names[i]);
+      if (i != 0 || first_reset) fresh_start(names[i]);
+      ready_mode = ready_mode_t'(control_random(3));
+      play_case(source, names[i]);
     end
   endtask
 
@@ -908,18 +1208,59 @@ module themisto_ldp_tb;
       end
     join_none
 
-    // Power-up: both pins low from time zero
-    rst_core_n = 1'b0;
-    rst_ingest_n = 1'b0;
-    #(reset_minimum_ns() + 1.0);
-    move_off_edges();
+    // Start from whatever state the block powers up in, with both resets at their minimum length
     rst_core_n = 1'b1;
     rst_ingest_n = 1'b1;
+    pulse_reset(RESET_BOTH, reset_minimum_ns());
     wait_in_ready("power-up reset");
 
     case (test_name)
       "workload": run_workload("workload", 1'b0);
       "stall": run_workload("workload", 1'b1);
+      "wrap": run_wrap("wrap");
+      "reset_crossing": begin
+        for (int kind = 0; kind < 3; kind++)
+          for (int offset = 0; offset < 20; offset++)
+            transfer_reset(reset_kind_t'(kind), offset, offset == 19);
+      end
+      "reset_phase": begin
+        for (int kind = 0; kind < 3; kind++)
+          for (int step = 0; step < 6; step++)
+            phase_reset(reset_kind_t'(kind), 0.15 + 0.4 * step, step == 5);
+        for (int kind = 0; kind < 3; kind++) band_reset(reset_kind_t'(kind));
+        for (int kind = 0; kind < 3; kind++) fifo_reset(reset_kind_t'(kind));
+      end
+      "reset_traffic": begin
+        bench_case traffic;
+        bench_case fresh;
+        traffic = load_case("traffic");
+        fresh = load_case("short");
+        ready_mode = READY_BURSTS;
+        reset_in_traffic(traffic, fresh, RESET_CORE, reset_random_ns());
+        fresh_start("ingest reset in traffic");
+        ingest_reset_in_traffic(traffic, reset_random_ns());
+        fresh_start("both resets in traffic");
+        reset_in_traffic(traffic, fresh, RESET_BOTH, reset_minimum_ns());
+        fresh_start("core reset in traffic");
+        reset_in_traffic(traffic, fresh, RESET_CORE, reset_minimum_ns());
+        fresh_start("ingest reset in traffic");
+        ingest_reset_in_traffic(traffic, reset_minimum_ns());
+      end
+      "reset_packet": begin
+        bench_case fresh;
+        int imu;
+        int calib;
+        fresh = load_case("short");
+        ready_mode = READY_RANDOM;
+        for (int kind = 0; kind < 2; kind++) begin
+          imu = find_packet(fresh, TYPE_IMU, kind == RESET_INGEST ? 2 : 0);
+          calib = find_packet(fresh, TYPE_CALIB, kind == RESET_INGEST ? 1 : 0);
+          for (int count = 1; count <= 3; count++) reset_in_packet(fresh, imu, count, reset_kind_t'(kind));
+          for (int count = 1; count <= 6; count++) reset_in_packet(fresh, calib, count, reset_kind_t'(kind));
+        end
+      end
+      "flush": play_cases('{"flush_mid_sector", "flush_sweep_end", "band_time"}, 1'b0);
+      "directed": play_cases('{"same_word", "both_banks", "no_imu", "imu_late", "calib_busy", "malformed", "close_pending"}, 1'b0);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
