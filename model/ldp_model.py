@@ -358,6 +358,12 @@ class Model:
         if PACKET_BEATS[packet_type] == 1:
             self.finish_packet()
 
+    def ingest_reset(self):
+        # Valid only with the ingest FIFO empty, since the beats held in it are lost
+        if self.packet_type is not None:
+            self.drop_partial()
+        self.need_column = True
+
     def drop_partial(self):
         self.packet_type = None
         self.packet_beats = []

@@ -13,7 +13,8 @@ import ldp_fp as fp
 import ldp_model as model
 
 CASES = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ["workload", "wrap", "preimu", "fallback", "same_word", "flush", "calib_busy", "malformed",
+CASE_NAMES = ["workload", "wrap", "traffic", "short", "band_time", "flush_mid_sector", "flush_sweep_end",
+              "same_word", "both_banks", "no_imu", "imu_late", "calib_busy", "malformed", "close_pending",
               "yaw_flip", "exact_drop"]
 
 
@@ -145,6 +146,36 @@ def case_matches(name):
     return not problems, ", ".join(problems)
 
 
+def check_ingest_resets(rng):
+    # The reset runs rely on these: an ingest reset just before a non-POINT packet of traffic,
+    # or inside an IMU or CALIB packet of short whose tail and then whole packet are sent on,
+    # changes no band and sets status_error only for a cut packet.
+    problems = []
+    for name, kinds in (("traffic", None), ("short", (model.TYPE_IMU, model.TYPE_CALIB))):
+        beats = [beat for idle, beat in read_hex(os.path.join(CASES, f"{name}.in.hex"))]
+        reference = run_case(name)
+        for start, beat in enumerate(beats):
+            packet_type = model.bit_field(beat, 124, 3)
+            if not beat >> 127 or packet_type == model.TYPE_POINT:
+                continue
+            if kinds and packet_type not in kinds:
+                continue
+            length = model.PACKET_BEATS[packet_type]
+            for count in range(0, length + 1 if kinds else 1):
+                block = model.Model().run(beats[:start + count])
+                block.ingest_reset()
+                cut = 0 < count < length
+                if cut:
+                    block.run(beats[start + count:start + length] + beats[start:])
+                else:
+                    block.run(beats[start + count:])
+                error = 1 if cut else reference.status()["status_error"]
+                if (block.out_beats != reference.out_beats or block.status_point_drops != reference.status_point_drops
+                        or block.status()["status_error"] != error):
+                    problems.append(f"{name} beat {start} count {count}")
+    return not problems, ", ".join(problems[:5])
+
+
 def check_cases(rng):
     problems = []
     for name in CASE_NAMES:
@@ -161,19 +192,19 @@ MUTATIONS = [
     ("no short arc", "interpolate", "if dot & fp.SIGN", "if False and dot & fp.SIGN", ["yaw_flip"]),
     ("absolute times in binary32", "interpolate", "cvt(time_difference(", "absolute_difference((", ["wrap"]),
     ("fallback extrapolates", "PoseHistory.bracket", "return True, True, newest, newest",
-     "return True, True, self.held(self.count - 2), newest", ["fallback", "bracket"]),
+     "return True, True, self.held(self.count - 2), newest", ["imu_late", "bracket"]),
     ("bracket off by one", "PoseHistory.bracket", ">= 0:", "> 0:", ["yaw_flip", "bracket"]),
     ("TYPE and INDEX unchecked", "Model.decode",
      "packet_type != self.packet_type or index != len(self.packet_beats)", "False", ["malformed"]),
     ("INDEX unchecked at START", "Model.decode", "or index != 0:", ":", ["decoder"]),
     ("last write wins", "Model.do_point", 'min(camera.cells[cell], result["value"])', 'result["value"]',
-     ["same_word"]),
-    ("FLUSH closes nothing", "Model.finish_packet", "self.close(camera)", "pass", ["flush"]),
-    ("no closure by sector", "Model.do_column", "self.close(camera)", "pass", ["flush", "workload"]),
+     ["same_word", "both_banks"]),
+    ("FLUSH closes nothing", "Model.finish_packet", "self.close(camera)", "pass", ["flush_mid_sector", "flush_sweep_end"]),
+    ("no closure by sector", "Model.do_column", "self.close(camera)", "pass", ["close_pending", "workload"]),
     ("CALIB clears ready", "Model.do_calib", "camera.calibrated = True",
      "camera.calibrated = True; camera.ready = False", ["calib_busy"]),
     ("dispatcher drops uncounted", "Model.pair_drop_event", "camera.drops = min(SATURATE, camera.drops + 1)",
-     "pass", ["preimu", "exact_drop"]),
+     "pass", ["no_imu", "exact_drop"]),
     ("near plane inclusive", "project", 'fp.gt(z, calibration["near"])', 'not fp.gt(calibration["near"], z)',
      ["exact_drop"]),
     ("cell shift truncates", "project", "(fp.floor_int(u) - u0) >> k", "int((fp.floor_int(u) - u0) / (1 << k))",
@@ -181,6 +212,8 @@ MUTATIONS = [
     ("one rolling-shutter pass", "project", "for rolling_pass in range(2):", "for rolling_pass in range(1):",
      ["workload"]),
     ("band header fields", "band_beats", "((number & 0xFF) << 8)", "((number & 0xFF) << 7)", ["layout"]),
+    ("ingest reset keeps the partial packet", "Model.ingest_reset", "self.drop_partial()", "pass",
+     ["ingest resets"]),
 ]
 
 def absolute_difference(times):
@@ -189,7 +222,8 @@ def absolute_difference(times):
     return fp.add(fp.from_float(float(later)), fp.neg(fp.from_float(float(earlier))))
 
 
-CHECKS = {"bracket": check_bracket, "layout": check_layout, "decoder": check_decoder}
+CHECKS = {"bracket": check_bracket, "layout": check_layout, "decoder": check_decoder,
+          "ingest resets": check_ingest_resets}
 
 
 def mutate(target, old, new):
@@ -241,7 +275,8 @@ def main():
 
     failed = []
     for name, check in [("bracket", check_bracket), ("layout", check_layout), ("decoder", check_decoder),
-                        ("cases", check_cases), ("mutations", check_mutations)]:
+                        ("cases", check_cases), ("ingest resets", check_ingest_resets),
+                        ("mutations", check_mutations)]:
         print(f"checking {name}")
         ok, text = check(rng)
         print(f"{'pass' if ok else 'FAIL'} {name}{'' if ok else ': ' + text}")
