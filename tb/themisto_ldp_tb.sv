@@ -22,10 +22,10 @@ module themisto_ldp_tb;
   // Window of the throughput measurement, in core cycles
   localparam int FILL_CYCLES = 1024;
   localparam int OBSERVE_CYCLES = 256;
-  localparam int WINDOW_CYCLES = 64 * 80;
+  localparam int WINDOW_CYCLES = 64 * 192;
   localparam int STALL_START = 64;
   localparam int DRY_CYCLES = 256;
-  localparam int WINDOW_COLUMNS_MIN = 3;
+  localparam int WINDOW_COLUMNS_MIN = 8;
 
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_BURSTS, READY_NEVER} ready_mode_t;
   typedef enum int {RESET_CORE, RESET_INGEST, RESET_BOTH} reset_kind_t;
@@ -268,15 +268,6 @@ module themisto_ldp_tb;
     return make_beat(1'b1, 3'd7, 4'd0, body);
   endfunction
 
-  // Shift every time stamp of a beat, for the wrap run
-  function automatic logic [127:0] shift_time(logic [127:0] beat, logic [31:0] offset);
-    logic [127:0] shifted;
-    shifted = beat;
-    if (beat_type(beat) == TYPE_COLUMN || beat_type(beat) == TYPE_FRAME) shifted[63:32] = beat[63:32] + offset;
-    if (beat_type(beat) == TYPE_IMU && beat_index(beat) == 4'd0) shifted[31:0] = beat[31:0] + offset;
-    return shifted;
-  endfunction
-
   // Source on clk_ingest
   logic [131:0] source_queue[$];
   bit           source_pause = 1'b0;
@@ -348,11 +339,10 @@ module themisto_ldp_tb;
     source_queue.push_back({idle[3:0], beat});
   endtask
 
-  task automatic push_case_beats(bench_case source, int first = 0, int count = -1, logic [31:0] offset = 32'd0);
+  task automatic push_case_beats(bench_case source, int first = 0, int count = -1);
     int last;
     last = count < 0 ? source.beats.size() : first + count;
-    for (int i = first; i < last; i++)
-      source_queue.push_back({source.beats[i][131:128], shift_time(source.beats[i][127:0], offset)});
+    for (int i = first; i < last; i++) source_queue.push_back(source.beats[i]);
   endtask
 
   task automatic clear_source();
@@ -817,7 +807,10 @@ module themisto_ldp_tb;
     end
   endtask
 
+  int unsigned case_writes_base = 0;
+
   function automatic void start_label(string label);
+    case_writes_base = ldp_bench_pkg::zbuf_update_writes;
     sink_label = label;
     sink_beats = 0;
     bands_received = 0;
@@ -832,15 +825,18 @@ module themisto_ldp_tb;
     check_status(label, error_override >= 0 ? error_override : meta_value(source, "status_error"),
                  meta_value(source, "status_fallback"), meta_value(source, "status_drop"),
                  meta_value(source, "status_point_drops"));
-    $display("themisto_ldp_tb: %s: done at core cycle %0d, %0d band beats in %0d bands, %0d mismatches",
-             label, core_cycle, sink_beats, bands_received, mismatches);
+    if (meta_value(source, "pairs") >= 0 && ldp_bench_pkg::zbuf_update_writes - case_writes_base != meta_value(source, "pairs"))
+      fail($sformatf("%s: the bank models saw %0d depth updates, the model writes %0d", label,
+                     ldp_bench_pkg::zbuf_update_writes - case_writes_base, meta_value(source, "pairs")));
+    $display("themisto_ldp_tb: %s: done at core cycle %0d, %0d band beats in %0d bands, %0d depth updates, %0d mismatches",
+             label, core_cycle, sink_beats, bands_received, ldp_bench_pkg::zbuf_update_writes - case_writes_base, mismatches);
   endtask
 
-  task automatic play_case(bench_case source, string label, int error_override = -1, logic [31:0] offset = 32'd0);
+  task automatic play_case(bench_case source, string label, int error_override = -1);
     start_label(label);
     $display("themisto_ldp_tb: %s: playing %s (%0d beats) at core cycle %0d", label, source.name, source.beats.size(), core_cycle);
     foreach (source.outs[i]) expect_queue.push_back(source.outs[i]);
-    push_case_beats(source, 0, -1, offset);
+    push_case_beats(source);
     finish_case(source, label, error_override);
   endtask
 
@@ -888,29 +884,19 @@ module themisto_ldp_tb;
     end
   endtask
 
-  // Time stamps moved to straddle 2^32, bands unchanged
-  task automatic run_wrap(string name);
+  // Time stamps across 2^32, bands as the workload's
+  task automatic run_wrap();
     bench_case sweep;
-    logic [31:0] earliest;
-    logic [31:0] latest;
-    logic [31:0] offset;
-    logic [31:0] stamp;
-    sweep = load_case(name);
-    earliest = '1;
-    latest = '0;
-    foreach (sweep.beats[i]) begin
-      logic [127:0] beat;
-      beat = sweep.beats[i][127:0];
-      if (beat_type(beat) == TYPE_COLUMN || beat_type(beat) == TYPE_FRAME) stamp = beat[63:32];
-      else if (beat_type(beat) == TYPE_IMU && beat_index(beat) == 4'd0) stamp = beat[31:0];
-      else continue;
-      earliest = stamp < earliest ? stamp : earliest;
-      latest = stamp > latest ? stamp : latest;
+    bench_case workload;
+    sweep = load_case("wrap");
+    workload = load_case("workload");
+    if (sweep.outs.size() != workload.outs.size()) fail("wrap and workload expect different numbers of band beats");
+    else foreach (sweep.outs[i]) if (sweep.outs[i] !== workload.outs[i]) begin
+      fail($sformatf("the expected band beat %0d of wrap differs from the workload's", i));
+      break;
     end
-    offset = 32'd0 - earliest - (latest - earliest) / 2;
-    $display("themisto_ldp_tb: wrap: time stamps %h to %h moved to %h to %h", earliest, latest, earliest + offset, latest + offset);
     ready_mode = READY_RANDOM;
-    play_case(sweep, "wrap", -1, offset);
+    play_case(sweep, "wrap");
   endtask
 
   // A short burst of points, then a reset in a chosen core cycle of its crossing
@@ -1163,14 +1149,12 @@ module themisto_ldp_tb;
     return 0;
   endfunction
 
-  task automatic play_cases(string names[$], bit first_reset = 1'b1);
-    foreach (names[i]) begin
-      bench_case source;
-      source = load_case(names[i]);
-      if (i != 0 || first_reset) fresh_start(names[i]);
-      ready_mode = ready_mode_t'(control_random(3));
-      play_case(source, names[i]);
-    end
+  task automatic play_named(string name, ready_mode_t mode, bit reset_first);
+    bench_case source;
+    source = load_case(name);
+    if (reset_first) fresh_start(name);
+    ready_mode = mode;
+    play_case(source, name);
   endtask
 
   initial begin
@@ -1216,21 +1200,21 @@ module themisto_ldp_tb;
 
     case (test_name)
       "workload": run_workload("workload", 1'b0);
-      "stall": run_workload("workload", 1'b1);
-      "wrap": run_wrap("wrap");
-      "reset_crossing": begin
+      "workload_gap": run_workload("workload", 1'b1);
+      "wrap": run_wrap();
+      "resets_crossing": begin
         for (int kind = 0; kind < 3; kind++)
           for (int offset = 0; offset < 20; offset++)
             transfer_reset(reset_kind_t'(kind), offset, offset == 19);
       end
-      "reset_phase": begin
+      "resets_phase": begin
         for (int kind = 0; kind < 3; kind++)
           for (int step = 0; step < 6; step++)
             phase_reset(reset_kind_t'(kind), 0.15 + 0.4 * step, step == 5);
         for (int kind = 0; kind < 3; kind++) band_reset(reset_kind_t'(kind));
         for (int kind = 0; kind < 3; kind++) fifo_reset(reset_kind_t'(kind));
       end
-      "reset_traffic": begin
+      "resets_traffic": begin
         bench_case traffic;
         bench_case fresh;
         traffic = load_case("traffic");
@@ -1246,7 +1230,7 @@ module themisto_ldp_tb;
         fresh_start("ingest reset in traffic");
         ingest_reset_in_traffic(traffic, reset_minimum_ns());
       end
-      "reset_packet": begin
+      "resets_packet": begin
         bench_case fresh;
         int imu;
         int calib;
@@ -1259,8 +1243,23 @@ module themisto_ldp_tb;
           for (int count = 1; count <= 6; count++) reset_in_packet(fresh, calib, count, reset_kind_t'(kind));
         end
       end
-      "flush": play_cases('{"flush_mid_sector", "flush_sweep_end", "band_time"}, 1'b0);
-      "directed": play_cases('{"same_word", "both_banks", "no_imu", "imu_late", "calib_busy", "malformed", "close_pending"}, 1'b0);
+      "flush": begin
+        play_named("flush_mid_sector", READY_BURSTS, 1'b0);
+        play_named("flush_sweep_end", READY_RANDOM, 1'b1);
+        play_named("band_time", READY_ALWAYS, 1'b1);
+        if (band_spans == 0) fail("no band was timed with out_ready held high");
+        $display("themisto_ldp_tb: %0d bands timed with out_ready high, %0d to %0d cycles from header to out_last",
+                 band_spans, band_span_min, band_span_max);
+      end
+      "directed": begin
+        string names[$];
+        names = '{"same_word", "both_banks", "no_imu", "imu_late", "yaw_flip", "calib_busy", "exact_drop",
+                  "malformed", "close_pending"};
+        foreach (names[i]) begin
+          source_jitter = control_random(2);
+          play_named(names[i], ready_mode_t'(control_random(3)), i != 0);
+        end
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
