@@ -1,0 +1,174 @@
+Themisto-LDP verification
+=========================
+
+The top-level testbench ``tb/themisto_ldp_tb.sv`` drives Themisto-LDP only through its ports,
+as the interface document describes them, and checks every band beat against the reference
+model. It holds the block once, as ``dut``, with the default ``LANES``. The bench reads the
+cases in ``tests/cases/`` and learns about the inside of the block only from the counters that
+the z-buffer bank models in ``tb/models/`` keep in the package ``ldp_bench_pkg``.
+
+Building and running
+--------------------
+
+The bench is built with Verilator the way sign-off builds it, from the project root:
+
+.. code-block:: text
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module themisto_ldp_tb \
+       rtl/ldp_pkg.sv <other rtl/*.sv> tb/cells/*.sv tb/ldp_bench_pkg.sv tb/models/*.sv \
+       tb/themisto_ldp_tb.sv
+
+You then run the program once per run of the table below, from the project root. A run ends with
+``BENCH PASS``, or with ``BENCH FAIL`` after one ``BENCH ERROR`` line per fault found. The bench
+stops at the twentieth error.
+
+===================  ============================================================================
+Plusarg              Meaning
+===================  ============================================================================
+``+test=NAME``       the run, from the table below (default ``workload``)
+``+seed=N``          seeds the bench's own random generators and picks the ingest clock phase
+``+period_ns=P``     ``clk_core`` period, 1.25 ns by default. ``clk_ingest`` is always 2.5 ns
+``+ingest_phase_ns`` time of the first ``clk_ingest`` rising edge, which overrides the seed's choice
+``+cases=DIR``       folder of the case files, ``tests/cases`` by default
+===================  ============================================================================
+
+The bench uses its own xorshift generators, so a run with a given seed does the same on RTL and
+on a netlist, whatever seed the simulator gets. The ingest clock starts at (k + f) half core
+periods, with k and f taken from the seed and f between 0.2 and 0.8, so no ingest edge meets a
+core edge. Every run begins with both reset pins low for exactly 20 ns, from whatever state the
+block powers up in.
+
+Stimulus and response
+---------------------
+
+The source plays ``<name>.in.hex`` on ``clk_ingest``. It keeps each beat's idle cycles and may
+add its own, and in the directed run it also withdraws an offered beat now and then, which the
+interface allows. The sink compares every band beat, ``out_last`` included, with
+``<name>.out.hex``, in order, and drives ``out_ready`` in one of four patterns: always high,
+high three cycles in four, high with random gaps of up to 40 cycles, or low.
+
+At the end of a case the bench waits until every beat is sent, every band beat has arrived and
+``status_busy`` has been low for 32 cycles. It then compares ``status_error``,
+``status_fallback``, ``status_drop`` and ``status_point_drops`` with the case's ``.meta`` file,
+and the depth updates that the bank models saw during the case with its ``pairs`` entry.
+
+Some reset runs need no model. After a core reset, or after an ingest reset with no COLUMN beat
+since the last core reset, every POINT beat is dropped and counted, and a FLUSH beat returns
+eight empty bands (header with the band number, then 128 beats of ones). The bench counts the
+POINT beats that the block accepted after ``in_ready`` rose and predicts ``status_point_drops``
+from them. After an ingest reset alone, beats that were still in the FIFO may be lost, so the
+count may lie anywhere between the beats decoded for certain and all the beats accepted.
+
+Checks made in every run
+------------------------
+
+===============================================  ===================================================
+Check                                            Rule
+===============================================  ===================================================
+band beat hold                                   ``out_data`` and ``out_last`` hold, and ``out_valid``
+                                                 stays high, from a beat offered until its transfer
+band shape                                       ``out_last`` on exactly the 129th beat, header bits
+                                                 [127:48] zero
+band time                                        129 beats with ``out_ready`` high take 257 to 273
+                                                 cycles from header to ``out_last``, inclusive
+ingest reset                                     ``in_ready`` low at every ingest edge from the fall
+                                                 of ``rst_ingest_n`` to the third edge after its rise
+core reset, ingest side                          ``in_ready`` low from the fourth ingest edge after
+                                                 ``rst_core_n`` falls, and until 128 core cycles after
+                                                 it rises, then high within 200 core cycles and four
+                                                 ingest cycles
+``in_ready`` timing                              changes only at a ``clk_ingest`` rising edge, or falls
+                                                 with ``rst_ingest_n``
+core reset, core side                            from the second core edge after ``rst_core_n`` falls,
+                                                 ``out_valid`` and every status output low, and
+                                                 ``out_valid`` low until ``in_ready`` rises again
+``status_busy``                                  high 64 cycles after ``rst_core_n`` rises (bank
+                                                 clear), and whenever a band beat is offered
+progress                                         with beats to send or band beats due, some beat is
+                                                 taken or sent, or some depth update written, at least
+                                                 every 6,000 core cycles
+watchdog                                         each run ends within 400,000 core cycles
+===============================================  ===================================================
+
+The 273-cycle bound on a band allows 16 cycles for the start of the flush pipeline over the
+257 cycles of one beat every two cycles.
+
+Runs
+----
+
+The runs and the review rows of ``doc/design_review.rst`` that they cover:
+
+===================  =====================================================================  ============
+Run                  What it does                                                           Rows
+===================  =====================================================================  ============
+``workload``         plays the workload with ``out_ready`` high and measures the             R5, R7, R10,
+                     throughput over a fixed window, then compares all 17 bands. Prints      S1, S6
+                     ``pairs_per_kcycle``, ``depth_loop_cycles`` and the window's edges
+``workload_gap``     the same, with the input held inside the window until no depth update  R5
+                     has been written for 256 cycles. Fails unless the throughput it
+                     prints (as ``STALL pairs_per_kcycle``) is below 46.875
+``wrap``             plays the workload with every time stamp moved across 2^32, whose      R2
+                     expected bands must equal the workload's
+``resets_crossing``  a burst of four POINT beats, then a minimum-length reset of the core,  S4, R8
+                     the ingest domain or both, starting 0 to 19 core cycles after the
+                     first beat was taken, then six more POINT beats offered through the
+                     reset, and a FLUSH after the last of each kind
+``resets_phase``     a stream of POINT beats with a reset pin falling 0.15 to 2.15 ns      R8, S4, S5
+                     after an ingest edge, for each pin and both, then a reset of each
+                     kind while a FLUSH streams its bands, and a reset of each kind while
+                     60 beats wait in the FIFO behind a band held by ``out_ready`` low
+``resets_traffic``   resets in the middle of the ``traffic`` case: core alone and both       S4, S5
+                     (at random and at minimum length) followed by the ``short`` case
+                     offered through the reset, and the ingest domain alone while filler
+                     beats cross behind a packet boundary, followed by the rest of the case
+``resets_packet``    a core reset and an ingest reset after each beat of an IMU packet and   R3
+                     of a CALIB packet of ``short``, the rest of the packet sent after it,
+                     then ``short`` checked whole
+``flush``            ``flush_mid_sector`` with bursts of backpressure,                       R1, R9, S3
+                     ``flush_sweep_end`` with random backpressure, and ``band_time`` with
+                     ``out_ready`` high, which times every band
+``directed``         ``same_word``, ``both_banks``, ``no_imu``, ``imu_late``, ``yaw_flip``,  R4, R10, S2,
+                     ``calib_busy``, ``exact_drop``, ``malformed`` and ``close_pending``,    S3
+                     each after a core reset, with random backpressure and source pauses
+===================  =====================================================================  ============
+
+The throughput window
+---------------------
+
+The window is placed from the first depth update that the bank models count after reset. It
+starts 1,024 cycles later, once the lanes are full, and lasts 12,288 cycles (192 issue intervals),
+which spans more than eight column changes of the workload. Lane writes come in a pattern with a
+64-cycle period, so during the 256 cycles before the window the bench marks the phases (modulo 64)
+at which writes occur and puts both edges of the window in the middle of the longest phase range
+without a write. The count then does not move when a write slips by a cycle. The run fails when
+the input has run out before the window ends, or when fewer than eight COLUMN beats were taken
+during the window.
+
+``pairs_per_kcycle`` is the number of depth updates in the window per 1,000 cycles. At three pairs
+every 64 cycles it is 46.875. ``depth_loop_cycles`` is the largest span from a read to the update
+write at one bank address over the whole run, which the specification fixes at four.
+
+``FIGURE window_start_ns`` and ``FIGURE window_end_ns`` give the window in simulation time, for a
+power window that should match the measured one.
+
+The reset runs in detail
+------------------------
+
+In ``resets_traffic`` the ingest reset alone must leave the running case intact. To make that
+exact, the bench stops the case at a packet boundary (not before a POINT beat) and sends beats of
+unknown type behind it. Once 72 of them have been taken, every beat of the case has left the
+64-beat FIFO, so the reset can only lose filler. The rest of the case then follows and must give
+the case's bands, with ``status_error`` set by the filler.
+
+In ``resets_packet`` the core variant cuts the first IMU packet and the first CALIB packet of
+``short`` after one to all of their beats, sends the remaining beats of the packet (which have no
+START and must be dropped), and then plays ``short`` from its start. The ingest variant plays
+``short`` up to its third IMU packet or its second CALIB packet, waits until the block is idle,
+sends part of the packet, resets the ingest domain, sends the rest of the packet, then the
+whole packet again and the rest of the case. Either way the bands must be those of ``short``,
+which only holds if the pose history and the calibration saw no broken packet.
+
+In ``resets_phase`` the FIFO run holds ``out_ready`` low during a FLUSH, so a second FLUSH waits
+in the transform, the COLUMN beats behind it fill the job and point queues, and the 40 POINT beats
+behind them stay in the FIFO. A reset must then lose those POINT beats. Had they survived, the
+decoder would drop and count them, since no COLUMN follows the reset.
