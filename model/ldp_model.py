@@ -438,7 +438,8 @@ class Model:
         if self.keep_trace:
             self.trace["frames"].append({"camera": index, "time": time, "fallback": fallback,
                                          "a": sample_a, "b": sample_b, "pose": pose,
-                                         "calibration": calibration})
+                                         "calibration": calibration,
+                                         "ram_words": calibration_ram_words(calibration)})
 
     def do_calib(self, beats):
         geometry = beats[0]

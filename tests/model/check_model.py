@@ -28,6 +28,10 @@ def read_hex(path):
     return lines
 
 
+def read_beats_only(name):
+    return [beat for idle, beat in read_hex(os.path.join(CASES, f"{name}.in.hex"))]
+
+
 def read_meta(path):
     meta = {}
     with open(path) as handle:
@@ -92,6 +96,13 @@ def check_layout(rng):
         problems.append("cell 46 not in bank 1 lane 2 of beat 5")
     if beats[128][1] >> 112 != 0x0042:
         problems.append("cell 1023 not at the top of the last beat")
+
+    # Calibration RAM words of a frame job
+    frame = model.Model(keep_trace=True).run(read_beats_only("calib_busy")).trace["frames"][0]
+    words, calibration = frame["ram_words"], frame["calibration"]
+    if (words[0] & 0xFFFF_FFFF != calibration["K"][0][0] or words[4] >> 32 != calibration["o"][0]
+            or words[7] >> 32 != calibration["near"] or words[6] & 0xFFFF_FFFF != calibration["d"][0]):
+        problems.append("calibration RAM words")
     return not problems, ", ".join(problems)
 
 
