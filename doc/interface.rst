@@ -9,30 +9,30 @@ The internal pipeline is described in the specification.
 Ports
 -----
 
-=====================  =====  =====  ==========  ======  ==========================================
-Port                   Dir    Width  Clock       Edge    Function
-=====================  =====  =====  ==========  ======  ==========================================
-``clk_core``           in     1                  south   core clock, 800 MHz (1.25 ns)
-``clk_ingest``         in     1                  south   ingest clock, 400 MHz (2.5 ns), asynchronous
-``rst_core_n``         in     1      async       south   core reset, active low
-``rst_ingest_n``       in     1      async       south   ingest reset, active low
-``in_valid``           in     1      clk_ingest  west    beat valid
-``in_data``            in     128    clk_ingest  west    beat
-``in_ready``           out    1      clk_ingest  west    beat accepted when high with ``in_valid``
-``out_valid``          out    1      clk_core    east    band beat valid
-``out_data``           out    128    clk_core    east    band beat
-``out_last``           out    1      clk_core    east    last beat of a band
-``out_ready``          in     1      clk_core    east    band beat accepted when high with ``out_valid``
-``scan_en``            in     1      shift       south   scan shift enable, 0 in functional mode
-``test_mode``          in     1      static      south   1 in scan modes, 0 in functional mode
-``scan_in``            in     8      shift       south   scan chain inputs, chain 0 on ``clk_ingest``
-``scan_out``           out    8      shift       south   scan chain outputs
-``status_busy``        out    1      clk_core    south   work is held anywhere in the block
-``status_error``       out    1      clk_core    south   sticky: a beat or packet was dropped as malformed
-``status_fallback``    out    1      clk_core    south   sticky: a job used the nearest sample (no bracket)
-``status_drop``        out    1      clk_core    south   sticky: a point or a pair was dropped
-``status_point_drops`` out    16     clk_core    south   points dropped since core reset, saturating
-=====================  =====  =====  ==========  ======  ==========================================
+======================  =====  =====  ==========  ======  ==========================================
+Port                    Dir    Width  Clock       Edge    Function
+======================  =====  =====  ==========  ======  ==========================================
+``clk_core``            in     1                  south   core clock, 800 MHz (1.25 ns)
+``clk_ingest``          in     1                  south   ingest clock, 400 MHz (2.5 ns), asynchronous
+``rst_core_n``          in     1      async       south   core reset, active low
+``rst_ingest_n``        in     1      async       south   ingest reset, active low
+``in_valid``            in     1      clk_ingest  west    beat valid
+``in_data``             in     128    clk_ingest  west    beat
+``in_ready``            out    1      clk_ingest  west    beat accepted when high with ``in_valid``
+``out_valid``           out    1      clk_core    east    band beat valid
+``out_data``            out    128    clk_core    east    band beat
+``out_last``            out    1      clk_core    east    last beat of a band
+``out_ready``           in     1      clk_core    east    band beat accepted when high with ``out_valid``
+``scan_en``             in     1      shift       south   scan shift enable, 0 in functional mode
+``test_mode``           in     1      static      south   1 in scan modes, 0 in functional mode
+``scan_in``             in     8      shift       south   scan chain inputs, chain 0 on ``clk_ingest``
+``scan_out``            out    8      shift       south   scan chain outputs
+``status_busy``         out    1      clk_core    south   work is held anywhere in the block
+``status_error``        out    1      clk_core    south   sticky: a beat or packet was dropped as malformed
+``status_fallback``     out    1      clk_core    south   sticky: a job used the nearest sample (no bracket)
+``status_drop``         out    1      clk_core    south   sticky: a point or a pair was dropped
+``status_point_drops``  out    16     clk_core    south   points dropped since core reset, saturating
+======================  =====  =====  ==========  ======  ==========================================
 
 Both streams follow the usual valid/ready rule. A transfer takes place on a rising edge at which
 valid and ready are both high. Once ``out_valid`` is high, ``out_data`` and ``out_last`` hold until
@@ -190,22 +190,39 @@ so points never attach to a column whose COLUMN beat was lost.
 Errors
 ------
 
-=============================================  ===============================================
-Event                                          Outcome
-=============================================  ===============================================
-beat without START where a packet must start    beat dropped, ``status_error``
-unknown TYPE                                   packet dropped, ``status_error``
-TYPE or INDEX changes inside a packet          partial packet dropped, ``status_error``, the
-                                               beat is taken as a new packet if it has START
-START inside a packet                          partial packet dropped, ``status_error``, the new
-                                               packet starts
-POINT before any COLUMN since a reset          point dropped and counted
-column with fewer than two held samples        its points dropped and counted
-no held sample newer, or older than history    nearest held sample used, ``status_fallback``
-pair for a camera with no FRAME since CALIB    pair dropped, counted in the band header
-pair failing the exact frustum test            pair dropped, counted in the band header
-FRAME for a camera with no CALIB since reset   FRAME ignored
-=============================================  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Outcome
+   * - beat without START where a packet must start
+     - beat dropped, ``status_error``
+   * - unknown TYPE
+     - packet dropped, ``status_error``
+   * - TYPE or INDEX changes inside a packet
+     - partial packet dropped, ``status_error``, and the beat is taken as a new packet if it has START
+   * - START inside a packet
+     - partial packet dropped, ``status_error``, and the new packet starts
+   * - POINT before any COLUMN since a reset or since a dropped COLUMN beat
+     - point dropped and counted
+   * - column with fewer than two held samples
+     - its points dropped and counted
+   * - no held sample newer than the job, or every held sample newer
+     - nearest held sample used, ``status_fallback``
+   * - pair for a camera not yet ready (note 1)
+     - pair dropped, counted in the band header
+   * - pair failing the exact frustum test
+     - pair dropped, counted in the band header
+   * - FRAME for a camera with no CALIB since core reset
+     - FRAME ignored
+
+Note 1: a camera is ready once a FRAME beat for it has been processed after its first CALIB
+packet since core reset. A later CALIB packet leaves it ready, and its new P, tau and near take
+effect at the camera's next FRAME beat.
+
+A beat of TYPE COLUMN that is dropped as malformed has lost a column, so the POINT beats after
+it are dropped until the next valid COLUMN beat, as after a reset.
 
 Shared resources and ordering
 -----------------------------

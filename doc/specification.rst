@@ -31,27 +31,43 @@ Data flow
                                                                                    v
                                    crossbar -> 8 depth units (2 banks each) -> band flush -> out_*
 
-=====================  ==================================================  ==========================
-Unit                   Job                                                 Rate it sustains
-=====================  ==================================================  ==========================
-``ldp_ingest``         64 x 128-bit two-clock FIFO on two 64 x 64 register  one beat per ingest cycle
-                       files, Gray pointers, reset handshake, ``in_ready``
-``ldp_decoder``        packet parsing, IMU and CALIB words, job queue,      one beat per core cycle
-                       16-entry point queue in stream order
-``ldp_pose_history``   48-sample ring and static calibration in the 64 x    one search per job
-                       256 RAM, bracket search
-``ldp_pose_interp``    nlerp, rotation matrix, translation, and the frame   one column job in under
-                       calibration of each FRAME beat                       256 cycles
-``ldp_transform``      p_w = R p_s + T, sector pre-test, band closing,      one point every 16 cycles
-                       pair dispatch, in-flight counts
-``ldp_lane``           projection, two rolling-shutter passes, exact        one pair every 64 cycles
-                       frustum test, cell address and depth
-``ldp_zbuf_xbar``      request registers from the lanes to the depth units  one request per lane
-``ldp_depth_unit``     arbiter and read-modify-write of one camera's two    one grant per cycle
-                       banks, bank clear
-``ldp_band_flush``     drains and clears a closed band onto ``out_*``       one beat per two cycles
-``ldp_status``         status outputs                                       
-=====================  ==================================================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Unit
+     - Job
+     - Rate it sustains
+   * - ``ldp_ingest``
+     - 64 x 128-bit two-clock FIFO on two 64 x 64 register files, Gray pointers, reset handshake, ``in_ready``
+     - one beat per ingest cycle
+   * - ``ldp_decoder``
+     - packet parsing, IMU and CALIB words, job queue, 16-entry point queue in stream order
+     - one beat per core cycle
+   * - ``ldp_pose_history``
+     - 48-sample ring and static calibration in the 64 x 256 RAM, bracket search
+     - one search per job
+   * - ``ldp_pose_interp``
+     - nlerp, rotation matrix, translation, and the frame calibration of each FRAME beat
+     - one column job in under 256 cycles
+   * - ``ldp_transform``
+     - p_w = R p_s + T, sector pre-test, band closing, pair dispatch, in-flight counts
+     - one point every 16 cycles
+   * - ``ldp_lane``
+     - projection, two rolling-shutter passes, exact frustum test, cell address and depth
+     - one pair every 64 cycles
+   * - ``ldp_zbuf_xbar``
+     - request registers from the lanes to the depth units
+     - one request per lane and cycle
+   * - ``ldp_depth_unit``
+     - arbiter and read-modify-write of one camera's two banks, bank clear
+     - one grant per cycle
+   * - ``ldp_band_flush``
+     - drains and clears a closed band onto ``out_*``
+     - one beat per two cycles
+   * - ``ldp_status``
+     - status outputs
+     - one event of each kind per cycle
 
 Frames of reference
 -------------------
