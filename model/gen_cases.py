@@ -567,6 +567,12 @@ def case_malformed():
     for cell in (140, 240, 340):
         stream.cell_centre(0, cell, 6.0)
 
+    # COLUMN without START, whose points are dropped until the next valid COLUMN
+    stream.send([model.column_beat(560, 900) & ~(1 << 127)])
+    stream.send([model.point_beat(f32(6.0), f32(0.5), f32(0.25)), model.point_beat(f32(6.0), f32(-0.5), f32(0.25))])
+    stream.column(13, 900)
+    stream.cell_centre(0, 170, 6.0)
+
     # A column between the wild time and the next valid sample
     stationary(stream, [3_000_000])
     stream.column(12, 2_500_000)
@@ -574,8 +580,9 @@ def case_malformed():
         stream.cell_centre(0, cell, 6.0)
     stream.column(1000, 2_600_000)
     drops = stream.model.counts["packets_dropped"]
-    require(drops == 13, f"malformed: {drops} beats or packets dropped, want 13")
-    require(stream.model.pairs_written == 14, "malformed: pairs lost")
+    require(drops == 14, f"malformed: {drops} beats or packets dropped, want 14")
+    require(stream.model.pairs_written == 15, "malformed: pairs lost")
+    require(stream.model.status_point_drops == 2, "malformed: points after a lost COLUMN were kept")
     return stream
 
 

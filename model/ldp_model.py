@@ -342,6 +342,7 @@ class Model:
                 self.drop_partial()
             elif packet_type != self.packet_type or index != len(self.packet_beats):
                 self.drop_partial()
+                self.drop_beat(packet_type)
                 return
             else:
                 self.packet_beats.append(beat)
@@ -352,6 +353,7 @@ class Model:
         # Start a packet
         if not start or packet_type not in PACKET_BEATS or index != 0:
             self.error_event()
+            self.drop_beat(packet_type)
             return
         self.packet_type = packet_type
         self.packet_beats = [beat]
@@ -363,6 +365,11 @@ class Model:
         if self.packet_type is not None:
             self.drop_partial()
         self.need_column = True
+
+    def drop_beat(self, packet_type):
+        # A lost COLUMN beat would attach the next points to the previous column
+        if packet_type == TYPE_COLUMN:
+            self.need_column = True
 
     def drop_partial(self):
         self.packet_type = None
