@@ -72,17 +72,16 @@ module ldp_ingest_read (
 
   assign clearing = rst | ingest_reset_seen | fifo_clear;
 
-  // Issue a read while the output registers have room
-  logic       head_valid;
-  logic       tail_valid;
+  // Issue a read while the output slots have room
+  logic [1:0] count;
   logic       inflight;
   logic       pop;
   logic       room;
   logic [6:0] read_pointer;
   logic [6:0] read_next;
 
-  assign pop = head_valid & beat_ready;
-  assign room = (~tail_valid & ~(head_valid & inflight)) | pop;
+  assign pop = (count != 2'd0) & beat_ready;
+  assign room = ({1'b0, count} + {2'b00, inflight} <= 3'd1) | (pop & (count + {1'b0, inflight} == 2'd2));
   assign read_enable = ~clearing & (read_pointer != write_seen) & room;
   assign read_address = read_pointer[5:0];
 
@@ -100,46 +99,32 @@ module ldp_ingest_read (
     inflight <= read_enable;
   end
 
-  // Keep two beats in head and tail registers
-  logic [127:0] head_data;
-  logic [127:0] tail_data;
-  logic         head_from_tail;
-  logic         head_from_ram;
-  logic         tail_from_ram;
-
-  assign head_from_tail = pop & tail_valid;
-  assign head_from_ram = inflight & ~tail_valid & (pop | ~head_valid);
-  assign tail_from_ram = inflight & (pop ? tail_valid : head_valid);
+  // Keep the beats in two slots. Slots load only from the register file, so beat_ready steers
+  // the slot index and the count but none of the 256 data enables.
+  logic [127:0] slot_data [2];
+  logic         write_slot;
+  logic         read_slot;
 
   always_ff @(posedge clk) begin
     if (clearing) begin
-      head_valid <= 1'b0;
-      tail_valid <= 1'b0;
-    end else if (pop) begin
-      head_valid <= tail_valid | inflight;
-      tail_valid <= tail_valid & inflight;
+      count <= 2'd0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
     end else begin
-      head_valid <= head_valid | inflight;
-      tail_valid <= tail_valid | (head_valid & inflight);
+      count <= count + {1'b0, inflight} - {1'b0, pop};
+      write_slot <= write_slot ^ inflight;
+      read_slot <= read_slot ^ pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_from_tail) begin
-      head_data <= tail_data;
-    end else if (head_from_ram) begin
-      head_data <= read_data;
+    if (inflight) begin
+      slot_data[write_slot] <= read_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tail_from_ram) begin
-      tail_data <= read_data;
-    end
-  end
-
-  assign beat_valid = head_valid;
-  assign beat_data = head_data;
-  assign busy = (read_pointer != write_seen) | inflight | head_valid;
+  assign beat_valid = count != 2'd0;
+  assign beat_data = slot_data[read_slot];
+  assign busy = (read_pointer != write_seen) | inflight | beat_valid;
 
 endmodule

@@ -135,10 +135,10 @@ module ingest_tb;
       reopen_pending = 1'b0;
       epoch++;
       if (dut.u_write.write_pointer != 7'd0 || dut.u_read.read_pointer != 7'd0 ||
-          dut.u_read.head_valid || dut.u_read.inflight || dut.u_read.fifo_clear) begin
-        fail($sformatf("pointers disagree at reopen: write %0d read %0d head %0d clear %0d",
+          dut.u_read.count != 2'd0 || dut.u_read.inflight || dut.u_read.fifo_clear) begin
+        fail($sformatf("pointers disagree at reopen: write %0d read %0d held %0d clear %0d",
                        dut.u_write.write_pointer, dut.u_read.read_pointer,
-                       dut.u_read.head_valid, dut.u_read.fifo_clear));
+                       dut.u_read.count, dut.u_read.fifo_clear));
       end
     end
 
@@ -177,7 +177,7 @@ module ingest_tb;
       fail("beat_valid during fifo_clear");
     end
 
-    if (dut.u_read.tail_valid && dut.u_read.head_valid && dut.u_read.inflight && !beat_ready) begin
+    if (dut.u_read.count == 2'd2 && dut.u_read.inflight && !beat_ready) begin
       fail("output registers overflow");
     end
 
@@ -376,6 +376,20 @@ module ingest_tb;
     $display("rate: %0d beats in 4000 ingest cycles", accepted_count - start_count);
     if (accepted_count - start_count < 4000) begin
       fail("the FIFO did not take one beat per ingest cycle");
+    end
+    drain();
+
+    // Drain a full FIFO at one beat per core cycle
+    fill();
+    @(negedge clk_core);
+    sink_percent = 100;
+    beat_ready = 1'b1;
+    repeat (2) @(posedge clk_core);
+    start_count = popped_count;
+    repeat (60) @(posedge clk_core);
+    $display("rate: %0d beats popped in 60 core cycles", popped_count - start_count);
+    if (popped_count - start_count < 60) begin
+      fail("the read side did not give one beat per core cycle");
     end
     drain();
   endtask
