@@ -161,11 +161,13 @@ module ldp_decoder
     end
   end
 
-  // Drop points until a valid column after either reset
+  // Drop points until a valid column after either reset or a lost column
   always_ff @(posedge clk) begin
     if (rst) begin
       need_column <= 1'b1;
     end else if (fifo_clear) begin
+      need_column <= 1'b1;
+    end else if (accept & ~take & (beat_type == TYPE_COLUMN)) begin
       need_column <= 1'b1;
     end else if (complete_column) begin
       need_column <= 1'b0;

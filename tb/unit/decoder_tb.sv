@@ -318,6 +318,9 @@ module decoder_tb;
       if (model_in_packet || !first_ok) begin
         error_next = 1'b1;
       end
+      if (!first_ok && kind == TYPE_COLUMN) begin
+        model_need_column = 1'b1;
+      end
       model_in_packet = 1'b0;
       if (first_ok) begin
         model_body[0] = beat[95:0];
