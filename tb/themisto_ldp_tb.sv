@@ -239,6 +239,16 @@ module themisto_ldp_tb;
     return {start, kind, index, body};
   endfunction
 
+  function automatic logic [127:0] imu_beat(int index, logic [31:0] time_stamp);
+    logic [119:0] body;
+    body = '0;
+    if (index == 0) begin
+      body[31:0] = time_stamp;
+      body[63:32] = 32'h3F80_0000;
+    end
+    return make_beat(index == 0, TYPE_IMU, index[3:0], body);
+  endfunction
+
   function automatic logic [127:0] point_beat(int number);
     logic [119:0] body;
     body = '0;
@@ -248,11 +258,11 @@ module themisto_ldp_tb;
     return make_beat(1'b1, TYPE_POINT, 4'd0, body);
   endfunction
 
-  function automatic logic [127:0] column_beat(int column);
+  function automatic logic [127:0] column_beat(int column, logic [31:0] time_stamp = 32'd1000);
     logic [119:0] body;
     body = '0;
     body[15:0] = column;
-    body[63:32] = 32'd1000 + column;
+    body[63:32] = time_stamp;
     return make_beat(1'b1, TYPE_COLUMN, 4'd0, body);
   endfunction
 
@@ -561,10 +571,11 @@ module themisto_ldp_tb;
       accepted_seen <= beats_accepted;
       writes_progress <= writes_seen;
       last_progress_cycle <= core_cycle;
-    end else if ((!source_empty() && !source_pause || expect_queue.size() != 0) &&
-                 core_cycle - last_progress_cycle > PROGRESS_LIMIT) begin
-      fail($sformatf("no progress for %0d cycles: %0d beats unsent, %0d band beats expected, in_ready %0b, out_valid %0b, status_busy %0b",
-                     PROGRESS_LIMIT, source_queue.size(), expect_queue.size(), in_ready, out_valid, status_busy));
+    end else if (source_empty() && expect_queue.size() == 0 || source_pause) begin
+      last_progress_cycle <= core_cycle;
+    end else if (core_cycle - last_progress_cycle > PROGRESS_LIMIT) begin
+      fail($sformatf("no progress for %0d cycles: %0d beats unsent, %0d band beats expected, in_valid %0b, in_ready %0b, out_valid %0b, out_ready %0b, status_busy %0b",
+                     PROGRESS_LIMIT, source_queue.size(), expect_queue.size(), in_valid, in_ready, out_valid, out_ready, status_busy));
       finish_run();
     end
 
@@ -794,13 +805,14 @@ module themisto_ldp_tb;
     return source.meta.exists(key) ? int'(source.meta[key]) : -1;
   endfunction
 
-  // Expected bands of a FLUSH while no pair has been made: eight empty bands
-  task automatic expect_empty_bands();
+  // Expected bands of a FLUSH while no pair has been written: eight empty bands
+  task automatic expect_empty_bands(int drops_low = 0);
     for (int camera = 0; camera < 8; camera++) begin
       logic [127:0] header;
       header = '0;
       header[2:0] = camera;
       header[15:8] = band_number[camera];
+      header[47:32] = camera < 2 ? drops_low : 0;
       expect_queue.push_back({1'b0, header});
       for (int address = 0; address < 128; address++) expect_queue.push_back({address == 127, {128{1'b1}}});
       band_number[camera]++;
@@ -1040,6 +1052,47 @@ module themisto_ldp_tb;
     $display("themisto_ldp_tb: %s: %0d points counted, core cycle %0d", what, status_point_drops, core_cycle);
   endtask
 
+  // An ingest reset while a COLUMN beat waits for room in the point queue. Its job may already
+  // have reached the interpolator, and the next COLUMN must still get its own pose.
+  task automatic column_reset(int queued);
+    string what;
+    what = $sformatf("ingest reset with a COLUMN behind %0d queued points", queued);
+    start_label(what);
+    fresh_start(what);
+
+    // Stall the transform on a second FLUSH, then queue points of a column that has no pose
+    ready_mode = READY_NEVER;
+    push_beat(flush_beat());
+    expect_empty_bands();
+    push_beat(flush_beat());
+    expect_empty_bands();
+    push_beat(column_beat(1, 32'd1500));
+    for (int i = 0; i < queued; i++) push_beat(point_beat(i));
+    push_beat(column_beat(2, 32'd1500));
+    wait_source_empty(what);
+    wait_core(400);
+
+    pulse_reset(RESET_INGEST, reset_random_ns());
+    wait_in_ready(what);
+    ready_mode = READY_ALWAYS;
+
+    // Two samples bracket the next column, whose pairs are then dropped for want of a FRAME
+    for (int index = 0; index < 3; index++) push_beat(imu_beat(index, 32'd1000));
+    for (int index = 0; index < 3; index++) push_beat(imu_beat(index, 32'd3000));
+    push_beat(column_beat(3, 32'd2000));
+    for (int i = 0; i < 20; i++) push_beat(point_beat(i));
+    push_beat(flush_beat());
+    expect_empty_bands(20);
+    wait_source_empty(what);
+    wait_outputs(what);
+    wait_quiet(what);
+    if (status_point_drops > queued)
+      fail($sformatf("%s: status_point_drops %0d, at most the %0d points of the column without a pose", what,
+                     status_point_drops, queued));
+    check_status(what, -1, 0, 1, -1);
+    $display("themisto_ldp_tb: %s: %0d points counted, core cycle %0d", what, status_point_drops, core_cycle);
+  endtask
+
   // First START beat at or after a share of the case that begins a packet other than POINT
   function automatic int packet_boundary(bench_case source, int percent);
     for (int i = source.beats.size() * percent / 100; i < source.beats.size(); i++)
@@ -1213,6 +1266,7 @@ module themisto_ldp_tb;
             phase_reset(reset_kind_t'(kind), 0.15 + 0.4 * step, step == 5);
         for (int kind = 0; kind < 3; kind++) band_reset(reset_kind_t'(kind));
         for (int kind = 0; kind < 3; kind++) fifo_reset(reset_kind_t'(kind));
+        for (int queued = 14; queued <= 18; queued++) column_reset(queued);
       end
       "resets_traffic": begin
         bench_case traffic;
