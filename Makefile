@@ -1,0 +1,107 @@
+# Themisto-LDP build
+
+SHELL := /bin/bash
+FLOW_DIR ?= build/flow
+NUM_CORES ?= 8
+export FLOW_DIR NUM_CORES
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SOURCES := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(RTL_FILES))
+VT_LIST := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
+export VT_LIST
+
+# The platform assigns DONT_USE_CELLS itself, so the flop without a scan twin is barred here
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/themisto_ldp/base
+ORFS_REPORTS := $(FLOW_DIR)/orfs/reports/asap7/themisto_ldp/base
+
+RUN := flow/scripts/run_stage.sh
+STAMPS := $(FLOW_DIR)/stamps
+OPENROAD := openroad -no_init -no_splash -exit
+COMMON := flow/scripts/setup.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+
+.PHONY: all memories synth floorplan place cts route final eco views signoff model test ci-flow clean-flow
+
+all: final
+
+# Memory views
+memories:
+	@$(RUN) memories flow/scripts/memory_setup.tcl -- tclsh flow/scripts/memory_setup.tcl
+
+# Synthesis
+synth: memories
+	@$(RUN) synth $(STAMPS)/memories design.json $(SOURCES) flow/config.mk flow/constraints/func.sdc \
+		flow/scripts/synth_report.tcl -- \
+		bash -c '$(ORFS) clean_synth && $(ORFS) synth && cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v && \
+		cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt && $(OPENROAD) flow/scripts/synth_report.tcl'
+	@cat $(FLOW_DIR)/reports/synth.txt
+
+# Floorplan, macros, power grid and scan swap
+floorplan: synth
+	@$(RUN) floorplan_outline $(STAMPS)/synth $(COMMON) flow/scripts/floorplan.tcl -- \
+		$(OPENROAD) flow/scripts/floorplan.tcl
+	@$(RUN) floorplan_macros $(STAMPS)/floorplan_outline $(COMMON) flow/scripts/macro_place.tcl -- \
+		$(OPENROAD) flow/scripts/macro_place.tcl
+	@$(RUN) floorplan_pdn $(STAMPS)/floorplan_macros $(COMMON) flow/scripts/pdn.tcl -- \
+		$(OPENROAD) flow/scripts/pdn.tcl
+	@$(RUN) floorplan_scan $(STAMPS)/floorplan_pdn $(COMMON) flow/scripts/scan_swap.tcl -- \
+		$(OPENROAD) flow/scripts/scan_swap.tcl
+
+# Placement
+place: floorplan
+	@$(RUN) place_global $(STAMPS)/floorplan_scan $(COMMON) flow/scripts/global_place.tcl -- \
+		$(OPENROAD) flow/scripts/global_place.tcl
+	@$(RUN) place_stitch $(STAMPS)/place_global $(COMMON) flow/scripts/scan_stitch.tcl -- \
+		$(OPENROAD) flow/scripts/scan_stitch.tcl
+	@$(RUN) place_repair $(STAMPS)/place_stitch $(COMMON) flow/scripts/repair_design.tcl -- \
+		$(OPENROAD) flow/scripts/repair_design.tcl
+	@$(RUN) place_detail $(STAMPS)/place_repair $(COMMON) flow/scripts/detail_place.tcl -- \
+		$(OPENROAD) flow/scripts/detail_place.tcl
+
+# Clock tree
+cts: place
+	@$(RUN) cts $(STAMPS)/place_detail $(COMMON) flow/scripts/cts.tcl -- \
+		$(OPENROAD) flow/scripts/cts.tcl
+
+# Routing
+route: cts
+	@$(RUN) route_global $(STAMPS)/cts $(COMMON) flow/scripts/global_route.tcl -- \
+		$(OPENROAD) flow/scripts/global_route.tcl
+	@$(RUN) route_detail $(STAMPS)/route_global $(COMMON) flow/scripts/detail_route.tcl -- \
+		$(OPENROAD) flow/scripts/detail_route.tcl
+
+# Fill and final views
+final: route
+	@$(RUN) final $(STAMPS)/route_detail $(COMMON) flow/scripts/final.tcl -- \
+		$(OPENROAD) flow/scripts/final.tcl
+
+# Scripted ECO on the routed database
+eco: final
+	@$(RUN) eco $(STAMPS)/final $(COMMON) flow/scripts/eco.tcl -- \
+		$(OPENROAD) flow/scripts/eco.tcl
+
+# Hand-off views
+views: final
+	@$(RUN) views $(STAMPS)/final $(COMMON) flow/scripts/views.tcl -- \
+		$(OPENROAD) flow/scripts/views.tcl
+
+# Synthesis through global placement, held to the constraints and the floorplan
+ci-flow: place
+	$(OPENROAD) flow/scripts/ci_checks.tcl
+
+# Full rebuild and sign-off
+signoff:
+	rm -rf $(FLOW_DIR)
+	$(MAKE) final views
+	signoff run signoff/themisto_ldp.toml
+
+model:
+	$(MAKE) -C formal
+
+test:
+	bash .ci/run
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,77 @@
+# Flow set-up for every stage
+
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set memories {fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64}
+set vt_list [expr {[info exists ::env(VT_LIST)] ? $::env(VT_LIST) : "LVT RVT SLVT"}]
+set num_cores [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+set_thread_count $num_cores
+
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message PPL 70
+
+# Read the technology and cell views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_list {
+    read_lef $platform/lef/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
+}
+foreach memory $memories {
+    read_lef build/memories/lef/$memory.lef
+}
+
+# Read Liberty at the slow and fast corners
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach vt $vt_list {
+        foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                          OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                          SEQ_${vt}_${tag}_nldm_220123.lib] {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$file
+        }
+    }
+    foreach memory $memories {
+        read_liberty -corner $corner build/memories/lib/$memory.lib
+    }
+}
+
+# Set the wire models
+proc set_flow_rc {} {
+    source $::platform/setRC.tcl
+
+    # Estimate clock wires on M5, since the tree is routed there and not at the platform's average
+    set_wire_rc -clock -layer M5
+
+    # Give M8 and M9 the extraction rules' resistance, because the platform leaves them at zero
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+}
+
+# Barred cells
+set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+proc bar_cells {} {
+    foreach pattern $::dont_use_patterns {
+        set cells [get_lib_cells -quiet */$pattern]
+        if {[llength $cells]} {
+            set_dont_use $cells
+        }
+    }
+}
+
+proc load_stage {odb} {
+    read_db $::flow_dir/$odb
+    read_sdc $::sdc_file
+    set_flow_rc
+    bar_cells
+}
+
+proc save_stage {odb} {
+    write_db $::flow_dir/$odb
+    puts "saved $::flow_dir/$odb"
+}
+
+# Leave scan_en and test_mode free in the flow, so that the shift paths are timed and repaired
+# at the functional periods together with the functional paths
+set ::scan_free 1
+set sdc_file flow/constraints/func.sdc
