@@ -115,8 +115,9 @@ Run                  What it does                                               
                      reset, and a FLUSH after the last of each kind
 ``resets_phase``     a stream of POINT beats with a reset pin falling 0.15 to 2.15 ns      R8, S4, S5
                      after an ingest edge, for each pin and both, then a reset of each
-                     kind while a FLUSH streams its bands, and a reset of each kind while
-                     60 beats wait in the FIFO behind a band held by ``out_ready`` low
+                     kind while a FLUSH streams its bands, a reset of each kind while
+                     60 beats wait in the FIFO behind a band held by ``out_ready`` low, and
+                     an ingest reset while a COLUMN beat waits for room in the point queue
 ``resets_traffic``   resets in the middle of the ``traffic`` case: core alone and both       S4, S5
                      (at random and at minimum length) followed by the ``short`` case
                      offered through the reset, and the ingest domain alone while filler
@@ -172,3 +173,13 @@ In ``resets_phase`` the FIFO run holds ``out_ready`` low during a FLUSH, so a se
 in the transform, the COLUMN beats behind it fill the job and point queues, and the 40 POINT beats
 behind them stay in the FIFO. A reset must then lose those POINT beats. Had they survived, the
 decoder would drop and count them, since no COLUMN follows the reset.
+
+The last part of ``resets_phase`` stalls the transform in the same way, then sends a COLUMN beat
+that has no pose (no sample is held), 14 to 18 POINT beats and a second COLUMN beat. With the
+point queue full, the decoder can have passed the second COLUMN's job to the interpolator while
+its queue entry still waits. The ingest reset then drops that entry. Two IMU samples, a third
+COLUMN beat that they bracket, 20 POINT beats and a FLUSH follow. The third column must get its
+own pose, so its 20 points make pairs for cameras 0 and 1, which are dropped because no FRAME
+has made those cameras ready, and both band headers must count 20 dropped pairs. A pose left
+over from the lost COLUMN would instead drop the points themselves, and would keep
+``status_busy`` high.
