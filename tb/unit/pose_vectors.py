@@ -174,6 +174,11 @@ def directed(stream):
     for offset in (0, 1, 250, 500, 999):
         stream.column(base + offset)
 
+    # A dot product of exactly -0, which keeps qb as it is
+    stream.sample(base + 1100, [bits(1.0), 0, 0, 0], [bits(1.0)] * 3)
+    stream.sample(base + 1200, [0x8000_0000, bits(-1.0), bits(-1.0), bits(-1.0)], [bits(2.0)] * 3)
+    stream.column(base + 1150)
+
     # FRAME with calibration, in and out of the history
     for camera in (0, 5, 7):
         stream.random_calib(camera)
