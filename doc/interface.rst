@@ -39,8 +39,9 @@ valid and ready are both high. Once ``out_valid`` is high, ``out_data`` and ``ou
 the transfer. ``in_valid`` may be raised and lowered freely by the source.
 
 The port timing budgets count from the mean clock arrival at the block's registers. The ingest
-stream has 1.1 ns of input and output delay, the band stream 0.5 ns toward the fusion fabric, and
-the status ports 40% of the core period.
+stream has 1.1 ns of input and output delay. The band stream has 0.5 ns of output delay toward the
+fusion fabric, and ``out_ready`` 0.5 ns of input delay from it. The status ports have 40% of the
+core period.
 
 Beats and packets
 -----------------
@@ -69,7 +70,12 @@ TYPE  Packet   Beats  Body
 ====  =======  =====  =========================================================
 
 Types 0 and 7 are unknown. An IMU sample carries the sample time and the pose of the sensor
-frame in the pose frame, as a quaternion (w, x, y, z) and a translation (m).
+frame in the pose frame, as a quaternion (w, x, y, z) and a translation (m). The sensor frame is
+the lidar's own frame, which is fixed to the vehicle body, and the cameras' calibration is given
+in it. The pose frame must be a local frame that the source re-centres, so that every translation
+stays within 1 km of its origin. At that range a binary32 translation resolves 61 um, which keeps
+the velocity and projection errors far below a pixel, whereas a map frame (UTM, about 5,000 km)
+would resolve only 0.5 m.
 
 =====  ================  ================  ================
 Beat   [31:0]            [63:32]           [95:64]
@@ -80,7 +86,8 @@ Beat   [31:0]            [63:32]           [95:64]
 =====  ================  ================  ================
 
 A CALIB packet carries the camera's band geometry on beat 0 and its projection matrix P (3 x 4,
-row major, mapping a point in the vehicle frame to homogeneous pixel coordinates) on beats 1 to 4.
+row major, mapping a point in the sensor frame to homogeneous pixel coordinates) on beats 1 to 4.
+The source folds the camera's intrinsics and its extrinsics relative to the lidar into P.
 
 =====  ==============================================================================
 Beat   Body
@@ -145,6 +152,10 @@ With the default ``LANES = 3`` the block retires 3 pairs every 64 core cycles (4
 1,000 cycles, 37.5 M pairs/s), or 18.75 M points/s when every point falls in two sectors. The
 ingest stream accepts one beat per ingest cycle while the 64-beat FIFO has room.
 
+The rate holds while each column brings at least as many pairs as the lanes take during one
+COLUMN job of the pose interpolator (under 256 cycles, so 12 pairs at three lanes and 16 at four)
+and FRAME beats are rare. Shorter columns leave the lanes waiting for the column pose.
+
 Status
 ------
 
@@ -174,7 +185,10 @@ handshake that clears the FIFO.
 
 ``in_ready`` falls within the ingest cycle in which ``rst_ingest_n`` falls, since it is gated
 directly by the ingest reset synchronizer, so no transfer completes at any ingest edge after the
-pin falls. When ``rst_core_n`` falls alone, ``in_ready`` falls on an ingest clock edge at most 3
+pin falls. That path is asynchronous, so a pin that falls less than 0.3 ns before an ingest edge
+leaves the transfer at that edge undefined for the source. The SoC's reset controller should
+therefore assert ``rst_ingest_n`` just after a rising edge of ``clk_ingest``, as it does for the
+source's own reset. When ``rst_core_n`` falls alone, ``in_ready`` falls on an ingest clock edge at most 3
 ingest cycles later, so it never changes inside the source's setup window. A beat accepted in
 those cycles is discarded with the FIFO. After either reset, ``in_ready`` stays low until both
 sides of the FIFO have left reset and been cleared, and after core reset until the bank clear

@@ -91,7 +91,10 @@ A point p_w then lands at p_c = K p_w + o - d v in homogeneous coordinates, wher
 row at which it is exposed. The row is not known before the projection, so each lane first
 projects at the frame start (v = 0) and then refines twice, each time with the row that the
 previous projection gave. The vehicle rotation during one frame's readout is neglected, and its
-translation is taken as linear at V_f.
+translation is taken as linear at V_f. At a yaw rate of 0.5 rad/s, a readout of 30 ms and a
+focal length of 1,000 pixels, the neglected rotation moves the last rows by up to 15 pixels, about
+one cell at k = 4. A rotation term would need nine more values in each calibration slot, and the
+calibration RAM is full.
 
 Time differences
 ----------------
@@ -351,7 +354,9 @@ Scan and clock gating
 ---------------------
 
 Every functional flop is a scan flop (SDFH, whose only output is QN, so the chains invert). The
-reset synchronizers are the only flops that are not scanned. There are eight chains: chain 0
+flops of the synchronizers (``ldp_reset_sync`` and ``ldp_sync_bit``) are the only ones that are
+not scanned: the two reset synchronizers, the 14 Gray pointer bits and the copies of the resets,
+the clear handshake and the bank clear. There are eight chains: chain 0
 holds the ``clk_ingest`` flops and chains 1 to 7 the ``clk_core`` flops, balanced within 10%. No
 chain crosses a clock domain, so none needs a lockup latch, and no chain ends on a synchronizer's
 first stage. The flow swaps the flops after the floorplan and stitches the chains by location
@@ -380,7 +385,8 @@ The core rate follows the LPDDR5X-6400 controller of the SoC. Signals cross betw
 only through these paths, each bounded by a maximum delay of one core period:
 
 * the FIFO's Gray-coded write and read pointers, through two-stage synchronizers,
-* the reset copies and the FIFO clear handshake, through two-stage synchronizers,
+* the reset copies, the FIFO clear handshake and the end of the bank clear (which opens
+  ``in_ready``), through two-stage synchronizers,
 * the FIFO words, written on ``clk_ingest`` and read on ``clk_core`` from the register file
   only after the write pointer that covers them has passed its synchronizer.
 
