@@ -65,26 +65,35 @@ module fourstate_tb;
   int unsigned checks;
   int unsigned bands;
 
-  task automatic expect_known(string name, logic [15:0] value);
+  string       output_name [8] = '{"in_ready", "out_valid", "out_last", "status_busy", "status_error",
+                                    "status_fallback", "status_drop", "status_point_drops"};
+  int unsigned unknown_count [8];
+  longint      first_unknown [8];
+  longint      last_unknown [8];
+
+  task automatic expect_known(int index, logic [15:0] value);
     if ($isunknown(value)) begin
       errors++;
-      if (errors <= 20) begin
-        $display("ERROR %0t ps: %s is %b after reset", $time, name, value);
+      if (unknown_count[index] == 0) begin
+        first_unknown[index] = $time;
+        $display("ERROR %0t ps: %s is %b after reset", $time, output_name[index], value);
       end
+      unknown_count[index]++;
+      last_unknown[index] = $time;
     end
   endtask
 
   always @(posedge clk_core or posedge clk_ingest) begin
     if (checking) begin
       checks++;
-      expect_known("in_ready", {15'd0, in_ready});
-      expect_known("out_valid", {15'd0, out_valid});
-      expect_known("out_last", {15'd0, out_last});
-      expect_known("status_busy", {15'd0, status_busy});
-      expect_known("status_error", {15'd0, status_error});
-      expect_known("status_fallback", {15'd0, status_fallback});
-      expect_known("status_drop", {15'd0, status_drop});
-      expect_known("status_point_drops", status_point_drops);
+      expect_known(0, {15'd0, in_ready});
+      expect_known(1, {15'd0, out_valid});
+      expect_known(2, {15'd0, out_last});
+      expect_known(3, {15'd0, status_busy});
+      expect_known(4, {15'd0, status_error});
+      expect_known(5, {15'd0, status_fallback});
+      expect_known(6, {15'd0, status_drop});
+      expect_known(7, status_point_drops);
     end
   end
 
@@ -213,8 +222,17 @@ module fourstate_tb;
     if (bands != 8 || status_busy !== 1'b0) begin
       errors++;
       $display("ERROR %0t ps: expected 8 bands and an idle block", $time);
+      $display("  busy: ingest %b decoder %b history %b interp %b transform %b flush %b bank clear done %b",
+               dut.ingest_busy, dut.decoder_busy, dut.history_busy, dut.interp_busy,
+               dut.transform_busy, dut.flush_busy, dut.bank_clear_done);
     end
 
+    for (int index = 0; index < 8; index++) begin
+      if (unknown_count[index] != 0) begin
+        $display("fourstate: %s unknown at %0d edges, from %0t ps to %0t ps", output_name[index],
+                 unknown_count[index], first_unknown[index], last_unknown[index]);
+      end
+    end
     $display("fourstate: %0d edges checked, %0d errors", checks, errors);
     if (errors == 0) begin
       $display("FOURSTATE PASS");
