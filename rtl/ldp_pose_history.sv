@@ -135,6 +135,9 @@ module ldp_pose_history
     if (rst) begin
       state <= IDLE;
       result_valid <= 1'b0;
+      result_ok <= 1'b0;
+      result_fallback <= 1'b0;
+      result_same <= 1'b0;
     end else begin
       result_valid <= 1'b0;
       case (state)

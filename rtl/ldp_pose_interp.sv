@@ -52,6 +52,7 @@ module ldp_pose_interp
 );
 
   localparam int REGISTERS = GENERAL_REGISTERS;
+  localparam int INDEX_W = $clog2(REGISTERS);
   localparam int MUL_STAGES = FP_MUL_LATENCY + 1;
   localparam int ADD_STAGES = FP_ADD_LATENCY + 1;
   localparam int CVT_STAGES = FP_CVT_LATENCY + 1;
@@ -171,8 +172,10 @@ module ldp_pose_interp
     end else begin
       case (state)
         IDLE: begin
-          if (start) begin
-            state <= (queue_head.frame && !queue_head.calibrated) ? FINISH : SEARCH;
+          if (start && queue_head.frame && !queue_head.calibrated) begin
+            state <= FINISH;
+          end else if (start) begin
+            state <= SEARCH;
           end
         end
         SEARCH: begin
@@ -181,8 +184,10 @@ module ldp_pose_interp
           end
         end
         WAIT_RESULT: begin
-          if (result_valid) begin
-            state <= result_ok ? RUN : FINISH;
+          if (result_valid && result_ok) begin
+            state <= RUN;
+          end else if (result_valid) begin
+            state <= FINISH;
           end
         end
         RUN: begin
@@ -252,36 +257,32 @@ module ldp_pose_interp
   logic                 pending_sign;
   logic [FP_SEED_LATENCY-1:0] seed_settling;
 
-  function automatic logic source_pending(input logic [5:0] code);
-    logic busy_source;
-    busy_source = 1'b0;
-    if (code < 6'(REGISTERS)) begin
-      busy_source = pending_general[code[4:0]];
-    end else if (code >= CODE_POSE && code < CODE_POSE + 6'd12) begin
-      busy_source = pending_pose[4'(code - CODE_POSE)];
-    end else if (code == CODE_DA) begin
-      busy_source = pending_da;
-    end else if (code == CODE_Z) begin
-      busy_source = pending_z;
-    end else if (code == CODE_S0) begin
-      busy_source = pending_z | (|seed_settling);
-    end
-    return busy_source;
-  endfunction
+  // Busy flag of every operand code
+  logic [63:0] pending_code;
+
+  always_comb begin
+    pending_code = '0;
+    pending_code[REGISTERS-1:0] = pending_general;
+    pending_code[CODE_POSE +: 12] = pending_pose;
+    pending_code[CODE_DA] = pending_da;
+    pending_code[CODE_Z] = pending_z;
+    pending_code[CODE_S0] = pending_z | (|seed_settling);
+  end
 
   assign drained = !(|pending_general) & !(|pending_pose) & !pending_da & !pending_z & !pending_sign;
 
   // Hold the instruction while any part of it must wait
-  logic mul_wait;
-  logic add_wait;
+  logic uses_buses;
+  logic operand_wait;
   logic control_wait;
+  logic mul_issue;
+  logic add_issue;
   logic write_issue;
 
-  assign mul_wait = instruction.mul_enable
-                  & (source_pending(instruction.mul_source_a) | source_pending(instruction.mul_source_b));
-  assign add_wait = instruction.add_enable
-                  & (source_pending(instruction.add_source_a) | source_pending(instruction.add_source_b)
-                     | (instruction.add_flip_a & pending_sign));
+  assign uses_buses = (instruction.unit != UNIT_NONE) | (instruction.control == CONTROL_WRITE);
+  assign operand_wait = uses_buses
+                      & (pending_code[instruction.source_x] | pending_code[instruction.source_y]
+                         | (instruction.flip_x & pending_sign));
 
   always_comb begin
     control_wait = 1'b0;
@@ -291,8 +292,7 @@ module ldp_pose_interp
         control_wait = !(calib_requested & result_valid);
       end
       CONTROL_WRITE: begin
-        control_wait = source_pending(instruction.mul_source_a) | source_pending(instruction.mul_source_b)
-                     | (calib_wr_valid & !calib_wr_accept);
+        control_wait = calib_wr_valid & !calib_wr_accept;
       end
       CONTROL_END_COLUMN: begin
         control_wait = !job_is_frame;
@@ -308,7 +308,9 @@ module ldp_pose_interp
     endcase
   end
 
-  assign issue = (state == RUN) & !mul_wait & !add_wait & !control_wait;
+  assign issue = (state == RUN) & !operand_wait & !control_wait;
+  assign mul_issue = issue & (instruction.unit == UNIT_MUL);
+  assign add_issue = issue & (instruction.unit == UNIT_ADD);
   assign write_issue = issue & (instruction.control == CONTROL_WRITE);
 
   // Register file and operand sources
@@ -330,96 +332,84 @@ module ldp_pose_interp
     return code < 6'(REGISTERS);
   endfunction
 
-  // Each port decodes only the sources that the program gives it
-  logic [31:0] mul_a_value;
-  logic [31:0] mul_b_value;
-  logic [31:0] add_a_value;
-  logic [31:0] add_b_value;
+  // Each bus decodes only the sources that the program gives it
+  logic [31:0] bus_x;
+  logic [31:0] bus_y;
 
   always_comb begin
     logic [5:0] code;
-    code = instruction.mul_source_a;
-    mul_a_value = '0;
+    code = instruction.source_x;
+    bus_x = '0;
     if (is_general(code)) begin
-      mul_a_value = general[code[4:0]];
+      bus_x = general[code[INDEX_W-1:0]];
     end else if (code[5:3] == CODE_WORD_A[5:3]) begin
-      mul_a_value = field_a[code[2:0]];
+      bus_x = field_a[code[2:0]];
     end else if (code[5:3] == CODE_WORD_B[5:3]) begin
-      mul_a_value = field_b[code[2:0]];
+      bus_x = field_b[code[2:0]];
     end else if (code == CODE_DA) begin
-      mul_a_value = value_da;
+      bus_x = value_da;
     end else if (code == CODE_Z) begin
-      mul_a_value = value_z;
+      bus_x = value_z;
     end else if (code == CODE_S0) begin
-      mul_a_value = value_s0;
-    end
-  end
-
-  always_comb begin
-    logic [5:0] code;
-    code = instruction.mul_source_b;
-    mul_b_value = '0;
-    if (is_general(code)) begin
-      mul_b_value = general[code[4:0]];
-    end else if (code[5:3] == CODE_WORD_B[5:3]) begin
-      mul_b_value = field_b[code[2:0]];
-    end else if (code >= CODE_POSE && code < CODE_POSE + 6'd12) begin
-      mul_b_value = tail[4'(code - CODE_POSE)];
-    end else if (code == CODE_S0) begin
-      mul_b_value = value_s0;
-    end else if (code == CODE_TWO) begin
-      mul_b_value = FP_TWO;
-    end
-  end
-
-  always_comb begin
-    logic [5:0] code;
-    code = instruction.add_source_a;
-    add_a_value = '0;
-    if (is_general(code)) begin
-      add_a_value = general[code[4:0]];
-    end else if (code[5:3] == CODE_WORD_A[5:3]) begin
-      add_a_value = field_a[code[2:0]];
-    end else if (code[5:3] == CODE_WORD_B[5:3]) begin
-      add_a_value = field_b[code[2:0]];
+      bus_x = value_s0;
     end else if (code == CODE_ONE) begin
-      add_a_value = FP_ONE;
+      bus_x = FP_ONE;
     end else if (code == CODE_TWO) begin
-      add_a_value = FP_TWO;
+      bus_x = FP_TWO;
     end
   end
 
   always_comb begin
     logic [5:0] code;
-    code = instruction.add_source_b;
-    add_b_value = '0;
+    code = instruction.source_y;
+    bus_y = '0;
     if (is_general(code)) begin
-      add_b_value = general[code[4:0]];
+      bus_y = general[code[INDEX_W-1:0]];
     end else if (code[5:3] == CODE_WORD_A[5:3]) begin
-      add_b_value = field_a[code[2:0]];
+      bus_y = field_a[code[2:0]];
+    end else if (code[5:3] == CODE_WORD_B[5:3]) begin
+      bus_y = field_b[code[2:0]];
+    end else if (code >= CODE_POSE && code < CODE_POSE + 6'd12) begin
+      bus_y = tail[4'(code - CODE_POSE)];
+    end else if (code == CODE_S0) begin
+      bus_y = value_s0;
+    end else if (code == CODE_TWO) begin
+      bus_y = FP_TWO;
     end
   end
 
-  // Issue into the units
+  // Issue into the units, each operand pair on its own clock gate
   logic [31:0] mul_a;
   logic [31:0] mul_b;
   logic [31:0] add_a;
   logic [31:0] add_b;
   logic [31:0] convert_in;
   logic        flip;
+  logic        mul_operand_clock;
+  logic        add_operand_clock;
 
-  always_ff @(posedge gclk) begin
-    if (issue && instruction.mul_enable) begin
-      mul_a <= mul_a_value;
-      mul_b <= mul_b_value;
-    end
+  ldp_clock_gate u_mul_operand_gate (
+    .clk     (gclk),
+    .enable  (mul_issue),
+    .scan_en (scan_en),
+    .gclk    (mul_operand_clock)
+  );
+
+  always_ff @(posedge mul_operand_clock) begin
+    mul_a <= bus_x;
+    mul_b <= bus_y;
   end
 
-  always_ff @(posedge gclk) begin
-    if (issue && instruction.add_enable) begin
-      add_a <= {add_a_value[31] ^ (instruction.add_flip_a & flip), add_a_value[30:0]};
-      add_b <= {add_b_value[31] ^ instruction.add_negate_b, add_b_value[30:0]};
-    end
+  ldp_clock_gate u_add_operand_gate (
+    .clk     (gclk),
+    .enable  (add_issue),
+    .scan_en (scan_en),
+    .gclk    (add_operand_clock)
+  );
+
+  always_ff @(posedge add_operand_clock) begin
+    add_a <= {bus_x[31] ^ (instruction.flip_x & flip), bus_x[30:0]};
+    add_b <= {bus_y[31] ^ instruction.negate_y, bus_y[30:0]};
   end
 
   // Form time differences as 32-bit modular integers
@@ -441,19 +431,18 @@ module ldp_pose_interp
   always_ff @(posedge gclk) begin
     if (rst) begin
       for (int stage = 0; stage < MUL_STAGES; stage++) begin
-        mul_tag[stage].valid <= 1'b0;
+        mul_tag[stage] <= '0;
       end
       for (int stage = 0; stage < ADD_STAGES; stage++) begin
-        add_tag[stage].valid <= 1'b0;
+        add_tag[stage] <= '0;
       end
       for (int stage = 0; stage < CVT_STAGES; stage++) begin
-        convert_tag[stage].valid <= 1'b0;
+        convert_tag[stage] <= '0;
       end
     end else begin
-      mul_tag[0] <= '{issue & instruction.mul_enable, instruction.mul_dest, instruction.mul_zero_if_same};
-      add_tag[0] <= '{issue & instruction.add_enable, instruction.add_dest, instruction.add_capture_sign};
-      convert_tag[0] <= '{issue & instruction.convert_enable,
-                          instruction.convert_select ? CODE_Z : CODE_DA, 1'b0};
+      mul_tag[0] <= '{mul_issue, instruction.dest, instruction.special};
+      add_tag[0] <= '{add_issue, instruction.dest, instruction.special};
+      convert_tag[0] <= '{issue & instruction.convert_enable, instruction.convert_select ? CODE_Z : CODE_DA, 1'b0};
       for (int stage = 1; stage < MUL_STAGES; stage++) begin
         mul_tag[stage] <= mul_tag[stage-1];
       end
@@ -511,40 +500,55 @@ module ldp_pose_interp
   // A job whose samples are the same sample takes w = +0 and V = 0
   assign mul_value = (mul_done.special & same) ? 32'd0 : mul_result;
 
+  // Gate the clock of each register, since each is written only a few times per job
   for (genvar register = 0; register < REGISTERS; register++) begin : g_general
     logic from_mul;
     logic from_add;
+    logic register_clock;
 
     assign from_mul = GENERAL_FROM_MUL[register] & mul_done.valid & (mul_done.dest == 6'(register));
     assign from_add = GENERAL_FROM_ADD[register] & add_done.valid & (add_done.dest == 6'(register));
 
-    always_ff @(posedge gclk) begin
-      if (from_mul) begin
-        general[register] <= mul_value;
-      end else if (from_add) begin
-        general[register] <= add_result;
-      end
+    ldp_clock_gate u_gate (
+      .clk     (gclk),
+      .enable  (from_mul | from_add),
+      .scan_en (scan_en),
+      .gclk    (register_clock)
+    );
+
+    logic [31:0] stored;
+
+    always_ff @(posedge register_clock) begin
+      stored <= from_mul ? mul_value : add_result;
     end
+
+    assign general[register] = stored;
   end
 
   for (genvar entry = 0; entry < 12; entry++) begin : g_tail
     logic written;
+    logic entry_clock;
 
     if (POSE_FROM_MUL[entry]) begin : g_from_mul
       assign written = mul_done.valid & (mul_done.dest == CODE_POSE + 6'(entry));
-      always_ff @(posedge gclk) begin
-        if (written) begin
-          tail[entry] <= mul_value;
-        end
-      end
     end else begin : g_from_add
       assign written = add_done.valid & (add_done.dest == CODE_POSE + 6'(entry));
-      always_ff @(posedge gclk) begin
-        if (written) begin
-          tail[entry] <= add_result;
-        end
-      end
     end
+
+    ldp_clock_gate u_gate (
+      .clk     (gclk),
+      .enable  (written),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    logic [31:0] stored;
+
+    always_ff @(posedge entry_clock) begin
+      stored <= POSE_FROM_MUL[entry] ? mul_value : add_result;
+    end
+
+    assign tail[entry] = stored;
   end
 
   always_ff @(posedge gclk) begin
@@ -589,29 +593,26 @@ module ldp_pose_interp
   logic [REGISTERS-1:0] clear_general;
   logic [11:0]          set_pose;
   logic [11:0]          clear_pose;
+  logic                 arithmetic_issue;
+
+  assign arithmetic_issue = mul_issue | add_issue;
 
   always_comb begin
     set_general = '0;
     clear_general = '0;
     set_pose = '0;
     clear_pose = '0;
-    if (issue && instruction.mul_enable && is_general(instruction.mul_dest)) begin
-      set_general[instruction.mul_dest[4:0]] = 1'b1;
-    end
-    if (issue && instruction.add_enable && is_general(instruction.add_dest)) begin
-      set_general[instruction.add_dest[4:0]] = 1'b1;
+    if (arithmetic_issue && is_general(instruction.dest)) begin
+      set_general[instruction.dest[INDEX_W-1:0]] = 1'b1;
     end
     if (mul_done.valid && is_general(mul_done.dest)) begin
-      clear_general[mul_done.dest[4:0]] = 1'b1;
+      clear_general[mul_done.dest[INDEX_W-1:0]] = 1'b1;
     end
     if (add_done.valid && is_general(add_done.dest)) begin
-      clear_general[add_done.dest[4:0]] = 1'b1;
+      clear_general[add_done.dest[INDEX_W-1:0]] = 1'b1;
     end
     for (int entry = 0; entry < 12; entry++) begin
-      if (issue && instruction.mul_enable && instruction.mul_dest == CODE_POSE + 6'(entry)) begin
-        set_pose[entry] = 1'b1;
-      end
-      if (issue && instruction.add_enable && instruction.add_dest == CODE_POSE + 6'(entry)) begin
+      if (arithmetic_issue && instruction.dest == CODE_POSE + 6'(entry)) begin
         set_pose[entry] = 1'b1;
       end
       if (mul_done.valid && mul_done.dest == CODE_POSE + 6'(entry)) begin
@@ -639,12 +640,12 @@ module ldp_pose_interp
         pending_da <= 1'b0;
       end
       if ((issue && instruction.convert_enable && instruction.convert_select)
-          || (issue && instruction.add_enable && instruction.add_dest == CODE_Z)) begin
+          || (add_issue && instruction.dest == CODE_Z)) begin
         pending_z <= 1'b1;
       end else if (z_from_convert || z_from_add) begin
         pending_z <= 1'b0;
       end
-      if (issue && instruction.add_enable && instruction.add_capture_sign) begin
+      if (add_issue && instruction.special) begin
         pending_sign <= 1'b1;
       end else if (add_done.valid && add_done.special) begin
         pending_sign <= 1'b0;
@@ -665,8 +666,8 @@ module ldp_pose_interp
 
   always_ff @(posedge gclk) begin
     if (write_issue) begin
-      calib_wr_address <= {job_camera_held, job_slot, instruction.write_word};
-      calib_wr_data <= {mul_b_value, mul_a_value};
+      calib_wr_address <= {job_camera_held, job_slot, instruction.dest[2:0]};
+      calib_wr_data <= {bus_y, bus_x};
     end
   end
 
@@ -679,9 +680,18 @@ module ldp_pose_interp
   assign finish_frame = (state == FINISH) & job_is_frame;
   assign move_to_head = (finish_column & (!head_full | pose_ready)) | (pose_ready & head_full & tail_full);
 
-  always_ff @(posedge gclk) begin
-    if (move_to_head) begin
-      head <= tail;
+  logic head_clock;
+
+  ldp_clock_gate u_head_gate (
+    .clk     (gclk),
+    .enable  (move_to_head),
+    .scan_en (scan_en),
+    .gclk    (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    for (int entry = 0; entry < 12; entry++) begin
+      head[entry] <= tail[entry];
     end
   end
 

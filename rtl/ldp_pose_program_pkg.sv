@@ -15,6 +15,11 @@ package ldp_pose_program_pkg;
   localparam logic [5:0] CODE_WORD_B = 6'd56;
   localparam logic [5:0] CODE_NONE = 6'd63;
 
+  // Units
+  localparam logic [1:0] UNIT_NONE = 2'd0;
+  localparam logic [1:0] UNIT_MUL = 2'd1;
+  localparam logic [1:0] UNIT_ADD = 2'd2;
+
   // Control operations
   localparam logic [2:0] CONTROL_NONE = 3'd0;
   localparam logic [2:0] CONTROL_CALIB = 3'd1;
@@ -26,28 +31,22 @@ package ldp_pose_program_pkg;
   localparam logic [11:0] POSE_FROM_MUL = 12'b000011101110;
 
   // Register file and the units that write each register
-  localparam int GENERAL_REGISTERS = 17;
-  localparam logic [16:0] GENERAL_FROM_MUL = 17'b11101111111111111;
-  localparam logic [16:0] GENERAL_FROM_ADD = 17'b01011100011111011;
+  localparam int GENERAL_REGISTERS = 16;
+  localparam logic [15:0] GENERAL_FROM_MUL = 16'b1011111111111111;
+  localparam logic [15:0] GENERAL_FROM_ADD = 16'b0111110011101111;
 
-  localparam int PROGRAM_LENGTH = 132;
+  localparam int PROGRAM_LENGTH = 179;
   localparam int PROGRAM_ADDRESS_WIDTH = 8;
 
   typedef struct packed {
     logic [2:0] control;
-    logic [2:0] write_word;
-    logic       mul_enable;
-    logic [5:0] mul_source_a;
-    logic [5:0] mul_source_b;
-    logic [5:0] mul_dest;
-    logic       mul_zero_if_same;
-    logic       add_enable;
-    logic [5:0] add_source_a;
-    logic       add_flip_a;
-    logic [5:0] add_source_b;
-    logic       add_negate_b;
-    logic [5:0] add_dest;
-    logic       add_capture_sign;
+    logic [1:0] unit;
+    logic [5:0] source_x;
+    logic [5:0] source_y;
+    logic [5:0] dest;
+    logic       flip_x;
+    logic       negate_y;
+    logic       special;
     logic       convert_enable;
     logic       convert_select;
   } instruction_t;
@@ -55,8 +54,7 @@ package ldp_pose_program_pkg;
   function automatic instruction_t program_word(input logic [7:0] address);
     instruction_t word;
     word = '0;
-    word.mul_dest = CODE_NONE;
-    word.add_dest = CODE_NONE;
+    word.dest = CODE_NONE;
     case (address)
       8'd0: begin
         word.convert_enable = 1'd1;
@@ -66,978 +64,1073 @@ package ldp_pose_program_pkg;
         word.convert_enable = 1'd1;
       end
       8'd2: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd28;
-        word.mul_source_b = 6'd29;
-        word.mul_dest = 6'd0;
+        word.unit = 2'd1;
+        word.source_x = 6'd28;
+        word.source_y = 6'd29;
+        word.dest = 6'd0;
       end
       8'd3: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd49;
-        word.mul_source_b = 6'd57;
-        word.mul_dest = 6'd1;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd31;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd0;
+        word.unit = 2'd1;
+        word.source_x = 6'd49;
+        word.source_y = 6'd57;
+        word.dest = 6'd1;
       end
       8'd4: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd50;
-        word.mul_source_b = 6'd58;
-        word.mul_dest = 6'd2;
+        word.unit = 2'd1;
+        word.source_x = 6'd50;
+        word.source_y = 6'd58;
+        word.dest = 6'd2;
       end
       8'd5: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd29;
-        word.mul_dest = 6'd0;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd1;
-        word.add_source_b = 6'd2;
-        word.add_dest = 6'd1;
+        word.unit = 2'd2;
+        word.source_x = 6'd31;
+        word.dest = 6'd0;
+        word.negate_y = 1'd1;
       end
       8'd6: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd51;
-        word.mul_source_b = 6'd59;
-        word.mul_dest = 6'd2;
+        word.unit = 2'd1;
+        word.source_x = 6'd51;
+        word.source_y = 6'd59;
+        word.dest = 6'd3;
       end
       8'd7: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd28;
-        word.mul_dest = 6'd3;
+        word.unit = 2'd2;
+        word.source_x = 6'd1;
+        word.source_y = 6'd2;
+        word.dest = 6'd1;
       end
       8'd8: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd52;
-        word.mul_source_b = 6'd60;
-        word.mul_dest = 6'd2;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd1;
-        word.add_source_b = 6'd2;
-        word.add_dest = 6'd1;
+        word.unit = 2'd1;
+        word.source_x = 6'd29;
+        word.dest = 6'd0;
       end
       8'd9: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd31;
-        word.add_source_b = 6'd3;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd3;
+        word.unit = 2'd1;
+        word.source_x = 6'd52;
+        word.source_y = 6'd60;
+        word.dest = 6'd2;
       end
       8'd10: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd1;
-        word.add_source_b = 6'd2;
-        word.add_capture_sign = 1'd1;
+        word.unit = 2'd2;
+        word.source_x = 6'd1;
+        word.source_y = 6'd3;
+        word.dest = 6'd1;
       end
       8'd11: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_b = 6'd3;
-        word.mul_dest = 6'd0;
+        word.unit = 2'd1;
+        word.source_x = 6'd28;
+        word.dest = 6'd3;
       end
       8'd12: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd57;
-        word.add_flip_a = 1'd1;
-        word.add_source_b = 6'd49;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd1;
+        word.unit = 2'd2;
+        word.source_x = 6'd1;
+        word.source_y = 6'd2;
+        word.special = 1'd1;
       end
       8'd13: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd58;
-        word.add_flip_a = 1'd1;
-        word.add_source_b = 6'd50;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd3;
+        word.unit = 2'd2;
+        word.source_x = 6'd31;
+        word.source_y = 6'd3;
+        word.dest = 6'd1;
+        word.negate_y = 1'd1;
       end
       8'd14: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd27;
-        word.mul_dest = 6'd2;
-        word.mul_zero_if_same = 1'd1;
+        word.unit = 2'd2;
+        word.source_x = 6'd57;
+        word.source_y = 6'd49;
+        word.dest = 6'd2;
+        word.flip_x = 1'd1;
+        word.negate_y = 1'd1;
       end
       8'd15: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd59;
-        word.add_flip_a = 1'd1;
-        word.add_source_b = 6'd51;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd4;
+        word.unit = 2'd2;
+        word.source_x = 6'd58;
+        word.source_y = 6'd50;
+        word.dest = 6'd3;
+        word.flip_x = 1'd1;
+        word.negate_y = 1'd1;
       end
       8'd16: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd2;
-        word.mul_source_b = 6'd1;
-        word.mul_dest = 6'd1;
+        word.unit = 2'd1;
+        word.source_y = 6'd1;
+        word.dest = 6'd0;
       end
       8'd17: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd2;
-        word.mul_source_b = 6'd3;
-        word.mul_dest = 6'd3;
+        word.unit = 2'd2;
+        word.source_x = 6'd59;
+        word.source_y = 6'd51;
+        word.dest = 6'd1;
+        word.flip_x = 1'd1;
+        word.negate_y = 1'd1;
       end
       8'd18: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd2;
-        word.mul_source_b = 6'd4;
-        word.mul_dest = 6'd4;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd60;
-        word.add_flip_a = 1'd1;
-        word.add_source_b = 6'd52;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd5;
+        word.unit = 2'd1;
+        word.source_x = 6'd27;
+        word.dest = 6'd4;
+        word.special = 1'd1;
       end
       8'd19: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd49;
-        word.add_source_b = 6'd1;
-        word.add_dest = 6'd1;
+        word.unit = 2'd2;
+        word.source_x = 6'd60;
+        word.source_y = 6'd52;
+        word.dest = 6'd5;
+        word.flip_x = 1'd1;
+        word.negate_y = 1'd1;
       end
       8'd20: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd50;
-        word.add_source_b = 6'd3;
-        word.add_dest = 6'd3;
+        word.unit = 2'd1;
+        word.source_x = 6'd4;
+        word.source_y = 6'd2;
+        word.dest = 6'd2;
       end
       8'd21: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd51;
-        word.add_source_b = 6'd4;
-        word.add_dest = 6'd4;
+        word.unit = 2'd1;
+        word.source_x = 6'd4;
+        word.source_y = 6'd3;
+        word.dest = 6'd3;
       end
       8'd22: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd2;
-        word.mul_source_b = 6'd5;
-        word.mul_dest = 6'd5;
+        word.unit = 2'd1;
+        word.source_x = 6'd4;
+        word.source_y = 6'd1;
+        word.dest = 6'd1;
       end
       8'd23: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd1;
-        word.mul_source_b = 6'd1;
-        word.mul_dest = 6'd6;
+        word.unit = 2'd1;
+        word.source_x = 6'd4;
+        word.source_y = 6'd5;
+        word.dest = 6'd5;
       end
       8'd24: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd3;
-        word.mul_source_b = 6'd3;
-        word.mul_dest = 6'd7;
+        word.unit = 2'd2;
+        word.source_x = 6'd49;
+        word.source_y = 6'd2;
+        word.dest = 6'd2;
       end
       8'd25: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd4;
-        word.mul_source_b = 6'd4;
-        word.mul_dest = 6'd8;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd52;
-        word.add_source_b = 6'd5;
-        word.add_dest = 6'd5;
+        word.unit = 2'd2;
+        word.source_x = 6'd50;
+        word.source_y = 6'd3;
+        word.dest = 6'd3;
       end
       8'd26: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd6;
-        word.add_source_b = 6'd7;
-        word.add_dest = 6'd6;
+        word.unit = 2'd2;
+        word.source_x = 6'd51;
+        word.source_y = 6'd1;
+        word.dest = 6'd1;
       end
       8'd27: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd5;
-        word.mul_source_b = 6'd5;
-        word.mul_dest = 6'd7;
+        word.unit = 2'd2;
+        word.source_x = 6'd52;
+        word.source_y = 6'd5;
+        word.dest = 6'd5;
       end
       8'd28: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd6;
-        word.add_source_b = 6'd8;
-        word.add_dest = 6'd6;
+        word.unit = 2'd1;
+        word.source_x = 6'd2;
+        word.source_y = 6'd2;
+        word.dest = 6'd6;
       end
       8'd29: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd6;
-        word.add_source_b = 6'd7;
-        word.add_dest = 6'd28;
+        word.unit = 2'd1;
+        word.source_x = 6'd3;
+        word.source_y = 6'd3;
+        word.dest = 6'd7;
       end
       8'd30: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd28;
-        word.mul_source_b = 6'd29;
-        word.mul_dest = 6'd6;
+        word.unit = 2'd1;
+        word.source_x = 6'd1;
+        word.source_y = 6'd1;
+        word.dest = 6'd8;
       end
       8'd31: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd31;
-        word.add_source_b = 6'd6;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd6;
+        word.unit = 2'd1;
+        word.source_x = 6'd5;
+        word.source_y = 6'd5;
+        word.dest = 6'd9;
       end
       8'd32: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd29;
-        word.mul_source_b = 6'd6;
-        word.mul_dest = 6'd6;
+        word.unit = 2'd2;
+        word.source_x = 6'd6;
+        word.source_y = 6'd7;
+        word.dest = 6'd6;
       end
       8'd33: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd28;
-        word.mul_source_b = 6'd6;
-        word.mul_dest = 6'd7;
+        word.unit = 2'd2;
+        word.source_x = 6'd6;
+        word.source_y = 6'd8;
+        word.dest = 6'd6;
       end
       8'd34: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd31;
-        word.add_source_b = 6'd7;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd7;
+        word.unit = 2'd2;
+        word.source_x = 6'd6;
+        word.source_y = 6'd9;
+        word.dest = 6'd28;
       end
       8'd35: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd3;
-        word.mul_source_b = 6'd3;
-        word.mul_dest = 6'd8;
+        word.unit = 2'd1;
+        word.source_x = 6'd28;
+        word.source_y = 6'd29;
+        word.dest = 6'd6;
       end
       8'd36: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd4;
-        word.mul_source_b = 6'd4;
-        word.mul_dest = 6'd9;
+        word.unit = 2'd2;
+        word.source_x = 6'd31;
+        word.source_y = 6'd6;
+        word.dest = 6'd6;
+        word.negate_y = 1'd1;
       end
       8'd37: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd5;
-        word.mul_source_b = 6'd5;
-        word.mul_dest = 6'd10;
+        word.unit = 2'd1;
+        word.source_x = 6'd29;
+        word.source_y = 6'd6;
+        word.dest = 6'd6;
       end
       8'd38: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd6;
-        word.mul_source_b = 6'd7;
-        word.mul_dest = 6'd6;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd61;
-        word.add_source_b = 6'd53;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd7;
+        word.unit = 2'd1;
+        word.source_x = 6'd28;
+        word.source_y = 6'd6;
+        word.dest = 6'd7;
       end
       8'd39: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd3;
-        word.mul_source_b = 6'd4;
-        word.mul_dest = 6'd12;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd62;
-        word.add_source_b = 6'd54;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd11;
+        word.unit = 2'd1;
+        word.source_x = 6'd3;
+        word.source_y = 6'd3;
+        word.dest = 6'd8;
       end
       8'd40: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd3;
-        word.mul_source_b = 6'd5;
-        word.mul_dest = 6'd14;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd63;
-        word.add_source_b = 6'd55;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd13;
+        word.unit = 2'd1;
+        word.source_x = 6'd1;
+        word.source_y = 6'd1;
+        word.dest = 6'd9;
       end
       8'd41: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd4;
-        word.mul_source_b = 6'd5;
-        word.mul_dest = 6'd16;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd9;
-        word.add_source_b = 6'd10;
-        word.add_dest = 6'd15;
+        word.unit = 2'd1;
+        word.source_x = 6'd5;
+        word.source_y = 6'd5;
+        word.dest = 6'd10;
       end
       8'd42: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd1;
-        word.mul_source_b = 6'd3;
-        word.mul_dest = 6'd10;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd8;
-        word.add_source_b = 6'd10;
-        word.add_dest = 6'd3;
+        word.unit = 2'd2;
+        word.source_x = 6'd31;
+        word.source_y = 6'd7;
+        word.dest = 6'd7;
+        word.negate_y = 1'd1;
       end
       8'd43: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd6;
-        word.mul_source_b = 6'd31;
-        word.mul_dest = 6'd8;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd8;
-        word.add_source_b = 6'd9;
-        word.add_dest = 6'd6;
+        word.unit = 2'd2;
+        word.source_x = 6'd61;
+        word.source_y = 6'd53;
+        word.dest = 6'd11;
+        word.negate_y = 1'd1;
       end
       8'd44: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd1;
-        word.mul_source_b = 6'd4;
-        word.mul_dest = 6'd4;
+        word.unit = 2'd2;
+        word.source_x = 6'd62;
+        word.source_y = 6'd54;
+        word.dest = 6'd12;
+        word.negate_y = 1'd1;
       end
       8'd45: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd1;
-        word.mul_source_b = 6'd5;
-        word.mul_dest = 6'd1;
+        word.unit = 2'd2;
+        word.source_x = 6'd63;
+        word.source_y = 6'd55;
+        word.dest = 6'd13;
+        word.negate_y = 1'd1;
       end
       8'd46: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd2;
-        word.mul_source_b = 6'd7;
-        word.mul_dest = 6'd5;
+        word.unit = 2'd2;
+        word.source_x = 6'd9;
+        word.source_y = 6'd10;
+        word.dest = 6'd14;
       end
       8'd47: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd2;
-        word.mul_source_b = 6'd11;
-        word.mul_dest = 6'd7;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd16;
-        word.add_source_b = 6'd10;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd11;
+        word.unit = 2'd2;
+        word.source_x = 6'd8;
+        word.source_y = 6'd10;
+        word.dest = 6'd10;
       end
       8'd48: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd2;
-        word.mul_source_b = 6'd13;
-        word.mul_dest = 6'd2;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd16;
-        word.add_source_b = 6'd10;
-        word.add_dest = 6'd13;
+        word.unit = 2'd1;
+        word.source_x = 6'd6;
+        word.source_y = 6'd7;
+        word.dest = 6'd6;
       end
       8'd49: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd8;
-        word.mul_source_b = 6'd15;
-        word.mul_dest = 6'd9;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd14;
-        word.add_source_b = 6'd4;
-        word.add_dest = 6'd15;
+        word.unit = 2'd2;
+        word.source_x = 6'd8;
+        word.source_y = 6'd9;
+        word.dest = 6'd7;
       end
       8'd50: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd8;
-        word.mul_source_b = 6'd3;
-        word.mul_dest = 6'd10;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd12;
-        word.add_source_b = 6'd1;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd3;
+        word.unit = 2'd1;
+        word.source_x = 6'd3;
+        word.source_y = 6'd1;
+        word.dest = 6'd8;
       end
       8'd51: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd8;
-        word.mul_source_b = 6'd6;
-        word.mul_dest = 6'd6;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd12;
-        word.add_source_b = 6'd1;
-        word.add_dest = 6'd1;
+        word.unit = 2'd1;
+        word.source_x = 6'd3;
+        word.source_y = 6'd5;
+        word.dest = 6'd9;
       end
       8'd52: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd14;
-        word.add_source_b = 6'd4;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd4;
+        word.unit = 2'd1;
+        word.source_x = 6'd1;
+        word.source_y = 6'd5;
+        word.dest = 6'd15;
       end
       8'd53: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd8;
-        word.mul_source_b = 6'd11;
-        word.mul_dest = 6'd37;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd53;
-        word.add_source_b = 6'd5;
-        word.add_dest = 6'd41;
+        word.unit = 2'd1;
+        word.source_x = 6'd6;
+        word.source_y = 6'd31;
+        word.dest = 6'd6;
       end
       8'd54: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd8;
-        word.mul_source_b = 6'd13;
-        word.mul_dest = 6'd39;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd54;
-        word.add_source_b = 6'd7;
-        word.add_dest = 6'd42;
+        word.unit = 2'd1;
+        word.source_x = 6'd2;
+        word.source_y = 6'd3;
+        word.dest = 6'd3;
       end
       8'd55: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd8;
-        word.mul_source_b = 6'd15;
-        word.mul_dest = 6'd34;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd55;
-        word.add_source_b = 6'd2;
-        word.add_dest = 6'd43;
+        word.unit = 2'd1;
+        word.source_x = 6'd2;
+        word.source_y = 6'd1;
+        word.dest = 6'd1;
       end
       8'd56: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd8;
-        word.mul_source_b = 6'd3;
-        word.mul_dest = 6'd33;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd30;
-        word.add_source_b = 6'd9;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd32;
+        word.unit = 2'd1;
+        word.source_x = 6'd2;
+        word.source_y = 6'd5;
+        word.dest = 6'd2;
       end
       8'd57: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd8;
-        word.mul_source_b = 6'd1;
-        word.mul_dest = 6'd35;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd30;
-        word.add_source_b = 6'd10;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd36;
+        word.unit = 2'd1;
+        word.source_x = 6'd4;
+        word.source_y = 6'd11;
+        word.dest = 6'd5;
       end
       8'd58: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd8;
-        word.mul_source_b = 6'd4;
-        word.mul_dest = 6'd38;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd30;
-        word.add_source_b = 6'd6;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd40;
+        word.unit = 2'd1;
+        word.source_x = 6'd4;
+        word.source_y = 6'd12;
+        word.dest = 6'd11;
       end
       8'd59: begin
-        word.control = 3'd3;
+        word.unit = 2'd1;
+        word.source_x = 6'd4;
+        word.source_y = 6'd13;
+        word.dest = 6'd4;
       end
       8'd60: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd61;
-        word.add_source_b = 6'd53;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd1;
+        word.unit = 2'd1;
+        word.source_x = 6'd6;
+        word.source_y = 6'd14;
+        word.dest = 6'd12;
       end
       8'd61: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd62;
-        word.add_source_b = 6'd54;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd3;
+        word.unit = 2'd2;
+        word.source_x = 6'd8;
+        word.source_y = 6'd2;
+        word.dest = 6'd13;
+        word.negate_y = 1'd1;
       end
       8'd62: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd63;
-        word.add_source_b = 6'd55;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd4;
+        word.unit = 2'd2;
+        word.source_x = 6'd9;
+        word.source_y = 6'd1;
+        word.dest = 6'd14;
       end
       8'd63: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd1;
-        word.mul_dest = 6'd1;
-        word.mul_zero_if_same = 1'd1;
+        word.unit = 2'd2;
+        word.source_x = 6'd8;
+        word.source_y = 6'd2;
+        word.dest = 6'd2;
       end
       8'd64: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd3;
-        word.mul_dest = 6'd2;
-        word.mul_zero_if_same = 1'd1;
+        word.unit = 2'd1;
+        word.source_x = 6'd6;
+        word.source_y = 6'd10;
+        word.dest = 6'd8;
       end
       8'd65: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd4;
-        word.mul_dest = 6'd0;
-        word.mul_zero_if_same = 1'd1;
+        word.unit = 2'd2;
+        word.source_x = 6'd15;
+        word.source_y = 6'd3;
+        word.dest = 6'd10;
+        word.negate_y = 1'd1;
       end
       8'd66: begin
-        word.control = 3'd1;
+        word.unit = 2'd2;
+        word.source_x = 6'd9;
+        word.source_y = 6'd1;
+        word.dest = 6'd1;
+        word.negate_y = 1'd1;
       end
       8'd67: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd48;
-        word.mul_source_b = 6'd32;
-        word.mul_dest = 6'd3;
+        word.unit = 2'd2;
+        word.source_x = 6'd15;
+        word.source_y = 6'd3;
+        word.dest = 6'd3;
       end
       8'd68: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd49;
-        word.mul_source_b = 6'd33;
-        word.mul_dest = 6'd4;
+        word.unit = 2'd1;
+        word.source_x = 6'd6;
+        word.source_y = 6'd7;
+        word.dest = 6'd7;
       end
       8'd69: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd50;
-        word.mul_source_b = 6'd34;
-        word.mul_dest = 6'd5;
+        word.unit = 2'd2;
+        word.source_x = 6'd53;
+        word.source_y = 6'd5;
+        word.dest = 6'd41;
       end
       8'd70: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd48;
-        word.mul_source_b = 6'd35;
-        word.mul_dest = 6'd6;
+        word.unit = 2'd2;
+        word.source_x = 6'd54;
+        word.source_y = 6'd11;
+        word.dest = 6'd42;
       end
       8'd71: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd49;
-        word.mul_source_b = 6'd36;
-        word.mul_dest = 6'd7;
+        word.unit = 2'd2;
+        word.source_x = 6'd55;
+        word.source_y = 6'd4;
+        word.dest = 6'd43;
       end
       8'd72: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd50;
-        word.mul_source_b = 6'd37;
-        word.mul_dest = 6'd8;
+        word.unit = 2'd2;
+        word.source_x = 6'd30;
+        word.source_y = 6'd12;
+        word.dest = 6'd32;
+        word.negate_y = 1'd1;
       end
       8'd73: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd48;
-        word.mul_source_b = 6'd38;
-        word.mul_dest = 6'd4;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd3;
-        word.add_source_b = 6'd4;
-        word.add_dest = 6'd3;
+        word.unit = 2'd2;
+        word.source_x = 6'd30;
+        word.source_y = 6'd8;
+        word.dest = 6'd36;
+        word.negate_y = 1'd1;
       end
       8'd74: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd49;
-        word.mul_source_b = 6'd39;
-        word.mul_dest = 6'd9;
+        word.unit = 2'd2;
+        word.source_x = 6'd30;
+        word.source_y = 6'd7;
+        word.dest = 6'd40;
+        word.negate_y = 1'd1;
       end
       8'd75: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd50;
-        word.mul_source_b = 6'd40;
-        word.mul_dest = 6'd10;
+        word.unit = 2'd1;
+        word.source_x = 6'd6;
+        word.source_y = 6'd13;
+        word.dest = 6'd33;
       end
       8'd76: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd52;
-        word.mul_source_b = 6'd32;
-        word.mul_dest = 6'd7;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd6;
-        word.add_source_b = 6'd7;
-        word.add_dest = 6'd6;
+        word.unit = 2'd1;
+        word.source_x = 6'd6;
+        word.source_y = 6'd14;
+        word.dest = 6'd34;
       end
       8'd77: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd53;
-        word.mul_source_b = 6'd33;
-        word.mul_dest = 6'd12;
+        word.unit = 2'd1;
+        word.source_x = 6'd6;
+        word.source_y = 6'd2;
+        word.dest = 6'd35;
       end
       8'd78: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd54;
-        word.mul_source_b = 6'd34;
-        word.mul_dest = 6'd14;
+        word.unit = 2'd1;
+        word.source_x = 6'd6;
+        word.source_y = 6'd10;
+        word.dest = 6'd37;
       end
       8'd79: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd52;
-        word.mul_source_b = 6'd35;
-        word.mul_dest = 6'd5;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd3;
-        word.add_source_b = 6'd5;
-        word.add_dest = 6'd3;
+        word.unit = 2'd1;
+        word.source_x = 6'd6;
+        word.source_y = 6'd1;
+        word.dest = 6'd38;
       end
       8'd80: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd53;
-        word.mul_source_b = 6'd36;
-        word.mul_dest = 6'd9;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd4;
-        word.add_source_b = 6'd9;
-        word.add_dest = 6'd4;
+        word.unit = 2'd1;
+        word.source_x = 6'd6;
+        word.source_y = 6'd3;
+        word.dest = 6'd39;
       end
       8'd81: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd54;
-        word.mul_source_b = 6'd37;
-        word.mul_dest = 6'd16;
+        word.control = 3'd3;
       end
       8'd82: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd52;
-        word.mul_source_b = 6'd38;
-        word.mul_dest = 6'd8;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd6;
-        word.add_source_b = 6'd8;
-        word.add_dest = 6'd6;
+        word.unit = 2'd2;
+        word.source_x = 6'd61;
+        word.source_y = 6'd53;
+        word.dest = 6'd1;
+        word.negate_y = 1'd1;
       end
       8'd83: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd53;
-        word.mul_source_b = 6'd39;
-        word.mul_dest = 6'd12;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd7;
-        word.add_source_b = 6'd12;
-        word.add_dest = 6'd7;
+        word.unit = 2'd2;
+        word.source_x = 6'd62;
+        word.source_y = 6'd54;
+        word.dest = 6'd2;
+        word.negate_y = 1'd1;
       end
       8'd84: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd54;
-        word.mul_source_b = 6'd40;
-        word.mul_dest = 6'd11;
+        word.unit = 2'd2;
+        word.source_x = 6'd63;
+        word.source_y = 6'd55;
+        word.dest = 6'd3;
+        word.negate_y = 1'd1;
       end
       8'd85: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd3;
-        word.mul_source_b = 6'd41;
-        word.mul_dest = 6'd5;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd5;
-        word.add_source_b = 6'd9;
-        word.add_dest = 6'd13;
+        word.unit = 2'd1;
+        word.source_x = 6'd1;
+        word.dest = 6'd1;
+        word.special = 1'd1;
       end
       8'd86: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd3;
-        word.mul_source_b = 6'd1;
-        word.mul_dest = 6'd9;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd4;
-        word.add_source_b = 6'd10;
-        word.add_dest = 6'd4;
+        word.unit = 2'd1;
+        word.source_x = 6'd2;
+        word.dest = 6'd2;
+        word.special = 1'd1;
       end
       8'd87: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd56;
-        word.mul_source_b = 6'd32;
-        word.mul_dest = 6'd10;
+        word.unit = 2'd1;
+        word.source_x = 6'd3;
+        word.dest = 6'd0;
+        word.special = 1'd1;
       end
       8'd88: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd6;
-        word.mul_source_b = 6'd42;
-        word.mul_dest = 6'd8;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd8;
-        word.add_source_b = 6'd12;
-        word.add_dest = 6'd15;
+        word.control = 3'd1;
       end
       8'd89: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd6;
-        word.mul_source_b = 6'd2;
-        word.mul_dest = 6'd7;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd7;
-        word.add_source_b = 6'd14;
-        word.add_dest = 6'd12;
+        word.unit = 2'd1;
+        word.source_x = 6'd48;
+        word.source_y = 6'd32;
+        word.dest = 6'd3;
       end
       8'd90: begin
-        word.control = 3'd2;
-        word.mul_source_a = 6'd3;
-        word.mul_source_b = 6'd6;
+        word.unit = 2'd1;
+        word.source_x = 6'd49;
+        word.source_y = 6'd33;
+        word.dest = 6'd4;
       end
       8'd91: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd57;
-        word.mul_source_b = 6'd33;
-        word.mul_dest = 6'd6;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd13;
-        word.add_source_b = 6'd16;
-        word.add_dest = 6'd3;
+        word.unit = 2'd1;
+        word.source_x = 6'd50;
+        word.source_y = 6'd34;
+        word.dest = 6'd5;
       end
       8'd92: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd4;
-        word.mul_source_b = 6'd43;
-        word.mul_dest = 6'd14;
+        word.unit = 2'd1;
+        word.source_x = 6'd48;
+        word.source_y = 6'd35;
+        word.dest = 6'd6;
       end
       8'd93: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd4;
-        word.mul_dest = 6'd8;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd5;
-        word.add_source_b = 6'd8;
-        word.add_dest = 6'd5;
+        word.unit = 2'd1;
+        word.source_x = 6'd49;
+        word.source_y = 6'd36;
+        word.dest = 6'd7;
       end
       8'd94: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd58;
-        word.mul_source_b = 6'd34;
-        word.mul_dest = 6'd9;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd9;
-        word.add_source_b = 6'd7;
-        word.add_dest = 6'd7;
+        word.unit = 2'd1;
+        word.source_x = 6'd50;
+        word.source_y = 6'd37;
+        word.dest = 6'd8;
       end
       8'd95: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd12;
-        word.mul_source_b = 6'd41;
-        word.mul_dest = 6'd16;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd15;
-        word.add_source_b = 6'd11;
-        word.add_dest = 6'd11;
+        word.unit = 2'd2;
+        word.source_x = 6'd3;
+        word.source_y = 6'd4;
+        word.dest = 6'd3;
       end
       8'd96: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd12;
-        word.mul_source_b = 6'd1;
-        word.mul_dest = 6'd6;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd10;
-        word.add_source_b = 6'd6;
-        word.add_dest = 6'd13;
+        word.unit = 2'd1;
+        word.source_x = 6'd48;
+        word.source_y = 6'd38;
+        word.dest = 6'd4;
       end
       8'd97: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd3;
-        word.mul_source_b = 6'd42;
-        word.mul_dest = 6'd10;
+        word.unit = 2'd1;
+        word.source_x = 6'd49;
+        word.source_y = 6'd39;
+        word.dest = 6'd9;
       end
       8'd98: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd3;
-        word.mul_source_b = 6'd2;
-        word.mul_dest = 6'd15;
+        word.unit = 2'd2;
+        word.source_x = 6'd6;
+        word.source_y = 6'd7;
+        word.dest = 6'd6;
       end
       8'd99: begin
-        word.control = 3'd2;
-        word.write_word = 3'd1;
-        word.mul_source_a = 6'd4;
-        word.mul_source_b = 6'd12;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd5;
-        word.add_source_b = 6'd14;
-        word.add_dest = 6'd4;
+        word.unit = 2'd1;
+        word.source_x = 6'd50;
+        word.source_y = 6'd40;
+        word.dest = 6'd7;
       end
       8'd100: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd56;
-        word.mul_source_b = 6'd35;
-        word.mul_dest = 6'd7;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd7;
-        word.add_source_b = 6'd8;
-        word.add_dest = 6'd5;
+        word.unit = 2'd1;
+        word.source_x = 6'd52;
+        word.source_y = 6'd32;
+        word.dest = 6'd10;
       end
       8'd101: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd11;
-        word.mul_source_b = 6'd43;
-        word.mul_dest = 6'd8;
+        word.unit = 2'd2;
+        word.source_x = 6'd3;
+        word.source_y = 6'd5;
+        word.dest = 6'd3;
       end
       8'd102: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd11;
-        word.mul_dest = 6'd10;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd16;
-        word.add_source_b = 6'd10;
-        word.add_dest = 6'd12;
+        word.unit = 2'd2;
+        word.source_x = 6'd4;
+        word.source_y = 6'd9;
+        word.dest = 6'd5;
       end
       8'd103: begin
-        word.control = 3'd2;
-        word.write_word = 3'd2;
-        word.mul_source_a = 6'd3;
-        word.mul_source_b = 6'd11;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd6;
-        word.add_source_b = 6'd15;
-        word.add_dest = 6'd3;
+        word.unit = 2'd1;
+        word.source_x = 6'd53;
+        word.source_y = 6'd33;
+        word.dest = 6'd4;
       end
       8'd104: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd57;
-        word.mul_source_b = 6'd36;
-        word.mul_dest = 6'd9;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd13;
-        word.add_source_b = 6'd9;
-        word.add_dest = 6'd6;
+        word.unit = 2'd2;
+        word.source_x = 6'd6;
+        word.source_y = 6'd8;
+        word.dest = 6'd6;
       end
       8'd105: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd58;
-        word.mul_source_b = 6'd37;
-        word.mul_dest = 6'd11;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd51;
-        word.add_source_b = 6'd4;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd4;
+        word.unit = 2'd1;
+        word.source_x = 6'd54;
+        word.source_y = 6'd34;
+        word.dest = 6'd8;
       end
       8'd106: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd60;
-        word.mul_source_b = 6'd5;
-        word.mul_dest = 6'd5;
+        word.unit = 2'd1;
+        word.source_x = 6'd52;
+        word.source_y = 6'd35;
+        word.dest = 6'd9;
       end
       8'd107: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd56;
-        word.mul_source_b = 6'd38;
-        word.mul_dest = 6'd14;
+        word.unit = 2'd1;
+        word.source_x = 6'd3;
+        word.source_y = 6'd41;
+        word.dest = 6'd11;
       end
       8'd108: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd57;
-        word.mul_source_b = 6'd39;
-        word.mul_dest = 6'd8;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd12;
-        word.add_source_b = 6'd8;
-        word.add_dest = 6'd12;
+        word.unit = 2'd2;
+        word.source_x = 6'd5;
+        word.source_y = 6'd7;
+        word.dest = 6'd5;
       end
       8'd109: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd58;
-        word.mul_source_b = 6'd40;
-        word.mul_dest = 6'd10;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd3;
-        word.add_source_b = 6'd10;
-        word.add_dest = 6'd3;
+        word.unit = 2'd1;
+        word.source_x = 6'd3;
+        word.source_y = 6'd1;
+        word.dest = 6'd7;
       end
       8'd110: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd6;
-        word.mul_source_b = 6'd41;
-        word.mul_dest = 6'd9;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd7;
-        word.add_source_b = 6'd9;
-        word.add_dest = 6'd7;
+        word.unit = 2'd1;
+        word.source_x = 6'd6;
+        word.source_y = 6'd42;
+        word.dest = 6'd12;
       end
       8'd111: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd6;
-        word.mul_source_b = 6'd1;
-        word.mul_dest = 6'd1;
+        word.unit = 2'd1;
+        word.source_x = 6'd6;
+        word.source_y = 6'd2;
+        word.dest = 6'd15;
       end
       8'd112: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd14;
-        word.add_source_b = 6'd8;
-        word.add_dest = 6'd13;
+        word.control = 3'd2;
+        word.source_x = 6'd3;
+        word.source_y = 6'd6;
+        word.dest = 6'd0;
       end
       8'd113: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd55;
-        word.add_source_b = 6'd12;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd12;
+        word.unit = 2'd2;
+        word.source_x = 6'd10;
+        word.source_y = 6'd4;
+        word.dest = 6'd3;
       end
       8'd114: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd60;
-        word.mul_source_b = 6'd3;
-        word.mul_dest = 6'd3;
+        word.unit = 2'd1;
+        word.source_x = 6'd5;
+        word.source_y = 6'd43;
+        word.dest = 6'd4;
       end
       8'd115: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd7;
-        word.add_source_b = 6'd11;
-        word.add_dest = 6'd7;
+        word.unit = 2'd2;
+        word.source_x = 6'd11;
+        word.source_y = 6'd12;
+        word.dest = 6'd6;
       end
       8'd116: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd13;
-        word.add_source_b = 6'd10;
-        word.add_dest = 6'd11;
+        word.unit = 2'd1;
+        word.source_x = 6'd5;
+        word.dest = 6'd10;
       end
       8'd117: begin
-        word.control = 3'd2;
-        word.write_word = 3'd6;
-        word.mul_source_a = 6'd5;
-        word.mul_source_b = 6'd3;
+        word.unit = 2'd2;
+        word.source_x = 6'd7;
+        word.source_y = 6'd15;
+        word.dest = 6'd7;
       end
       8'd118: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd7;
-        word.mul_source_b = 6'd42;
-        word.mul_dest = 6'd3;
+        word.unit = 2'd1;
+        word.source_x = 6'd53;
+        word.source_y = 6'd36;
+        word.dest = 6'd11;
       end
       8'd119: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd7;
-        word.mul_source_b = 6'd2;
-        word.mul_dest = 6'd2;
+        word.unit = 2'd2;
+        word.source_x = 6'd3;
+        word.source_y = 6'd8;
+        word.dest = 6'd3;
       end
       8'd120: begin
-        word.control = 3'd2;
-        word.write_word = 3'd3;
-        word.mul_source_a = 6'd6;
-        word.mul_source_b = 6'd7;
+        word.unit = 2'd1;
+        word.source_x = 6'd54;
+        word.source_y = 6'd37;
+        word.dest = 6'd8;
       end
       8'd121: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd11;
-        word.mul_source_b = 6'd43;
-        word.mul_dest = 6'd5;
+        word.unit = 2'd2;
+        word.source_x = 6'd6;
+        word.source_y = 6'd4;
+        word.dest = 6'd6;
       end
       8'd122: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd11;
-        word.mul_dest = 6'd0;
+        word.unit = 2'd1;
+        word.source_x = 6'd52;
+        word.source_y = 6'd38;
+        word.dest = 6'd4;
       end
       8'd123: begin
-        word.control = 3'd2;
-        word.write_word = 3'd4;
-        word.mul_source_a = 6'd11;
-        word.mul_source_b = 6'd4;
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd9;
-        word.add_source_b = 6'd3;
-        word.add_dest = 6'd3;
+        word.unit = 2'd2;
+        word.source_x = 6'd7;
+        word.source_y = 6'd10;
+        word.dest = 6'd7;
       end
       8'd124: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd1;
-        word.add_source_b = 6'd2;
-        word.add_dest = 6'd1;
+        word.unit = 2'd2;
+        word.source_x = 6'd9;
+        word.source_y = 6'd11;
+        word.dest = 6'd10;
       end
       8'd125: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd3;
-        word.add_source_b = 6'd5;
-        word.add_dest = 6'd3;
+        word.unit = 2'd1;
+        word.source_x = 6'd53;
+        word.source_y = 6'd39;
+        word.dest = 6'd9;
       end
       8'd126: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd1;
-        word.add_dest = 6'd0;
+        word.unit = 2'd1;
+        word.source_x = 6'd54;
+        word.source_y = 6'd40;
+        word.dest = 6'd11;
       end
       8'd127: begin
-        word.add_enable = 1'd1;
-        word.add_source_a = 6'd59;
-        word.add_source_b = 6'd3;
-        word.add_negate_b = 1'd1;
-        word.add_dest = 6'd1;
+        word.unit = 2'd2;
+        word.source_x = 6'd51;
+        word.source_y = 6'd6;
+        word.dest = 6'd6;
+        word.negate_y = 1'd1;
       end
       8'd128: begin
-        word.mul_enable = 1'd1;
-        word.mul_source_a = 6'd60;
-        word.mul_dest = 6'd0;
+        word.unit = 2'd1;
+        word.source_x = 6'd3;
+        word.source_y = 6'd41;
+        word.dest = 6'd12;
       end
       8'd129: begin
-        word.control = 3'd2;
-        word.write_word = 3'd5;
-        word.mul_source_a = 6'd12;
-        word.mul_source_b = 6'd1;
+        word.unit = 2'd1;
+        word.source_x = 6'd60;
+        word.source_y = 6'd7;
+        word.dest = 6'd7;
       end
       8'd130: begin
-        word.control = 3'd2;
-        word.write_word = 3'd7;
-        word.mul_source_b = 6'd61;
+        word.unit = 2'd2;
+        word.source_x = 6'd10;
+        word.source_y = 6'd8;
+        word.dest = 6'd10;
       end
       8'd131: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd4;
+        word.source_y = 6'd9;
+        word.dest = 6'd13;
+      end
+      8'd132: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd3;
+        word.source_y = 6'd1;
+        word.dest = 6'd4;
+      end
+      8'd133: begin
+        word.control = 3'd2;
+        word.source_x = 6'd5;
+        word.source_y = 6'd3;
+        word.dest = 6'd1;
+      end
+      8'd134: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd56;
+        word.source_y = 6'd32;
+        word.dest = 6'd3;
+      end
+      8'd135: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd57;
+        word.source_y = 6'd33;
+        word.dest = 6'd5;
+      end
+      8'd136: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd10;
+        word.source_y = 6'd42;
+        word.dest = 6'd8;
+      end
+      8'd137: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd13;
+        word.source_y = 6'd11;
+        word.dest = 6'd11;
+      end
+      8'd138: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd10;
+        word.source_y = 6'd2;
+        word.dest = 6'd9;
+      end
+      8'd139: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd58;
+        word.source_y = 6'd34;
+        word.dest = 6'd15;
+      end
+      8'd140: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd3;
+        word.source_y = 6'd5;
+        word.dest = 6'd3;
+      end
+      8'd141: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd12;
+        word.source_y = 6'd8;
+        word.dest = 6'd5;
+      end
+      8'd142: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd56;
+        word.source_y = 6'd35;
+        word.dest = 6'd8;
+      end
+      8'd143: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd11;
+        word.source_y = 6'd43;
+        word.dest = 6'd12;
+      end
+      8'd144: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd11;
+        word.dest = 6'd13;
+      end
+      8'd145: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd4;
+        word.source_y = 6'd9;
+        word.dest = 6'd14;
+      end
+      8'd146: begin
+        word.control = 3'd2;
+        word.source_x = 6'd10;
+        word.source_y = 6'd11;
+        word.dest = 6'd2;
+      end
+      8'd147: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd3;
+        word.source_y = 6'd15;
+        word.dest = 6'd3;
+      end
+      8'd148: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd5;
+        word.source_y = 6'd12;
+        word.dest = 6'd5;
+      end
+      8'd149: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd57;
+        word.source_y = 6'd36;
+        word.dest = 6'd4;
+      end
+      8'd150: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd58;
+        word.source_y = 6'd37;
+        word.dest = 6'd9;
+      end
+      8'd151: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd14;
+        word.source_y = 6'd13;
+        word.dest = 6'd10;
+      end
+      8'd152: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd56;
+        word.source_y = 6'd38;
+        word.dest = 6'd11;
+      end
+      8'd153: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd57;
+        word.source_y = 6'd39;
+        word.dest = 6'd12;
+      end
+      8'd154: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd55;
+        word.source_y = 6'd5;
+        word.dest = 6'd5;
+        word.negate_y = 1'd1;
+      end
+      8'd155: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd8;
+        word.source_y = 6'd4;
+        word.dest = 6'd13;
+      end
+      8'd156: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd58;
+        word.source_y = 6'd40;
+        word.dest = 6'd4;
+      end
+      8'd157: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd60;
+        word.source_y = 6'd10;
+        word.dest = 6'd8;
+      end
+      8'd158: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd11;
+        word.source_y = 6'd12;
+        word.dest = 6'd10;
+      end
+      8'd159: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd3;
+        word.source_y = 6'd41;
+        word.dest = 6'd11;
+      end
+      8'd160: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd3;
+        word.source_y = 6'd1;
+        word.dest = 6'd1;
+      end
+      8'd161: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd13;
+        word.source_y = 6'd9;
+        word.dest = 6'd12;
+      end
+      8'd162: begin
+        word.control = 3'd2;
+        word.source_x = 6'd7;
+        word.source_y = 6'd8;
+        word.dest = 6'd6;
+      end
+      8'd163: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd10;
+        word.source_y = 6'd4;
+        word.dest = 6'd7;
+      end
+      8'd164: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd12;
+        word.source_y = 6'd42;
+        word.dest = 6'd4;
+      end
+      8'd165: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd12;
+        word.source_y = 6'd2;
+        word.dest = 6'd2;
+      end
+      8'd166: begin
+        word.control = 3'd2;
+        word.source_x = 6'd3;
+        word.source_y = 6'd12;
+        word.dest = 6'd3;
+      end
+      8'd167: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd7;
+        word.source_y = 6'd43;
+        word.dest = 6'd3;
+      end
+      8'd168: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd7;
+        word.dest = 6'd0;
+      end
+      8'd169: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd11;
+        word.source_y = 6'd4;
+        word.dest = 6'd10;
+      end
+      8'd170: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd1;
+        word.source_y = 6'd2;
+        word.dest = 6'd1;
+      end
+      8'd171: begin
+        word.control = 3'd2;
+        word.source_x = 6'd7;
+        word.source_y = 6'd6;
+        word.dest = 6'd4;
+      end
+      8'd172: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd10;
+        word.source_y = 6'd3;
+        word.dest = 6'd2;
+      end
+      8'd173: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd1;
+        word.dest = 6'd0;
+      end
+      8'd174: begin
+        word.unit = 2'd2;
+        word.source_x = 6'd59;
+        word.source_y = 6'd2;
+        word.dest = 6'd1;
+        word.negate_y = 1'd1;
+      end
+      8'd175: begin
+        word.unit = 2'd1;
+        word.source_x = 6'd60;
+        word.dest = 6'd0;
+      end
+      8'd176: begin
+        word.control = 3'd2;
+        word.source_x = 6'd5;
+        word.source_y = 6'd1;
+        word.dest = 6'd5;
+      end
+      8'd177: begin
+        word.control = 3'd2;
+        word.source_y = 6'd61;
+        word.dest = 6'd7;
+      end
+      8'd178: begin
         word.control = 3'd4;
       end
       default: begin

@@ -29,21 +29,20 @@ CONTROL_END = 4
 # Pose buffer entries that the multiplier writes; the adder writes the others
 POSE_FROM_MUL = {1, 2, 3, 5, 6, 7}
 
+UNIT_NONE = 0
+UNIT_MUL = 1
+UNIT_ADD = 2
+
+# One arithmetic operation per instruction on two operand buses, plus a conversion
 FIELDS = [
     ("control", 3),
-    ("write_word", 3),
-    ("mul_enable", 1),
-    ("mul_source_a", 6),
-    ("mul_source_b", 6),
-    ("mul_dest", 6),
-    ("mul_zero_if_same", 1),
-    ("add_enable", 1),
-    ("add_source_a", 6),
-    ("add_flip_a", 1),
-    ("add_source_b", 6),
-    ("add_negate_b", 1),
-    ("add_dest", 6),
-    ("add_capture_sign", 1),
+    ("unit", 2),
+    ("source_x", 6),
+    ("source_y", 6),
+    ("dest", 6),
+    ("flip_x", 1),
+    ("negate_y", 1),
+    ("special", 1),
     ("convert_enable", 1),
     ("convert_select", 1),
 ]
@@ -324,7 +323,7 @@ def schedule(program, latency, margin):
             else:
                 ranked = sorted(pending, key=lambda candidate: latest[id(candidate)])
             for op in ranked:
-                slot = {"mul": "mul", "write": "mul", "add": "add", "cvt": "cvt"}[op.kind]
+                slot = "cvt" if op.kind == "cvt" else "bus"
                 if slot in slots:
                     continue
                 if not by_order and cycle < latest[id(op)] - margin and growth(op) > 0:
@@ -426,21 +425,14 @@ def dest_code(op, code):
     return CODE_POSE + int(op.dest[4:])
 
 
-# Sources that each operand port can select
-def port_allows(port, value, general_count):
+# Sources that each operand bus can select
+def bus_allows(bus, value, general_count):
     general = value < general_count
-    word_a_code = CODE_WORD_A <= value < CODE_WORD_A + 8
-    word_b_code = CODE_WORD_B <= value < CODE_WORD_B + 8
+    word_code = CODE_WORD_A <= value < CODE_WORD_B + 8
     pose_code = CODE_POSE <= value < CODE_POSE + 12
-    if port == "mul_source_a":
-        return general or word_a_code or word_b_code or value in (CODE_DA, CODE_Z, CODE_S0)
-    if port == "mul_source_b":
-        return general or word_b_code or pose_code or value in (CODE_S0, CODE_TWO)
-    if port == "add_source_a":
-        return general or word_a_code or word_b_code or value in (CODE_ONE, CODE_TWO)
-    if port == "add_source_b":
-        return general or word_a_code
-    return True
+    if bus == "source_x":
+        return general or word_code or value in (CODE_DA, CODE_Z, CODE_S0, CODE_ONE, CODE_TWO)
+    return general or word_code or pose_code or value in (CODE_S0, CODE_TWO)
 
 
 def encode(instructions, code, general_count):
@@ -448,41 +440,34 @@ def encode(instructions, code, general_count):
     for instruction in instructions:
         row = {name: 0 for name, _ in FIELDS}
         row["control"] = instruction["control"]
-        row["mul_dest"] = CODE_NONE
-        row["add_dest"] = CODE_NONE
+        row["dest"] = CODE_NONE
         for op in instruction["ops"]:
+            if op.kind in ("mul", "add", "write"):
+                row["source_x"] = source_code(op.sources[0], code)
+                row["source_y"] = source_code(op.sources[1], code)
+                for bus in ("source_x", "source_y"):
+                    if not bus_allows(bus, row[bus], general_count):
+                        sys.exit("gen_pose_program: %s cannot read code %d" % (bus, row[bus]))
             if op.kind == "mul":
-                row["mul_enable"] = 1
-                row["mul_source_a"] = source_code(op.sources[0], code)
-                row["mul_source_b"] = source_code(op.sources[1], code)
-                row["mul_dest"] = dest_code(op, code)
-                row["mul_zero_if_same"] = int(op.flags.get("zero_if_same", False))
+                row["unit"] = UNIT_MUL
+                row["dest"] = dest_code(op, code)
+                row["special"] = int(op.flags.get("zero_if_same", False))
+            elif op.kind == "add":
+                row["unit"] = UNIT_ADD
+                row["dest"] = dest_code(op, code)
+                row["flip_x"] = int(op.flags.get("flip_a", False))
+                row["negate_y"] = int(op.flags.get("negate_b", False))
+                row["special"] = int(op.flags.get("capture_sign", False))
             elif op.kind == "write":
                 row["control"] = CONTROL_WRITE
-                row["write_word"] = op.flags["word"]
-                row["mul_source_a"] = source_code(op.sources[0], code)
-                row["mul_source_b"] = source_code(op.sources[1], code)
-            elif op.kind == "add":
-                row["add_enable"] = 1
-                row["add_source_a"] = source_code(op.sources[0], code)
-                row["add_flip_a"] = int(op.flags.get("flip_a", False))
-                row["add_source_b"] = source_code(op.sources[1], code)
-                row["add_negate_b"] = int(op.flags.get("negate_b", False))
-                row["add_dest"] = dest_code(op, code)
-                row["add_capture_sign"] = int(op.flags.get("capture_sign", False))
+                row["dest"] = op.flags["word"]
             elif op.kind == "cvt":
                 row["convert_enable"] = 1
                 row["convert_select"] = op.flags["select"]
-        for port in ("mul_source_a", "mul_source_b", "add_source_a", "add_source_b"):
-            used = port.startswith("mul") and (row["mul_enable"] or row["control"] == CONTROL_WRITE)
-            used = used or (port.startswith("add") and row["add_enable"])
-            if used and not port_allows(port, row[port], general_count):
-                sys.exit("gen_pose_program: %s cannot read code %d" % (port, row[port]))
-        for dest, kind in ((row["mul_dest"], "mul"), (row["add_dest"], "add")):
-            if CODE_POSE <= dest < CODE_POSE + 12:
-                from_mul = (dest - CODE_POSE) in POSE_FROM_MUL
-                if from_mul != (kind == "mul"):
-                    sys.exit("gen_pose_program: pose entry %d written by the wrong unit" % (dest - CODE_POSE))
+            if op.kind in ("mul", "add") and CODE_POSE <= row["dest"] < CODE_POSE + 12:
+                from_mul = (row["dest"] - CODE_POSE) in POSE_FROM_MUL
+                if from_mul != (op.kind == "mul"):
+                    sys.exit("gen_pose_program: pose entry %d written by the wrong unit" % (row["dest"] - CODE_POSE))
         rows.append(row)
     return rows
 
@@ -522,6 +507,11 @@ def emit(rows, ports, latency, path):
         "  localparam logic [5:0] CODE_WORD_B = 6'd%d;" % CODE_WORD_B,
         "  localparam logic [5:0] CODE_NONE = 6'd%d;" % CODE_NONE,
         "",
+        "  // Units",
+        "  localparam logic [1:0] UNIT_NONE = 2'd%d;" % UNIT_NONE,
+        "  localparam logic [1:0] UNIT_MUL = 2'd%d;" % UNIT_MUL,
+        "  localparam logic [1:0] UNIT_ADD = 2'd%d;" % UNIT_ADD,
+        "",
         "  // Control operations",
         "  localparam logic [2:0] CONTROL_NONE = 3'd%d;" % CONTROL_NONE,
         "  localparam logic [2:0] CONTROL_CALIB = 3'd%d;" % CONTROL_CALIB,
@@ -552,14 +542,13 @@ def emit(rows, ports, latency, path):
         "  function automatic instruction_t program_word(input logic [%d:0] address);" % (address_width - 1),
         "    instruction_t word;",
         "    word = '0;",
-        "    word.mul_dest = CODE_NONE;",
-        "    word.add_dest = CODE_NONE;",
+        "    word.dest = CODE_NONE;",
         "    case (address)",
     ]
     for index, row in enumerate(rows):
         lines.append("      %d'd%d: begin" % (address_width, index))
         for name, width in FIELDS:
-            default = CODE_NONE if name.endswith("_dest") else 0
+            default = CODE_NONE if name == "dest" else 0
             if row[name] != default:
                 lines.append("        word.%s = %d'd%d;" % (name, width, row[name]))
         lines.append("      end")

@@ -4,10 +4,9 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/pose
 mkdir -p "$work"
-sources="$root/rtl/ldp_pkg.sv $root/rtl/ldp_fp_pkg.sv $root/rtl/ldp_pose_program_pkg.sv
-  $root/rtl/ldp_fp_lzc.sv $root/rtl/ldp_fp_increment.sv $root/rtl/ldp_fp_mul.sv $root/rtl/ldp_fp_add.sv
-  $root/rtl/ldp_fp_cvt.sv $root/rtl/ldp_fp_seed.sv $root/rtl/ldp_clock_gate.sv
-  $root/tb/cells/ICGx1_ASAP7_75t_L.sv $root/tb/models/fakeram7_64x256.sv
+units=$(ls "$root"/rtl/ldp_fp_*.sv | grep -v ldp_fp_pkg.sv)
+sources="$root/rtl/ldp_pkg.sv $root/rtl/ldp_fp_pkg.sv $root/rtl/ldp_pose_program_pkg.sv $units
+  $root/rtl/ldp_clock_gate.sv $root/tb/cells/ICGx1_ASAP7_75t_L.sv $root/tb/models/fakeram7_64x256.sv
   $root/rtl/ldp_pose_ram.sv $root/rtl/ldp_pose_history.sv $root/rtl/ldp_pose_interp.sv
   $root/tb/unit/pose_tb.sv"
 
@@ -30,8 +29,11 @@ generate random 2 600
 generate random 3 2000
 
 echo "pose_run: Verilator build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDPARAM --top-module pose_tb \
-  -Mdir "$work/obj_pose" $sources > "$work/pose_build.log" 2>&1
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDPARAM --top-module pose_tb \
+  -Mdir "$work/obj_pose" $sources > "$work/pose_build.log" 2>&1; then
+  echo "pose_run: Verilator build failed, see $work/pose_build.log"
+  exit 1
+fi
 
 # Run one case with its settings
 status=0
