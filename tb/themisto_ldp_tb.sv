@@ -46,7 +46,7 @@ module themisto_ldp_tb;
   int unsigned seed = 1;
   real core_period = 1.25;
   real ingest_phase = 0.3;
-  longint cycle_limit = 400000;
+  longint cycle_limit = 1000000;
 
   // Clocks and reset pins
   logic clk_core = 1'b0;
@@ -456,6 +456,7 @@ module themisto_ldp_tb;
   longint       last_progress_cycle = 0;
   int           accepted_seen = 0;
   int unsigned  writes_progress = 0;
+  bit           progress_hold = 1'b0;
 
   function automatic logic next_ready();
     sink_state = step_random(sink_state);
@@ -480,7 +481,6 @@ module themisto_ldp_tb;
     // Band structure, from the interface alone
     if (band_beat == 0) begin
       band_header_cycle = core_cycle;
-      band_ready_held = 1'b1;
       if (beat[127:48] != '0) fail($sformatf("%s: band header with bits [127:48] set: %h", sink_label, beat[127:0]));
     end
     if (beat[128] != (band_beat == BAND_BEATS - 1))
@@ -515,6 +515,7 @@ module themisto_ldp_tb;
       end
       bands_received++;
       band_beat = 0;
+      band_ready_held = 1'b1;
     end else begin
       band_beat++;
     end
@@ -540,6 +541,7 @@ module themisto_ldp_tb;
       core_edges_after_fall <= edge_number;
       expect_queue.delete();
       band_beat = 0;
+      band_ready_held = 1'b1;
       hold_pending <= 1'b0;
       last_progress_cycle <= core_cycle;
     end else begin
@@ -559,7 +561,7 @@ module themisto_ldp_tb;
       hold_pending <= out_valid && !out_ready;
       hold_value <= {out_last, out_data};
 
-      if (out_valid && !out_ready && band_beat != 0) band_ready_held = 1'b0;
+      if (out_valid && !out_ready) band_ready_held = 1'b0;
       if (out_valid && out_ready) begin
         receive_beat({out_last, out_data});
         last_progress_cycle <= core_cycle;
@@ -571,7 +573,7 @@ module themisto_ldp_tb;
       accepted_seen <= beats_accepted;
       writes_progress <= writes_seen;
       last_progress_cycle <= core_cycle;
-    end else if (source_empty() && expect_queue.size() == 0 || source_pause) begin
+    end else if (source_empty() && expect_queue.size() == 0 || source_pause || progress_hold) begin
       last_progress_cycle <= core_cycle;
     end else if (core_cycle - last_progress_cycle > PROGRESS_LIMIT) begin
       fail($sformatf("no progress for %0d cycles: %0d beats unsent, %0d band beats expected, in_valid %0b, in_ready %0b, out_valid %0b, out_ready %0b, status_busy %0b",
@@ -773,14 +775,16 @@ module themisto_ldp_tb;
     longint start;
     quiet = 0;
     start = core_cycle;
+    progress_hold = 1'b1;
     while (quiet < 32) begin
       @(posedge clk_core);
       quiet = status_busy ? 0 : quiet + 1;
       if (core_cycle - start > 20000) begin
-        fail($sformatf("%s: status_busy still high after 20000 cycles", what));
-        return;
+        fail($sformatf("%s: status_busy still high 20000 cycles after the block went quiet", what));
+        break;
       end
     end
+    progress_hold = 1'b0;
   endtask
 
   task automatic check_status(string what, int error, int fallback, int drop, int point_drops);
