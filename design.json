@@ -77,7 +77,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=workload_gap +seed=2",
+      "+test=wrap +seed=3",
+      "+test=resets_crossing +seed=4",
+      "+test=resets_phase +seed=5",
+      "+test=resets_traffic +seed=6",
+      "+test=resets_packet +seed=7",
+      "+test=flush +seed=8",
+      "+test=directed +seed=9",
+      "+test=directed +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
