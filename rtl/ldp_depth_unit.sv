@@ -228,47 +228,31 @@ module ldp_depth_unit
   assign flush_data = {merge_upper, merge_read};
   assign flush_data_valid = merge_valid & merge_flush;
 
-  // G+2: merge into each possible source word, then pick the youngest source
+  // G+2: take the youngest matching merged word in place of the read, then merge
   logic        hit_write;
   logic        hit_written;
-  logic [63:0] merged_read;
-  logic [63:0] merged_write;
-  logic [63:0] merged_written;
+  logic [63:0] old_word;
   logic [63:0] merged;
 
   assign hit_write = write_valid & ~write_flush & (write_bank == merge_bank) & (write_address == merge_address);
   assign hit_written = written_valid & (written_bank == merge_bank) & (written_address == merge_address);
 
-  ldp_depth_merge u_merge_read (
-    .word   (merge_read),
-    .lane   (merge_lane),
-    .depth  (merge_depth),
-    .merged (merged_read)
-  );
-
-  ldp_depth_merge u_merge_write (
-    .word   (write_word),
-    .lane   (merge_lane),
-    .depth  (merge_depth),
-    .merged (merged_write)
-  );
-
-  ldp_depth_merge u_merge_written (
-    .word   (written_word),
-    .lane   (merge_lane),
-    .depth  (merge_depth),
-    .merged (merged_written)
-  );
-
   always_comb begin
     if (hit_write) begin
-      merged = merged_write;
+      old_word = write_word;
     end else if (hit_written) begin
-      merged = merged_written;
+      old_word = written_word;
     end else begin
-      merged = merged_read;
+      old_word = merge_read;
     end
   end
+
+  ldp_depth_merge u_merge (
+    .word   (old_word),
+    .lane   (merge_lane),
+    .depth  (merge_depth),
+    .merged (merged)
+  );
 
   // G+2 -> G+3
   always_ff @(posedge gclk) begin
