@@ -130,13 +130,16 @@ module ldp_pose_interp
   logic        head_slot;
   logic        slot_free;
 
+  // A FRAME job also waits for an empty tail buffer, since it keeps R and T there for steps 8 and 9
   assign head_slot = ~slot_current[queue_head.camera];
   assign slot_free = slot_idle[{queue_head.camera, head_slot}];
   assign start = (state == IDLE) & (queue_count != 2'd0) & !tail_full
                & (!queue_head.frame | (!outstanding & slot_free));
 
   assign write_allow = (state == IDLE) & (queue_count == 2'd0);
-  assign busy = (state != IDLE) | (queue_count != 2'd0) | head_full | tail_full;
+  // The transform keeps the head buffer as its current pose until the next COLUMN, so a full head
+  // alone does not count as held work. Otherwise status_busy would never fall after the last column.
+  assign busy = (state != IDLE) | (queue_count != 2'd0) | tail_full;
 
   // Running job
   logic        job_is_frame;
@@ -671,7 +674,7 @@ module ldp_pose_interp
     end
   end
 
-  // Column pose buffers: the tail is filled by the program, the head drives the outputs
+  // Column pose buffers, filled at the tail and shown from the head
   logic finish_column;
   logic finish_frame;
   logic move_to_head;
