@@ -11,17 +11,50 @@ module ldp_fp_mul
 
   localparam int LATENCY = FP_MUL_LATENCY;
 
-  // Rows left after each level of 3:2 compression
-  function automatic int rows_at(int level);
-    int rows;
-    rows = 24;
-    for (int i = 0; i < level; i++) begin
-      rows = (rows / 3) * 2 + rows % 3;
+  localparam int WIDTH = 24;
+  localparam int COLUMNS = 48;
+  localparam int STAGES = 7;
+  localparam int ENTRIES = (STAGES + 1) * COLUMNS;
+
+  typedef logic [ENTRIES-1:0][7:0] table_t;
+
+  // Plan the stages by Dadda's rule, to heights 19, 13, 9, 6, 4, 3 and 2, as
+  // column heights (kind 0), full adders (kind 1) or half adders (kind 2)
+  function automatic table_t plan(int kind);
+    table_t entries;
+    int     height [COLUMNS];
+    int     target;
+    int     carries;
+    int     excess;
+    int     full;
+    int     half;
+    entries = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      int low;
+      int high;
+      low = (column > WIDTH - 1) ? column - (WIDTH - 1) : 0;
+      high = (column < WIDTH - 1) ? column : WIDTH - 1;
+      height[column] = (high >= low) ? high - low + 1 : 0;
     end
-    return rows;
+    for (int stage = 0; stage <= STAGES; stage++) begin
+      target = (stage == 0) ? 19 : (stage == 1) ? 13 : (stage == 2) ? 9 : (stage == 3) ? 6 :
+               (stage == 4) ? 4 : (stage == 5) ? 3 : 2;
+      carries = 0;
+      for (int column = 0; column < COLUMNS; column++) begin
+        excess = (stage < STAGES) ? height[column] + carries - target : 0;
+        full = (excess > 0) ? excess / 2 : 0;
+        half = (excess > 0) ? excess % 2 : 0;
+        entries[stage * COLUMNS + column] = 8'((kind == 0) ? height[column] : (kind == 1) ? full : half);
+        height[column] = height[column] - 2 * full - half + carries;
+        carries = full + half;
+      end
+    end
+    return entries;
   endfunction
 
-  localparam int LEVELS = 7;
+  localparam table_t HEIGHT = plan(0);
+  localparam table_t FULL = plan(1);
+  localparam table_t HALF = plan(2);
 
   // Classify operands
   logic a_zero;
@@ -38,46 +71,92 @@ module ldp_fp_mul
   assign a_nan = a_special & (a[22:0] != 23'd0);
   assign b_nan = b_special & (b[22:0] != 23'd0);
 
-  // Form partial products
+  // Form the significand product in carry-save form
   logic [23:0] a_significand;
   logic [23:0] b_significand;
-  logic [47:0] partial [24];
+  logic [47:0] partial_sum;
+  logic [47:0] partial_carry;
 
   assign a_significand = {1'b1, a[22:0]};
   assign b_significand = {1'b1, b[22:0]};
 
-  for (genvar row = 0; row < 24; row++) begin : g_row
-    assign partial[row] = {24'd0, a_significand & {24{b_significand[row]}}} << row;
-  end
+  // Form partial products, then reduce them stage by stage
+  for (genvar stage = 0; stage <= STAGES; stage++) begin : g_stage
+    logic [WIDTH-1:0] bits [COLUMNS];
 
-  // Reduce to two rows by levels of 3:2 compressors
-  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
-    localparam int ROWS = rows_at(level);
+    if (stage == 0) begin : g_first
+      for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+        localparam int LOW = (column > WIDTH - 1) ? column - (WIDTH - 1) : 0;
 
-    logic [47:0] rows [ROWS];
-
-    if (level == 0) begin : g_first
-      assign rows = partial;
-    end else begin : g_compress
-      localparam int ABOVE = rows_at(level - 1);
-      localparam int GROUPS = ABOVE / 3;
-
-      for (genvar group = 0; group < GROUPS; group++) begin : g_group
-        logic [47:0] x;
-        logic [47:0] y;
-        logic [47:0] z;
-
-        assign x = g_level[level - 1].rows[3 * group];
-        assign y = g_level[level - 1].rows[3 * group + 1];
-        assign z = g_level[level - 1].rows[3 * group + 2];
-        assign rows[2 * group] = x ^ y ^ z;
-        assign rows[2 * group + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+        for (genvar position = 0; position < WIDTH; position++) begin : g_bit
+          if (position < int'(HEIGHT[column])) begin : g_product
+            assign bits[column][position] = a_significand[column - LOW - position] & b_significand[LOW + position];
+          end else begin : g_empty
+            assign bits[column][position] = 1'b0;
+          end
+        end
       end
+    end else begin : g_compress
+      logic [WIDTH-1:0] carry_out [COLUMNS];
 
-      for (genvar rest = 0; rest < ABOVE % 3; rest++) begin : g_rest
-        assign rows[2 * GROUPS + rest] = g_level[level - 1].rows[3 * GROUPS + rest];
+      // Compress the stage above, sums stay in the column and carries move one column up
+      for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+        localparam int ABOVE = (stage - 1) * COLUMNS + column;
+        localparam int FULLS = int'(FULL[ABOVE]);
+        localparam int HALVES = int'(HALF[ABOVE]);
+        localparam int USED = 3 * FULLS + 2 * HALVES;
+        localparam int KEPT = int'(HEIGHT[ABOVE]) - USED;
+        localparam int CARRIES_IN = (column > 0) ? int'(FULL[ABOVE - 1]) + int'(HALF[ABOVE - 1]) : 0;
+        localparam int HEIGHT_NEXT = int'(HEIGHT[ABOVE + COLUMNS]);
+
+        logic [WIDTH-1:0] above;
+
+        assign above = g_stage[stage - 1].bits[column];
+
+        for (genvar index = 0; index < FULLS; index++) begin : g_full
+          logic x;
+          logic y;
+          logic z;
+
+          assign x = above[3 * index];
+          assign y = above[3 * index + 1];
+          assign z = above[3 * index + 2];
+          assign bits[column][index] = x ^ y ^ z;
+          assign carry_out[column][index] = (x & y) | (x & z) | (y & z);
+        end
+
+        for (genvar index = 0; index < HALVES; index++) begin : g_half
+          logic x;
+          logic y;
+
+          assign x = above[3 * FULLS + 2 * index];
+          assign y = above[3 * FULLS + 2 * index + 1];
+          assign bits[column][FULLS + index] = x ^ y;
+          assign carry_out[column][FULLS + index] = x & y;
+        end
+
+        for (genvar index = FULLS + HALVES; index < WIDTH; index++) begin : g_no_carry
+          assign carry_out[column][index] = 1'b0;
+        end
+
+        for (genvar index = 0; index < CARRIES_IN; index++) begin : g_carry_in
+          assign bits[column][FULLS + HALVES + index] = carry_out[column - 1][index];
+        end
+
+        for (genvar index = 0; index < KEPT; index++) begin : g_kept
+          assign bits[column][FULLS + HALVES + CARRIES_IN + index] = above[USED + index];
+        end
+
+        for (genvar index = HEIGHT_NEXT; index < WIDTH; index++) begin : g_unused
+          assign bits[column][index] = 1'b0;
+        end
       end
     end
+  end
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_rows
+    assign partial_sum[column] = g_stage[STAGES].bits[column][0];
+    assign partial_carry[column] = g_stage[STAGES].bits[column][1];
   end
 
   // Count trailing zeros for the sticky bit, since the product's low bits come late
@@ -146,8 +225,8 @@ module ldp_fp_mul
     s1_exponent[2] <= exponent_options[2][7:0];
     s1_underflow <= underflow_options;
     s1_overflow <= overflow_options;
-    s1_sum <= g_level[LEVELS].rows[0];
-    s1_carry <= g_level[LEVELS].rows[1];
+    s1_sum <= partial_sum;
+    s1_carry <= partial_carry;
     s1_sticky_low <= trailing < 6'd22;
     s1_sticky_high <= trailing < 6'd23;
   end
