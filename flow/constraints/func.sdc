@@ -14,12 +14,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# The flow sets ::scan_free to time and repair the shift paths together with the functional ones.
+# Keep the reset synchronizers in the reset path, because the bypass serves the scan modes only
+set_case_analysis 0 [get_ports test_mode]
+
+# The flow sets ::scan_free to time and repair the shift paths together with the functional ones
 if {![info exists ::scan_free] || !$::scan_free} {
     # Hold scan shift off, because functional mode never shifts
     set_case_analysis 0 [get_ports scan_en]
-    # Keep the reset synchronizers in the reset path, because the bypass serves the scan modes only
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 # Drivers and loads
@@ -66,8 +67,8 @@ set_input_delay {*}$core -min 0 [get_ports $core_chains]
 set core_chains {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
 set_output_delay {*}$core -max 500 [get_ports $core_chains]
 set_output_delay {*}$core -min 0 [get_ports $core_chains]
-set_input_delay {*}$core -max 500 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 500 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$ingest -max 1000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ingest -min 0 -add_delay [get_ports scan_en]
 

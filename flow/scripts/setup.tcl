@@ -59,19 +59,24 @@ proc bar_cells {} {
     }
 }
 
-proc load_stage {odb} {
+proc load_stage {odb {tree_built 0}} {
     read_db $::flow_dir/$odb
+    set ::clock_tree_built $tree_built
     read_sdc $::sdc_file
     set_flow_rc
     bar_cells
 }
 
 proc save_stage {odb} {
+    # Join the supply pins of cells added in the stage
+    if {[llength [[ord::get_db_block] getNets]] && [[ord::get_db_block] findNet VDD] ne "NULL"} {
+        global_connect
+    }
     write_db $::flow_dir/$odb
     puts "saved $::flow_dir/$odb"
 }
 
-# Leave scan_en and test_mode free in the flow, so that the shift paths are timed and repaired
-# at the functional periods together with the functional paths
+# Leave scan_en free in the flow, so that the shift paths are timed and repaired at the
+# functional periods together with the functional paths
 set ::scan_free 1
 set sdc_file flow/constraints/func.sdc
