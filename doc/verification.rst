@@ -175,7 +175,7 @@ behind them stay in the FIFO. A reset must then lose those POINT beats. Had they
 decoder would drop and count them, since no COLUMN follows the reset.
 
 The last part of ``resets_phase`` stalls the transform in the same way, then sends a COLUMN beat
-that has no pose (no sample is held), 14 to 18 POINT beats and a second COLUMN beat. With the
+that has no pose (no sample is held), 12 to 16 POINT beats and a second COLUMN beat. With the
 point queue full, the decoder can have passed the second COLUMN's job to the interpolator while
 its queue entry still waits. The ingest reset then drops that entry. Two IMU samples, a third
 COLUMN beat that they bracket, 20 POINT beats and a FLUSH follow. The third column must get its

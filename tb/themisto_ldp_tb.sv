@@ -1270,7 +1270,7 @@ module themisto_ldp_tb;
             phase_reset(reset_kind_t'(kind), 0.15 + 0.4 * step, step == 5);
         for (int kind = 0; kind < 3; kind++) band_reset(reset_kind_t'(kind));
         for (int kind = 0; kind < 3; kind++) fifo_reset(reset_kind_t'(kind));
-        for (int queued = 14; queued <= 18; queued++) column_reset(queued);
+        for (int queued = 12; queued <= 16; queued++) column_reset(queued);
       end
       "resets_traffic": begin
         bench_case traffic;
