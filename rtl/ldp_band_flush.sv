@@ -238,6 +238,11 @@ module ldp_band_flush (
     end
   end
 
+  // Qualify the last flag, since an empty buffer holds no defined beat
+  logic buffer_last;
+
+  assign out_last = out_valid & buffer_last;
+
   ldp_flush_buffer #(
     .DEPTH (BUFFER),
     .WIDTH (129)
@@ -248,7 +253,7 @@ module ldp_band_flush (
     .push_data (buffer_data),
     .pop       (buffer_pop),
     .out_valid (out_valid),
-    .out_data  ({out_last, out_data}),
+    .out_data  ({buffer_last, out_data}),
     .filled    (buffer_filled)
   );
 
