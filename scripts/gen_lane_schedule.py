@@ -92,7 +92,7 @@ def lane_operations():
         products = [mul(f"m{i}{j}", f"K{i}{j}", point[j]) for j in range(3)]
         partial = add(f"a{i}1", products[0], products[1])
         partial = add(f"a{i}2", partial, products[2])
-        rows.append(add(f"p{i}", partial, f"o{i}"))
+        rows.append(add(["x0", "y0", "z0"][i], partial, f"o{i}"))
     x0, y0, z0 = rows
 
     # Step 2, first reciprocal, u of this step is never read
@@ -131,7 +131,7 @@ class Scheduler:
 
     def seed_input(self, value):
         prefix = value[:-3]
-        return {"r0": "p2", "r1": "z1", "r2": "z2"}[prefix]
+        return {"r0": "z0", "r1": "z1", "r2": "z2"}[prefix]
 
     def unit_delay(self, unit):
         return 1 + self.latency[unit]
@@ -226,7 +226,7 @@ class Scheduler:
         height = {}
         for op in reversed(self.ops):
             below = [height[c.name] for c in self.consumers(op)]
-            extra = self.latency["seed"] if op.name in ("p2", "z1", "z2") else 0
+            extra = self.latency["seed"] if op.name in ("z0", "z1", "z2") else 0
             height[op.name] = self.unit_delay(op.unit) + extra + (max(below) if below else 0)
         return height
 
@@ -443,7 +443,7 @@ def critical_chain(scheduler):
         producer = previous[op.name]
         chain.append(op.name)
         if producer is not None and scheduler.reads_seed_of(op, producer):
-            chain.append(producer.name[:0] + {"p2": "r0", "z1": "r1", "z2": "r2"}[producer.name] + "_s0")
+            chain.append(producer.name[:0] + {"z0": "r0", "z1": "r1", "z2": "r2"}[producer.name] + "_s0")
         op = producer
     return list(reversed(chain)), finish
 
