@@ -183,3 +183,38 @@ own pose, so its 20 points make pairs for cameras 0 and 1, which are dropped bec
 has made those cameras ready, and both band headers must count 20 dropped pairs. A pose left
 over from the lost COLUMN would instead drop the points themselves, and would keep
 ``status_busy`` high.
+
+Results
+-------
+
+These are the runs as sign-off makes them (``signoff run signoff/themisto_ldp.toml --only
+design,bench``), on the complete RTL with ``LANES = 3``. Processor time is Verilator's own
+figure for each run.
+
+=========================  =======  ===========  =======  ==============================================
+Run                        Result   Core cycles  Time     Figures and measurements
+=========================  =======  ===========  =======  ==============================================
+``workload``, seed 1       pass     28,134       0.54 s   ``pairs_per_kcycle`` 46.875 (576 updates in
+                                                          12,288 cycles, 9 COLUMN beats taken),
+                                                          ``depth_loop_cycles`` 4, 17 bands of 257 cycles
+``workload_gap``, seed 2   pass     28,561       0.59 s   input held for 3,958 cycles, 45.247
+``wrap``, seed 3           pass     28,139       0.38 s   bands equal to the workload's
+``resets_crossing``, 4     pass     19,185       0.09 s
+``resets_phase``, 5        pass     62,599       0.34 s   12 to 14 queued points counted
+``resets_traffic``, 6      pass     14,604       0.24 s
+``resets_packet``, 7       pass     31,815       0.21 s
+``flush``, 8               pass     11,093       0.13 s   ``band_time``: 257 cycles
+``directed``, seed 9       pass     20,008       0.22 s
+``directed``, seed 10      pass     20,153       0.14 s
+=========================  =======  ===========  =======  ==============================================
+
+The ten runs take 2.9 s of processor time together. Every run also passes with seeds 11 to 18,
+and from random and all-ones starts of the simulator's registers (``+verilator+rand+reset``).
+
+The runs have not yet been made on the synthesized or routed netlist, and the mutant check of
+sign-off has not run on this bench. Every standing check was seen to fail on a behavioural stand-in
+of the block with one fault built in at a time (``in_ready`` not gated by the ingest reset, late
+or between edges, a short bank clear, ``out_valid`` or the status not cleared by core reset, a
+changed, withdrawn or misplaced band beat, ``status_busy`` low during a band, and a FIFO kept
+across an ingest reset). The header count of the queued-COLUMN run has not been seen to fail on
+a faulty design, only the ``status_busy`` check that goes with it.

@@ -96,10 +96,16 @@ module themisto_ldp_tb;
 
   // Error reporting
   int error_count = 0;
+  int band_spans = 0;
+  int band_span_min = 0;
+  int band_span_max = 0;
   longint core_cycle = 0;
   longint ingest_cycle = 0;
 
   task automatic finish_run();
+    if (band_spans != 0)
+      $display("themisto_ldp_tb: %0d bands timed with out_ready high, %0d to %0d cycles from header to out_last",
+               band_spans, band_span_min, band_span_max);
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0) begin
       $display("themisto_ldp_tb: %s passed after %0d core cycles", test_name, core_cycle);
@@ -443,9 +449,6 @@ module themisto_ldp_tb;
   int           bands_received = 0;
   longint       band_header_cycle = 0;
   bit           band_ready_held = 1'b1;
-  int           band_span_min = 0;
-  int           band_span_max = 0;
-  int           band_spans = 0;
   int           mismatches = 0;
   bit           hold_pending = 1'b0;
   logic [128:0] hold_value = '0;
@@ -1306,8 +1309,6 @@ module themisto_ldp_tb;
         play_named("flush_sweep_end", READY_RANDOM, 1'b1);
         play_named("band_time", READY_ALWAYS, 1'b1);
         if (band_spans == 0) fail("no band was timed with out_ready held high");
-        $display("themisto_ldp_tb: %0d bands timed with out_ready high, %0d to %0d cycles from header to out_last",
-                 band_spans, band_span_min, band_span_max);
       end
       "directed": begin
         string names[$];
