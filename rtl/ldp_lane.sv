@@ -5,6 +5,7 @@ module ldp_lane
   import ldp_fp_pkg::*;
   import ldp_lane_schedule_pkg::*;
 #(
+  parameter int LANES = 3,
   parameter int LANE_ID = 0
 ) (
   input  logic              clk,
@@ -32,7 +33,7 @@ module ldp_lane
   output logic              busy
 );
 
-  localparam logic [5:0] ISSUE_PHASE = 6'(LANE_PHASE_STEP * LANE_ID);
+  localparam logic [5:0] ISSUE_PHASE = 6'((ISSUE_INTERVAL / LANES) * LANE_ID);
 
   // Gate the clock while no pair is held
   logic       gclk;

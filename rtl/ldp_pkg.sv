@@ -29,7 +29,6 @@ package ldp_pkg;
   localparam int RING_SAMPLES = 48;
   localparam int POINT_QUEUE_DEPTH = 16;
   localparam int ISSUE_INTERVAL = 64;
-  localparam int LANE_PHASE_STEP = 21;
 
   // Pair on the dispatch bus
   localparam int PAIR_X_LO = 0;

@@ -298,6 +298,7 @@ module themisto_ldp
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     ldp_lane #(
+      .LANES   (LANES),
       .LANE_ID (lane)
     ) u_lane (
       .clk              (clk_core),

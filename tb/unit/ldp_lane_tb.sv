@@ -4,9 +4,10 @@ module ldp_lane_tb;
   import ldp_pkg::*;
   import ldp_lane_schedule_pkg::*;
 
+  parameter int LANES = 3;
   parameter int LANE_ID = 0;
 
-  localparam logic [5:0] ISSUE_PHASE = 6'(LANE_PHASE_STEP * LANE_ID);
+  localparam logic [5:0] ISSUE_PHASE = 6'((ISSUE_INTERVAL / LANES) * LANE_ID);
 
   logic clk = 0;
   logic rst = 1;
@@ -34,6 +35,7 @@ module ldp_lane_tb;
   assign calib_wr_valid = write_pending & calib_free;
 
   ldp_lane #(
+    .LANES   (LANES),
     .LANE_ID (LANE_ID)
   ) dut (
     .clk              (clk),
