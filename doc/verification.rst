@@ -22,15 +22,15 @@ You then run the program once per run of the table below, from the project root.
 ``BENCH PASS``, or with ``BENCH FAIL`` after one ``BENCH ERROR`` line per fault found. The bench
 stops at the twentieth error.
 
-===================  ============================================================================
-Plusarg              Meaning
-===================  ============================================================================
-``+test=NAME``       the run, from the table below (default ``workload``)
-``+seed=N``          seeds the bench's own random generators and picks the ingest clock phase
-``+period_ns=P``     ``clk_core`` period, 1.25 ns by default. ``clk_ingest`` is always 2.5 ns
-``+ingest_phase_ns`` time of the first ``clk_ingest`` rising edge, which overrides the seed's choice
-``+cases=DIR``       folder of the case files, ``tests/cases`` by default
-===================  ============================================================================
+======================  ============================================================================
+Plusarg                 Meaning
+======================  ============================================================================
+``+test=NAME``          the run, from the table below (default ``workload``)
+``+seed=N``             seeds the bench's own random generators and picks the ingest clock phase
+``+period_ns=P``        ``clk_core`` period, 1.25 ns by default. ``clk_ingest`` is always 2.5 ns
+``+ingest_phase_ns``    time of the first ``clk_ingest`` rising edge, which overrides the seed's choice
+``+cases=DIR``          folder of the case files, ``tests/cases`` by default
+======================  ============================================================================
 
 The bench uses its own xorshift generators, so a run with a given seed does the same on RTL and
 on a netlist, whatever seed the simulator gets. The ingest clock starts at (k + f) half core
@@ -101,8 +101,8 @@ The runs and the review rows of ``doc/design_review.rst`` that they cover:
 ===================  =====================================================================  ============
 Run                  What it does                                                           Rows
 ===================  =====================================================================  ============
-``workload``         plays the workload with ``out_ready`` high and measures the             R5, R7, R10,
-                     throughput over a fixed window, then compares all 17 bands. Prints      S1, S6
+``workload``         plays the workload with ``out_ready`` high and measures the            R5, R7, R10,
+                     throughput over a fixed window, then compares all 17 bands. Prints     S1, S6
                      ``pairs_per_kcycle``, ``depth_loop_cycles`` and the window's edges
 ``workload_gap``     the same, with the input held inside the window until no depth update  R5
                      has been written for 256 cycles. Fails unless the throughput it
@@ -113,24 +113,25 @@ Run                  What it does                                               
                      the ingest domain or both, starting 0 to 19 core cycles after the
                      first beat was taken, then six more POINT beats offered through the
                      reset, and a FLUSH after the last of each kind
-``resets_phase``     a stream of POINT beats with a reset pin falling 0.15 to 2.15 ns      R8, S4, S5
+``resets_phase``     a stream of POINT beats with a reset pin falling 0.15 to 2.15 ns       R8, S4, S5
                      after an ingest edge, for each pin and both, then a reset of each
-                     kind while a FLUSH streams its bands, a reset of each kind while
-                     60 beats wait in the FIFO behind a band held by ``out_ready`` low, and
+                     kind while a FLUSH streams its bands, a reset of each kind while 60
+                     beats wait in the FIFO behind a band held by ``out_ready`` low, and
                      an ingest reset while a COLUMN beat waits for room in the point queue
-``resets_traffic``   resets in the middle of the ``traffic`` case: core alone and both       S4, S5
-                     (at random and at minimum length) followed by the ``short`` case
-                     offered through the reset, and the ingest domain alone while filler
-                     beats cross behind a packet boundary, followed by the rest of the case
-``resets_packet``    a core reset and an ingest reset after each beat of an IMU packet and   R3
+``resets_traffic``   resets in the middle of the ``traffic`` case: core alone and both (at  S4, S5
+                     random and at minimum length) followed by the ``short`` case offered
+                     through the reset, and the ingest domain alone while filler beats
+                     cross behind a packet boundary, followed by the rest of the case
+``resets_packet``    a core reset and an ingest reset after each beat of an IMU packet and  R3
                      of a CALIB packet of ``short``, the rest of the packet sent after it,
                      then ``short`` checked whole
-``flush``            ``flush_mid_sector`` with bursts of backpressure,                       R1, R9, S3
-                     ``flush_sweep_end`` with random backpressure, and ``band_time`` with
-                     ``out_ready`` high, which times every band
-``directed``         ``same_word``, ``both_banks``, ``no_imu``, ``imu_late``, ``yaw_flip``,  R4, R10, S2,
-                     ``calib_busy``, ``exact_drop``, ``malformed`` and ``close_pending``,    S3
-                     each after a core reset, with random backpressure and source pauses
+``flush``            ``flush_mid_sector`` with bursts of backpressure, ``flush_sweep_end``  R1, R9, S3
+                     with random backpressure, and ``band_time`` with ``out_ready`` high,
+                     which times every band
+``directed``         ``same_word``, ``both_banks``, ``no_imu``, ``imu_late``,               R4, R10, S2,
+                     ``yaw_flip``, ``calib_busy``, ``exact_drop``, ``malformed`` and        S3
+                     ``close_pending``, each after a core reset, with random backpressure
+                     and source pauses
 ===================  =====================================================================  ============
 
 The throughput window
@@ -191,22 +192,22 @@ These are the runs as sign-off makes them (``signoff run signoff/themisto_ldp.to
 design,bench``), on the complete RTL with ``LANES = 3``. Processor time is Verilator's own
 figure for each run.
 
-=========================  =======  ===========  =======  ==============================================
-Run                        Result   Core cycles  Time     Figures and measurements
-=========================  =======  ===========  =======  ==============================================
-``workload``, seed 1       pass     28,134       0.54 s   ``pairs_per_kcycle`` 46.875 (576 updates in
-                                                          12,288 cycles, 9 COLUMN beats taken),
-                                                          ``depth_loop_cycles`` 4, 17 bands of 257 cycles
-``workload_gap``, seed 2   pass     28,561       0.59 s   input held for 3,958 cycles, 45.247
-``wrap``, seed 3           pass     28,139       0.38 s   bands equal to the workload's
-``resets_crossing``, 4     pass     19,185       0.09 s
-``resets_phase``, 5        pass     62,599       0.34 s   12 to 14 queued points counted
-``resets_traffic``, 6      pass     14,604       0.24 s
-``resets_packet``, 7       pass     31,815       0.21 s
-``flush``, 8               pass     11,093       0.13 s   ``band_time``: 257 cycles
-``directed``, seed 9       pass     20,008       0.22 s
-``directed``, seed 10      pass     20,153       0.14 s
-=========================  =======  ===========  =======  ==============================================
+=============================  =======  ===========  =======  ==============================================
+Run                            Result   Core cycles  Time     Figures and measurements
+=============================  =======  ===========  =======  ==============================================
+``workload``, seed 1           pass     28,134       0.54 s   ``pairs_per_kcycle`` 46.875 (576 updates in
+                                                              12,288 cycles, 9 COLUMN beats taken),
+                                                              ``depth_loop_cycles`` 4, 17 bands of 257 cycles
+``workload_gap``, seed 2       pass     28,561       0.59 s   input held for 3,958 cycles, 45.247
+``wrap``, seed 3               pass     28,139       0.38 s   bands equal to the workload's
+``resets_crossing``, seed 4    pass     19,185       0.09 s
+``resets_phase``, seed 5       pass     62,599       0.34 s   12 to 14 queued points counted
+``resets_traffic``, seed 6     pass     14,604       0.24 s
+``resets_packet``, seed 7      pass     31,815       0.21 s
+``flush``, seed 8              pass     11,093       0.13 s   ``band_time``: 257 cycles
+``directed``, seed 9           pass     20,008       0.22 s
+``directed``, seed 10          pass     20,153       0.14 s
+=============================  =======  ===========  =======  ==============================================
 
 The ten runs take 2.9 s of processor time together. Every run also passes with seeds 11 to 18,
 and from random and all-ones starts of the simulator's registers (``+verilator+rand+reset``).
