@@ -284,12 +284,12 @@ Here u, v and z of step 4 are those of the second pass. The passes always run tw
 convergence test. A pair that fails step 4 is dropped and reported to the dispatcher, which counts
 it in the camera's band.
 
-The operation count per pair is 33 multiplications, 21 additions and 3 seed look-ups. The
-dependent chain, z0 to the second pass's v and z, is 29 binary32 operations and 3 seeds. At the
-unit latencies of the schedule table (multiplier L_mul, adder L_add, including the operand read
-and the result write) it sets the pair latency, and with an issue interval of 64 cycles three
-pairs overlap. The table's derivation and the figures from synthesis are in the lane schedule
-section below.
+The list holds 33 multiplications, 21 additions and 3 seed look-ups. Three of its products (u
+of step 2 and x and u of the first pass) are never read, so the lane issues 30 multiplications and
+20 additions, with no change to any result. The dependent chain, z0 to the second pass's v and z,
+is 29 binary32 operations and 3 seeds. With the multiplier's latency of 3 cycles and the adder's
+of 4, the pair latency is 143 cycles, so three pairs overlap at an issue interval of 64 cycles
+(three contexts cover up to 192). The table and its derivation are in "Lane schedule".
 
 Depth-test loop
 ---------------
@@ -397,3 +397,32 @@ and the read in cycle G+1 of the depth loop gains that time. ``clk_ingest`` has 
 its own in the west, next to the FIFO.
 
 In the ``shift`` mode both clocks run at 10 ns, ``test_mode`` is 1 and ``scan_en`` is timed.
+
+Size
+----
+
+The block was planned at about 50,000 logic cells with three lanes. The first synthesis of the
+full RTL (flow run ``synth``, see the run records) gave 105,089 cells, of which 16,870 are flops
+and 8,124 buffers, in 13,482 um2, and 22 macros of 8,886 um2. The larger count comes from the
+storage that the function needs and the plan did not count.
+
+=============================================  ==========  ==============================
+Part                                           Cells       Main contents
+=============================================  ==========  ==============================
+three lanes                                    about 34k   two binary32 units each, three
+                                                           contexts, schedule table
+pose interpolator and history                  about 20k   two binary32 units, two pose
+                                                           buffers, 16 registers
+transform and dispatcher                       about 18k   two binary32 units, pair FIFO,
+                                                           in-flight and drop counters
+decoder                                        about 11k   16-entry point queue, packet
+                                                           bodies
+crossbar, depth units and flush                about 20k   request registers, forwarding,
+                                                           output buffer
+=============================================  ==========  ==============================
+
+The unit figures come from each unit's own synthesis and add up to more than the block, because
+the block's flat synthesis shares and merges logic. ``LANES`` stays at 3, the nearer of the legal
+values to the planned 50,000, and the planned size is corrected to about 105,000 cells. No
+function was removed and nothing was added to reach a size. The locked ceiling is 100,000 cells,
+against which the synthesized netlist may hold 150,000.
