@@ -84,12 +84,14 @@ eco: final
 
 # Hand-off views
 views: final
-	@$(RUN) views $(STAMPS)/final $(COMMON) flow/scripts/views.tcl -- \
-		$(OPENROAD) flow/scripts/views.tcl
+	@$(RUN) views_slow $(STAMPS)/final $(COMMON) flow/scripts/views.tcl -- \
+		env VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl
+	@$(RUN) views_fast $(STAMPS)/final $(COMMON) flow/scripts/views.tcl -- \
+		env VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl
 
-# Synthesis through global placement, held to the constraints and the floorplan
+# Synthesis through placement, held to the constraints, the macros and the supplies
 ci-flow: place
-	$(OPENROAD) flow/scripts/ci_checks.tcl
+	CI_STAGE=3_4_place.odb $(OPENROAD) flow/scripts/ci_checks.tcl
 
 # Full rebuild and sign-off
 signoff:

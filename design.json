@@ -5,12 +5,17 @@
     "rtl/ldp_fp_pkg.sv",
     "rtl/ldp_lane_schedule_pkg.sv",
     "rtl/ldp_pose_program_pkg.sv",
+    "rtl/ldp_band_flush.sv",
     "rtl/ldp_calib_ram.sv",
     "rtl/ldp_clock_gate.sv",
     "rtl/ldp_decoder.sv",
+    "rtl/ldp_depth_arbiter.sv",
+    "rtl/ldp_depth_merge.sv",
+    "rtl/ldp_depth_unit.sv",
     "rtl/ldp_dispatch.sv",
     "rtl/ldp_fifo.sv",
     "rtl/ldp_fifo_ram.sv",
+    "rtl/ldp_flush_buffer.sv",
     "rtl/ldp_fp_add.sv",
     "rtl/ldp_fp_cvt.sv",
     "rtl/ldp_fp_depth.sv",
@@ -33,6 +38,8 @@
     "rtl/ldp_sync_bit.sv",
     "rtl/ldp_transform.sv",
     "rtl/ldp_transform_point.sv",
+    "rtl/ldp_zbuf_ram.sv",
+    "rtl/ldp_zbuf_xbar.sv",
     "rtl/themisto_ldp.sv"
   ],
   "inc": [],

@@ -20,9 +20,13 @@ foreach memory $memories {
     read_lef build/memories/lef/$memory.lef
 }
 
-# Read Liberty at the slow and fast corners
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# Read Liberty at the slow and fast corners, or at one of them for a view
+set corner_tags {slow SS fast FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corner_tags [dict filter $corner_tags key $::env(VIEW_CORNER)]
+}
+define_corners {*}[dict keys $corner_tags]
+foreach {corner tag} $corner_tags {
     foreach vt $vt_list {
         foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                           OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \

@@ -1,0 +1,103 @@
+Themisto-LDP implementation flow
+================================
+
+The block is synthesized with OpenROAD-flow-scripts and then built by the team's own Tcl stages
+in OpenROAD. Each stage is one script under ``flow/scripts`` that reads the database of the stage
+before it and saves its own under ``build/flow``. The root ``Makefile`` runs them, and a stage
+runs again only when the content of one of its inputs has changed: ``flow/scripts/run_stage.sh``
+hashes the scripts, constraints, sources and the stamp of the stage before, and compares the hash
+with the stamp of the last good run.
+
+Running the flow
+----------------
+
+==================  ===================================================================
+Command             What it builds
+==================  ===================================================================
+``make synth``      memory views, then the netlist ``build/flow/1_synth.v``
+``make floorplan``  outline and pins, macros, power grid, scan swap
+``make place``      global placement, scan stitch, repair, detailed placement
+``make cts``        clock trees, SRAM clock taps, post-tree repair
+``make route``      global routing with repair, detailed routing
+``make final``      fill, ``6_final.odb``, ``.def``, ``.v`` and ``.gds``
+``make eco``        timing ECO on the routed database, ``7_eco.odb``
+``make views``      GDS, LEF, Liberty and SPEF at each corner, netlist and SDC
+``make ci-flow``    ``make place`` and the CI gate on the placed database
+``make signoff``    a clean rebuild to GDS and views, then ``signoff run``
+``make model``      the Murphi models in ``formal/``
+``make test``       what CI runs (``.ci/run``)
+==================  ===================================================================
+
+``NUM_CORES`` (default 8) sets the threads of one run. ``FLOW_DIR`` moves the build to another
+folder, and ``VERILOG_FILES`` replaces the sources of ``design.json``.
+
+Memories
+--------
+
+``flow/scripts/memory_setup.tcl`` copies the LEF and Liberty of the three shapes in use
+(``fakeram7_128x64``, ``fakeram7_64x256`` and ``fakeregfile_64x64``) from the installed kit into
+``build/memories``, after checking that both views list the same signal pins with the same
+directions. It refuses the withdrawn ``fakeram_256x64`` by name and exits with an error, and it
+removes the views of any shape that is no longer listed. The Liberty views are typical only, so
+every mode's SDC derates the macros' cell delays by 10% each way. Timing figures that involve
+the macros are therefore estimates.
+
+Synthesis
+---------
+
+Synthesis maps at the slow corner (``CORNER = WC``) with the LVT, RVT and SLVT libraries, LVT
+first, so flops, ties and clock buffers are LVT. Flops are mapped from the LVT library alone.
+The stock adder map is left out (``ADDER_MAP_FILE`` empty) and ``SYNTH_ARGS = -noabc``, so that
+ABC maps the whole datapath with its delay script. ``DONT_USE_CELLS`` is given on make's command
+line, because the platform sets it after the design's settings are read. It adds ``DFFHQx4`` to
+the platform's list, since that flop has no scan twin, so every flop is mapped to ``DFFHQN``.
+Clock gates are instantiated in the RTL behind ``ldp_clock_gate``, and synthesis adds none.
+
+Scan
+----
+
+After the power grid, ``scan_swap.tcl`` replaces each ``DFFHQNxN`` by ``SDFHxN`` of the same
+flavour, keeps its name and connections, and joins ``SE`` to ``scan_en``. The ``DFFASRHQNx1``
+stages of ``ldp_reset_sync`` and ``ldp_sync_bit`` are not swapped, since no scan flop has an
+asynchronous reset, and they are the only flops outside the chains.
+
+After global placement, ``scan_stitch.tcl`` builds eight chains by location. Chain 0 holds every
+``clk_ingest`` flop. The ``clk_core`` flops are cut into seven vertical stripes of equal count
+for chains 1 to 7. Each chain runs north through the west half of its stripe and back south
+through the east half, in rows of 2 um that alternate direction, so both of its ends lie near
+the scan pins on the south edge. No chain crosses a clock domain, so none needs a lockup latch,
+and since only scan flops are stitched, no chain ends on a synchronizer's first stage.
+``build/flow/scan_chains.tcl`` records each chain's flops in shift order.
+
+Note that ``SDFH`` has only the output ``QN`` and that each flop's ``QN`` drives the next flop's
+``SI``. Every stage of a chain therefore inverts: a bit shifted in at ``scan_in[k]`` appears at
+``scan_out[k]`` inverted once for each flop it has passed, so after a chain of N flops it comes
+out inverted if N is odd. The value held by a flop is the complement of what its ``QN`` shows.
+A shift test must apply this parity, flop by flop, from the chain record.
+
+Constraints
+-----------
+
+``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` hold the two modes. The flow
+itself times with ``func.sdc`` and ``scan_en`` left free (``::scan_free``), so that the shift
+paths are timed at the functional periods and get their hold repair together with the
+functional paths. Sign-off holds ``scan_en`` at 0 in ``func`` and times it in ``shift``.
+
+Clock trees
+-----------
+
+``cts.tcl`` takes the SRAM clock pins off their nets before the trees are built, so that the tree
+builder balances the flops alone. It then gives each SRAM clock pin a buffer of its own beside
+the pin, and hangs that buffer's input on the net of the free register tree (ahead of every clock
+gate) whose arrival brings the SRAM pin nearest to 40 ps ahead of the flops' mean at the fast
+corner. Two rounds move a buffer to another net where the measured arrival misses the target by
+more than 5 ps. Clock wires are estimated on M5. After the trees, the SDC is read again with
+``::clock_tree_built`` set, so that every port budget counts from the mean clock arrival at the
+registers, and setup and hold are repaired at the slow and fast corners with a 10 ps hold margin.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power only. ASAP7's
+technology LEF has no antenna rules, so ``repair_antennas`` finds nothing to repair there, and
+the step is kept for completeness.

@@ -1,0 +1,22 @@
+# Hand-off views
+
+set view_corner $::env(VIEW_CORNER)
+source flow/scripts/setup.tcl
+load_stage 6_final.odb 1
+
+file mkdir $flow_dir/views
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# Write the timing model and parasitics of this session's corner only, since a model written with
+# several corners loaded takes the slow clock-to-output at the fast corner too
+write_timing_model -corner $view_corner -library_name themisto_ldp_$view_corner $flow_dir/views/themisto_ldp_$view_corner.lib
+write_spef -corner $view_corner $flow_dir/views/themisto_ldp_$view_corner.spef
+
+if {$view_corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $flow_dir/views/themisto_ldp.lef
+    write_verilog $flow_dir/views/themisto_ldp.v
+    write_sdc -no_timestamp $flow_dir/views/themisto_ldp.sdc
+    file copy -force $flow_dir/6_final.gds $flow_dir/views/themisto_ldp.gds
+}
+puts "wrote the $view_corner views to $flow_dir/views"
