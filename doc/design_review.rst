@@ -42,8 +42,8 @@ First review
      - serious
      - START and TYPE on every beat, INDEX to detect a broken packet, packet state cleared by
        either reset with the partial packet flagged, beats discarded up to a START.
-     - ``+test=resets`` (each reset after every beat of an IMU and a CALIB packet, then a fresh
-       case compared with the model)
+     - ``+test=resets_packet`` (each reset after every beat of an IMU and a CALIB packet, then a
+       fresh case compared with the model)
    * - R4
      - After core reset a COLUMN beat before any IMU packet reads an unwritten pose and X reaches
        grants and write enables.
@@ -77,7 +77,8 @@ First review
      - moderate
      - ``in_ready`` is gated directly by the ingest reset synchronizer, which asserts
        asynchronously. For the core reset see case S4 below.
-     - ``+test=resets`` (each pin falling at several ingest clock phases with ``in_valid`` high)
+     - ``+test=resets_phase`` (each pin falling at several ingest clock phases with ``in_valid``
+       high), ``+test=resets_crossing``
    * - R9
      - The band flush was planned at one beat per cycle, but every address needs a read and a
        write on one port.
@@ -144,7 +145,8 @@ Second review
      - serious
      - A COLUMN or FLUSH beat that would close a camera whose flush has not ended waits until it
        has. The Murphi model has three bands.
-     - Murphi model, ``+test=directed`` (second closure while a flush is pending)
+     - Murphi model, ``+test=flush`` and ``+test=directed`` (second closure while a flush is
+       pending)
    * - S4
      - A reset of one domain changes signals of the other, running domain between its clock
        edges: ``in_ready`` can fall inside the source's setup window on a core reset, and a core
@@ -153,14 +155,15 @@ Second review
      - Each reset reaches the other domain through a synchronizer that is synchronous on both
        edges, so ``in_ready`` falls on an ingest edge after a core reset. The FIFO is cleared by
        a handshake, and the minimum reset length covers it.
-     - ingest unit testbench, ``+test=resets``
+     - ingest unit testbench, ``+test=resets_crossing``, ``+test=resets_traffic``
    * - S5
      - After an ingest reset that lost a COLUMN beat, the next POINT beats attach to the previous
        column's pose and sector.
      - moderate
      - After either reset, and after a dropped COLUMN, POINT beats are dropped and counted until
        the next valid COLUMN beat.
-     - ``+test=resets``, decoder unit testbench
+     - ``+test=resets_phase``, ``+test=resets_traffic``, decoder unit testbench, the
+       ``malformed`` case of ``+test=directed``
    * - S6
      - With no point queue, the lanes run empty for about 200 cycles at every column change, and
        a window inside one long column hides it.
@@ -169,3 +172,101 @@ Second review
        interpolator ahead of the queued points, and a measuring window that spans several
        columns.
      - ``+test=workload`` (window over at least eight column changes)
+
+Review of the revised plan
+--------------------------
+
+The fixes of the second review changed the architecture (frame calibration at FRAME beats, the
+calibration words in the pose RAM, the FIFO clear handshake, the point queue), so the revised
+specification and interface were reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - An ingest reset just after a COLUMN job was accepted, with the point queue full, could lose
+       the queue entry and leave the interpolator one pose ahead of the transform.
+     - serious
+     - None needed: the decoder issues every output of a completed packet, and only a core reset
+       clears them. A packet is committed once its last beat is decoded.
+     - ``+test=resets_traffic`` (ingest reset while a COLUMN waits for the point queue)
+   * - T2
+     - A unit whose clock gate enable ignores reset, or a pulse addressed to it, misses the bank
+       clear, a closure or a ``frame_apply``.
+     - serious
+     - Every gate enable includes the unit's reset and its incoming valids and pulses. The
+       handshake flags that must see a pulse (``frame_apply``, in-flight counts, flush pending)
+       are on free clocks.
+     - four-state reset run, every bench run from random and all-ones starts
+   * - T3
+     - The plan had no floorplan, pin plan or IR budget to check area and pins against.
+     - serious
+     - The floorplan document derives the outline from the first synthesis and places the macros
+       and pins from the data flow.
+     - CI floorplan check, ``signoff run --early`` on the placed database
+   * - T4
+     - A map-frame translation (5,000 km) leaves binary32 a step of 0.5 m.
+     - moderate
+     - The interface requires a local pose frame within 1 km.
+     - the model's accuracy check
+   * - T5
+     - The interface mixed the sensor and vehicle frames for the IMU pose and for P.
+     - moderate
+     - P maps the sensor frame, and the source folds the extrinsics into it.
+     - interface text
+   * - T6
+     - ``in_ready`` falls asynchronously on ``rst_ingest_n``, so a pin that falls just before an
+       ingest edge leaves that transfer undefined for the source.
+     - moderate
+     - Kept, because R8 needs the asynchronous fall. The interface asks the SoC to assert the pin
+       just after an ingest edge.
+     - ``+test=resets_phase``
+   * - T7
+     - The FIFO clear and a write on the same ingest edge could leave the write pointer at 1.
+     - moderate
+     - None needed: the write side holds its pointer at zero whenever it sees the clear.
+     - ingest unit testbench (core reset swept across an ingest period with ``in_valid`` high)
+   * - T8
+     - Columns of fewer than 12 pairs cannot keep three lanes busy, because a COLUMN job takes up
+       to 256 cycles.
+     - moderate
+     - The interface states the condition. The workload has 64 pairs per column.
+     - ``+test=workload``
+   * - T9
+     - The plan said the reset synchronizers were the only unscanned flops, but the bit
+       synchronizers are unscanned too.
+     - minor
+     - The specification lists every unscanned synchronizer.
+     - scan chain check
+   * - T10
+     - The end of the bank clear crosses into the ingest domain and was not in the crossing list.
+     - minor
+     - Listed, through its own two-stage synchronizer.
+     - ``signoff`` crossings
+   * - T11
+     - The read pointer can change every core cycle, so a bound of one core period on its Gray
+       bits leaves no margin for skew.
+     - minor
+     - Open: a tighter maximum delay on the read pointer bits is to be set in the constraints.
+     - ``signoff`` timing
+   * - T12
+     - ``out_ready`` had no stated input budget.
+     - minor
+     - 0.5 ns, stated in the interface and set in the constraints.
+     - ``signoff`` sdc
+   * - T13
+     - The lane schedule's derivation was missing.
+     - minor
+     - "Lane schedule" gives the table, 143 cycles of latency and three contexts.
+     - lane unit testbench
+   * - T14
+     - The vehicle rotation during one readout is neglected with no bound.
+     - minor
+     - The specification states the bound (15 pixels at 0.5 rad/s over 30 ms).
+     - specification text

@@ -1,8 +1,6 @@
 // fakeram7_128x64 bench model
 
-module fakeram7_128x64
-  import ldp_bench_pkg::*;
-(
+module fakeram7_128x64 (
   output logic [63:0] rd_out,
   input  logic [6:0]  addr_in,
   input  logic        we_in,
@@ -19,7 +17,7 @@ module fakeram7_128x64
 
   // Report only when placed as a z-buffer bank
   initial begin
-    is_bank = name_contains($sformatf("%m"), "u_bank");
+    is_bank = ldp_bench_pkg::name_contains($sformatf("%m"), "u_bank");
   end
 
   // Write or read one word
@@ -29,9 +27,9 @@ module fakeram7_128x64
       memory[addr_in] <= wd_in;
       if (is_bank && wd_in != {64{1'b1}}) begin
         span = cycle - last_read[addr_in] + 1;
-        zbuf_update_writes = zbuf_update_writes + 1;
-        if (span > zbuf_max_loop_span) begin
-          zbuf_max_loop_span = span;
+        ldp_bench_pkg::zbuf_update_writes = ldp_bench_pkg::zbuf_update_writes + 1;
+        if (span > ldp_bench_pkg::zbuf_max_loop_span) begin
+          ldp_bench_pkg::zbuf_max_loop_span = span;
         end
       end
     end else if (ce_in) begin
