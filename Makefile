@@ -17,6 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/themisto_ldp/base
 ORFS_REPORTS := $(FLOW_DIR)/orfs/reports/asap7/themisto_ldp/base
 
+MEMORY_VIEWS := $(foreach name,fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64,build/memories/lef/$(name).lef build/memories/lib/$(name).lib)
 RUN := flow/scripts/run_stage.sh
 STAMPS := $(FLOW_DIR)/stamps
 OPENROAD := openroad -no_init -no_splash -exit
@@ -28,11 +29,11 @@ all: final
 
 # Memory views
 memories:
-	@$(RUN) memories flow/scripts/memory_setup.tcl -- tclsh flow/scripts/memory_setup.tcl
+	@$(RUN) memories build/memories/lib/fakeregfile_64x64.lib flow/scripts/memory_setup.tcl -- tclsh flow/scripts/memory_setup.tcl
 
 # Synthesis
 synth: memories
-	@$(RUN) synth $(STAMPS)/memories design.json $(SOURCES) flow/config.mk flow/constraints/func.sdc \
+	@$(RUN) synth $(FLOW_DIR)/1_synth.v $(MEMORY_VIEWS) design.json $(SOURCES) flow/config.mk flow/constraints/func.sdc \
 		flow/scripts/synth_report.tcl -- \
 		bash -c '$(ORFS) clean_synth && $(ORFS) synth && cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v && \
 		cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt && $(OPENROAD) flow/scripts/synth_report.tcl'
@@ -40,53 +41,53 @@ synth: memories
 
 # Floorplan, macros, power grid and scan swap
 floorplan: synth
-	@$(RUN) floorplan_outline $(STAMPS)/synth $(COMMON) flow/scripts/floorplan.tcl -- \
+	@$(RUN) floorplan_outline $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/1_synth.v $(COMMON) flow/scripts/floorplan.tcl -- \
 		$(OPENROAD) flow/scripts/floorplan.tcl
-	@$(RUN) floorplan_macros $(STAMPS)/floorplan_outline $(COMMON) flow/scripts/macro_place.tcl -- \
+	@$(RUN) floorplan_macros $(FLOW_DIR)/2_2_macros.odb $(FLOW_DIR)/2_1_floorplan.odb $(COMMON) flow/scripts/macro_place.tcl -- \
 		$(OPENROAD) flow/scripts/macro_place.tcl
-	@$(RUN) floorplan_pdn $(STAMPS)/floorplan_macros $(COMMON) flow/scripts/pdn.tcl -- \
+	@$(RUN) floorplan_pdn $(FLOW_DIR)/2_3_pdn.odb $(FLOW_DIR)/2_2_macros.odb $(COMMON) flow/scripts/pdn.tcl -- \
 		$(OPENROAD) flow/scripts/pdn.tcl
-	@$(RUN) floorplan_scan $(STAMPS)/floorplan_pdn $(COMMON) flow/scripts/scan_swap.tcl -- \
+	@$(RUN) floorplan_scan $(FLOW_DIR)/2_4_scan.odb $(FLOW_DIR)/2_3_pdn.odb $(COMMON) flow/scripts/scan_swap.tcl -- \
 		$(OPENROAD) flow/scripts/scan_swap.tcl
 
 # Placement
 place: floorplan
-	@$(RUN) place_global $(STAMPS)/floorplan_scan $(COMMON) flow/scripts/global_place.tcl -- \
+	@$(RUN) place_global $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/2_4_scan.odb $(FLOW_DIR)/regions.tcl $(COMMON) flow/scripts/global_place.tcl -- \
 		$(OPENROAD) flow/scripts/global_place.tcl
-	@$(RUN) place_stitch $(STAMPS)/place_global $(COMMON) flow/scripts/scan_stitch.tcl -- \
+	@$(RUN) place_stitch $(FLOW_DIR)/3_2_scan.odb $(FLOW_DIR)/3_1_global_place.odb $(COMMON) flow/scripts/scan_stitch.tcl -- \
 		$(OPENROAD) flow/scripts/scan_stitch.tcl
-	@$(RUN) place_repair $(STAMPS)/place_stitch $(COMMON) flow/scripts/repair_design.tcl -- \
+	@$(RUN) place_repair $(FLOW_DIR)/3_3_repair.odb $(FLOW_DIR)/3_2_scan.odb $(COMMON) flow/scripts/repair_design.tcl -- \
 		$(OPENROAD) flow/scripts/repair_design.tcl
-	@$(RUN) place_detail $(STAMPS)/place_repair $(COMMON) flow/scripts/detail_place.tcl -- \
+	@$(RUN) place_detail $(FLOW_DIR)/3_4_place.odb $(FLOW_DIR)/3_3_repair.odb $(FLOW_DIR)/regions.tcl $(COMMON) flow/scripts/detail_place.tcl -- \
 		$(OPENROAD) flow/scripts/detail_place.tcl
 
 # Clock tree
 cts: place
-	@$(RUN) cts $(STAMPS)/place_detail $(COMMON) flow/scripts/cts.tcl -- \
+	@$(RUN) cts $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/3_4_place.odb $(COMMON) flow/scripts/cts.tcl -- \
 		$(OPENROAD) flow/scripts/cts.tcl
 
 # Routing
 route: cts
-	@$(RUN) route_global $(STAMPS)/cts $(COMMON) flow/scripts/global_route.tcl -- \
+	@$(RUN) route_global $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/4_cts.odb $(COMMON) flow/scripts/global_route.tcl -- \
 		$(OPENROAD) flow/scripts/global_route.tcl
-	@$(RUN) route_detail $(STAMPS)/route_global $(COMMON) flow/scripts/detail_route.tcl -- \
+	@$(RUN) route_detail $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_1_global_route.odb $(COMMON) flow/scripts/detail_route.tcl -- \
 		$(OPENROAD) flow/scripts/detail_route.tcl
 
 # Fill and final views
 final: route
-	@$(RUN) final $(STAMPS)/route_detail $(COMMON) flow/scripts/final.tcl -- \
+	@$(RUN) final $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/5_2_route.odb $(COMMON) flow/scripts/final.tcl -- \
 		$(OPENROAD) flow/scripts/final.tcl
 
 # Scripted ECO on the routed database
 eco: final
-	@$(RUN) eco $(STAMPS)/final $(COMMON) flow/scripts/eco.tcl -- \
+	@$(RUN) eco $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/6_final.odb $(COMMON) flow/scripts/eco.tcl -- \
 		$(OPENROAD) flow/scripts/eco.tcl
 
 # Hand-off views
 views: final
-	@$(RUN) views_slow $(STAMPS)/final $(COMMON) flow/scripts/views.tcl -- \
+	@$(RUN) views_slow $(FLOW_DIR)/views/themisto_ldp_slow.lib $(FLOW_DIR)/6_final.odb $(COMMON) flow/scripts/views.tcl -- \
 		env VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl
-	@$(RUN) views_fast $(STAMPS)/final $(COMMON) flow/scripts/views.tcl -- \
+	@$(RUN) views_fast $(FLOW_DIR)/views/themisto_ldp_fast.lib $(FLOW_DIR)/6_final.odb $(COMMON) flow/scripts/views.tcl -- \
 		env VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl
 
 # Synthesis through placement, held to the constraints, the macros and the supplies

@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
 # Stage runner with content stamps
 #
-# Usage: run_stage.sh STAGE INPUT... -- COMMAND...
-# The stage runs when the hash of its inputs' contents and its command differs from the
-# stamp left by its last good run, and the stamp is renewed only when the command passes.
+# Usage: run_stage.sh STAGE OUTPUT INPUT... -- COMMAND...
+# The stage runs when its output is missing, or when the hash of its inputs' contents and its
+# command differs from the stamp left by its last good run. The stamp is renewed only when the
+# command passes.
 
 set -euo pipefail
 
 stage=$1
-shift
+output=$2
+shift 2
 inputs=()
 while [[ $# -gt 0 && $1 != "--" ]]; do
     inputs+=("$1")
@@ -35,7 +37,7 @@ hash=$({
     printf '%s\n' "$*"
 } | sha256sum | cut -d' ' -f1)
 
-if [[ -f $stamp_dir/$stage && $(cat "$stamp_dir/$stage") == "$hash" ]]; then
+if [[ -e $output && -f $stamp_dir/$stage && $(cat "$stamp_dir/$stage") == "$hash" ]]; then
     echo "$stage: inputs unchanged, skipped"
     exit 0
 fi
