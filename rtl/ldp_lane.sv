@@ -129,14 +129,19 @@ module ldp_lane
   logic [47:0] context_v0;
   logic [11:0] context_k;
 
-  always_ff @(posedge gclk) begin
-    if (input_valid) begin
-      context_camera[count] <= input_pair[PAIR_CAMERA_LO +: 3];
-      context_band[count] <= input_pair[PAIR_BAND];
-      context_slot[count] <= input_pair[PAIR_SLOT];
-      context_u0[16 * count +: 16] <= input_pair[PAIR_U0_LO +: 16];
-      context_v0[16 * count +: 16] <= input_pair[PAIR_V0_LO +: 16];
-      context_k[4 * count +: 4] <= input_pair[PAIR_K_LO +: 4];
+  // Write each context through constant part-selects. A write to x[16 * count +: 16]
+  // comes back from Yosys as a select with a negative base that is wider than its
+  // operand, and Verilator reads that select as zero.
+  for (genvar index = 0; index < PAIRS_IN_FLIGHT; index++) begin : g_context
+    always_ff @(posedge gclk) begin
+      if (input_valid & (count == 2'(index))) begin
+        context_camera[index] <= input_pair[PAIR_CAMERA_LO +: 3];
+        context_band[index] <= input_pair[PAIR_BAND];
+        context_slot[index] <= input_pair[PAIR_SLOT];
+        context_u0[16 * index +: 16] <= input_pair[PAIR_U0_LO +: 16];
+        context_v0[16 * index +: 16] <= input_pair[PAIR_V0_LO +: 16];
+        context_k[4 * index +: 4] <= input_pair[PAIR_K_LO +: 4];
+      end
     end
   end
 
