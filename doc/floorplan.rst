@@ -101,10 +101,17 @@ M1, M2     0.018, every row           follow pins
 M5         0.12, 5.4                  straps
 M6         0.288, 5.4                 straps
 M7         0.544, 10.8                mesh
-M8         1.6, 21.6                  mesh, power only
-M9         1.6, 21.6                  mesh, power only, block pins
+M8         1.6, 10.8                  mesh, power only
+M9         1.6, 10.8                  mesh, power only, block pins
 Macros     M5 0.12 every 2.16, M6     joins the SRAMs' M4 rails from M5
 =========  =========================  ===========================================
+
+VDD and VSS enter from a bump array at 50 um pitch for each rail, with 16 um pads and a VDD and
+VSS pair over the centre of the z-buffer array. The M9 pitch of 10.8 um puts at least one strap of
+each net under every pad. For the IR analysis, sign-off is fed at one point on each M9 strap under
+each pad. ``flow/scripts/bump_sources.tcl`` prints these points from the database, and they stand
+in the ``[power]`` table of ``signoff/themisto_ldp.toml``, so they must be printed again whenever
+the outline changes.
 
 The cuts between M6 and M7 are spaced at 0.078 um and those between M8 and M9 at 0.114 um,
 because the default via arrays break the deck's spacing rules there. The platform gives M8 and M9

@@ -78,3 +78,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, and the scan outputs are tied low in the RTL"
+
+# Bump feed points on the M9 straps under each 16 um pad, as printed by flow/scripts/bump_sources.tcl
+# for the current outline
+[power]
+sources.VDD = [["M9", 39.760, 35.608], ["M9", 28.960, 35.608], ["M9", 39.760, 85.608], ["M9", 28.960, 85.608], ["M9", 39.760, 135.608], ["M9", 28.960, 135.608], ["M9", 82.960, 35.608], ["M9", 82.960, 85.608], ["M9", 82.960, 135.608], ["M9", 136.960, 35.608], ["M9", 126.160, 35.608], ["M9", 136.960, 85.608], ["M9", 126.160, 85.608], ["M9", 136.960, 135.608], ["M9", 126.160, 135.608], ["M9", 190.960, 35.608], ["M9", 180.160, 35.608], ["M9", 190.960, 85.608], ["M9", 180.160, 85.608], ["M9", 190.960, 135.608], ["M9", 180.160, 135.608], ["M9", 234.160, 35.608], ["M9", 234.160, 85.608], ["M9", 234.160, 135.608]]
+sources.VSS = [["M9", 14.960, 35.608], ["M9", 4.160, 35.608], ["M9", 14.960, 85.608], ["M9", 4.160, 85.608], ["M9", 14.960, 135.608], ["M9", 4.160, 135.608], ["M9", 58.160, 35.608], ["M9", 58.160, 85.608], ["M9", 58.160, 135.608], ["M9", 112.160, 35.608], ["M9", 101.360, 35.608], ["M9", 112.160, 85.608], ["M9", 101.360, 85.608], ["M9", 112.160, 135.608], ["M9", 101.360, 135.608], ["M9", 166.160, 35.608], ["M9", 155.360, 35.608], ["M9", 166.160, 85.608], ["M9", 155.360, 85.608], ["M9", 166.160, 135.608], ["M9", 155.360, 135.608], ["M9", 209.360, 35.608], ["M9", 209.360, 85.608], ["M9", 209.360, 135.608]]
