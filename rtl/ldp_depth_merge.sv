@@ -11,10 +11,14 @@ module ldp_depth_merge (
 
   assign old = word[16*lane +: 16];
 
+  // Write the nearer depth through constant selects, because Yosys writes a variable-base
+  // write back as a negative-base select that Verilator reads as zero
   always_comb begin
     merged = word;
-    if (depth < old) begin
-      merged[16*lane +: 16] = depth;
+    for (int index = 0; index < 4; index++) begin
+      if ((lane == 2'(index)) & (depth < old)) begin
+        merged[16*index +: 16] = depth;
+      end
     end
   end
 
