@@ -679,9 +679,60 @@ def case_exact_drop():
     return stream
 
 
+def case_reset_geometry():
+    stream = Stream("reset_geometry", "cameras with no CALIB since core reset, then one late CALIB")
+
+    # Move cameras 0 to 5 off columns 0 and 250, leave 6 and 7 with the reset sector 0 to 65535
+    for index in range(6):
+        stream.calib(CameraSpec(index, 45.0 * index, first=1000 + 100 * index, last=1099 + 100 * index))
+    stationary(stream, [0, 1_000_000])
+
+    # Column 0 lies only in the reset sectors of cameras 6 and 7
+    stream.column(0, 1000)
+    for index in range(3):
+        stream.point(5.0 + index, 0.2, 0.0)
+    require(stream.model.cameras[6].drops == 3 and stream.model.cameras[7].drops == 3,
+            "reset_geometry: pairs of the uncalibrated cameras")
+
+    # Column 250 lies below the new sector of camera 7, which starts at 700 (bit 9 set)
+    stream.calib(CameraSpec(7, 315.0))
+    stream.column(250, 2000)
+    for index in range(2):
+        stream.point(6.0, 0.3 * index, 0.1)
+    require(stream.model.cameras[6].drops == 5, "reset_geometry: pairs of camera 6 at column 250")
+    stream.flush()
+    return stream
+
+
+def case_unit_cells():
+    # Camera 0 with k = 0, so the floor of u and v in [1, 2) picks its own cell
+    rig = directed_rig(c0=CameraSpec(0, 0.0, k=0))
+    stream = simple_start("unit_cells", "a band of one-pixel cells near the band origin", frames=(0,), rig=rig)
+
+    # Cells in column 1 and in row 1, back to back, so every lane takes some
+    stream.column(10, 1000)
+    for row in range(16):
+        stream.cell_centre(0, 64 * row + 1, 4.0 + 0.25 * row)
+    for column in range(24):
+        stream.cell_centre(0, 64 + column, 5.0 + 0.5 * column)
+    stream.column(1000, 2000)
+    return stream
+
+
+def case_bank_fill():
+    stream = simple_start("bank_fill", "pairs of camera 3 left in its bank, with the band still open", frames=(3,))
+
+    # Cells at addresses 1, 3, 32 and 34 of both banks
+    stream.column(310, 1000)
+    for cell in (8, 12, 24, 28, 256, 260, 272, 276):
+        stream.cell_centre(3, cell, 6.0)
+    return stream
+
+
 CASE_BUILDERS = [case_short, case_band_time, case_flush_mid_sector, case_flush_sweep_end, case_same_word,
                  case_both_banks, case_no_imu, case_imu_late, case_calib_busy, case_malformed, case_close_pending,
-                 case_yaw_flip, case_exact_drop]
+                 case_yaw_flip, case_exact_drop, case_reset_geometry,
+                 case_unit_cells, case_bank_fill]
 
 
 def main():

@@ -65,6 +65,7 @@ module themisto_ldp_tb;
   logic         out_last;
   logic         out_ready = 1'b0;
   logic [7:0]   scan_out;
+  logic         test_mode = 1'b0;
   logic         status_busy;
   logic         status_error;
   logic         status_fallback;
@@ -84,7 +85,7 @@ module themisto_ldp_tb;
     .out_last           (out_last),
     .out_ready          (out_ready),
     .scan_en            (1'b0),
-    .test_mode          (1'b0),
+    .test_mode          (test_mode),
     .scan_in            (8'd0),
     .scan_out           (scan_out),
     .status_busy        (status_busy),
@@ -1100,6 +1101,33 @@ module themisto_ldp_tb;
     $display("themisto_ldp_tb: %s: %0d points counted, core cycle %0d", what, status_point_drops, core_cycle);
   endtask
 
+  // A core reset taken straight from the pin, as in the scan modes
+  task automatic test_mode_reset();
+    string what;
+    what = "core reset with test_mode high";
+    start_label(what);
+    wait_quiet(what);
+    move_off_edges();
+    test_mode = 1'b1;
+    pulse_reset(RESET_CORE, reset_minimum_ns());
+    wait_in_ready(what);
+
+    push_beat(flush_beat());
+    expect_empty_bands();
+    wait_source_empty(what);
+    wait_outputs(what);
+    wait_quiet(what);
+    check_status(what, 0, 0, 0, 0);
+    $display("themisto_ldp_tb: %s: eight empty bands, core cycle %0d", what, core_cycle);
+
+    // Return to functional mode inside a core reset
+    assert_reset(RESET_CORE);
+    #(reset_minimum_ns());
+    test_mode = 1'b0;
+    release_reset();
+    wait_in_ready(what);
+  endtask
+
   // First START beat at or after a share of the case that begins a packet other than POINT
   function automatic int packet_boundary(bench_case source, int percent);
     for (int i = source.beats.size() * percent / 100; i < source.beats.size(); i++)
@@ -1266,6 +1294,7 @@ module themisto_ldp_tb;
         for (int kind = 0; kind < 3; kind++)
           for (int offset = 0; offset < 20; offset++)
             transfer_reset(reset_kind_t'(kind), offset, offset == 19);
+        test_mode_reset();
       end
       "resets_phase": begin
         for (int kind = 0; kind < 3; kind++)
@@ -1312,8 +1341,11 @@ module themisto_ldp_tb;
       end
       "directed": begin
         string names[$];
+        // Keep reset_geometry right behind bank_fill. Its FLUSH must show the bank of camera 3 cleared by
+        // the core reset between them, and the camera 6 geometry must not take the last POINT left at the
+        // head of the point queue during that reset.
         names = '{"same_word", "both_banks", "no_imu", "imu_late", "yaw_flip", "calib_busy", "exact_drop",
-                  "malformed", "close_pending"};
+                  "malformed", "close_pending", "unit_cells", "bank_fill", "reset_geometry"};
         foreach (names[i]) begin
           source_jitter = control_random(2);
           play_named(names[i], ready_mode_t'(control_random(3)), i != 0);
