@@ -705,9 +705,11 @@ def case_reset_geometry():
 
 
 def case_unit_cells():
-    # Camera 0 with k = 0, so the floor of u and v in [1, 2) picks its own cell
-    rig = directed_rig(c0=CameraSpec(0, 0.0, k=0))
-    stream = simple_start("unit_cells", "a band of one-pixel cells near the band origin", frames=(0,), rig=rig)
+    # Camera 0 with k = 0, so the floor of u and v in [1, 2) picks its own cell. Camera 1 looks along x from
+    # the origin with focal length and principal point 2^21, so u = 2^19 (4 - y) at x = 4.
+    far = CameraSpec(1, 0.0, k=0, radius=0.0, height=0.0, focal=2.0 ** 21, shift_u=2.0 ** 21 - 32)
+    rig = directed_rig(c0=CameraSpec(0, 0.0, k=0), c1=far)
+    stream = simple_start("unit_cells", "a band of one-pixel cells near the band origin", rig=rig)
 
     # Cells in column 1 and in row 1, back to back, so every lane takes some
     stream.column(10, 1000)
@@ -715,7 +717,18 @@ def case_unit_cells():
         stream.cell_centre(0, 64 * row + 1, 4.0 + 0.25 * row)
     for column in range(24):
         stream.cell_centre(0, 64 + column, 5.0 + 0.5 * column)
-    stream.column(1000, 2000)
+
+    # Cells in column 0 from 8 m out, where 32 x - 32 y cancels four or more leading bits
+    for row in range(16):
+        stream.cell_centre(0, 64 * row, 8.0 + 0.5 * row)
+
+    # Points m ulps below y = 4, whose first addition in the lane cancels 20 to 22 leading bits
+    stream.column(110, 2000)
+    for ulps in (8, 12, 16, 20, 24, 28, 5, 6, 7):
+        stream.point_words(f32(4.0), f32(4.0) - ulps, f32(0.0))
+        pair = stream.model.trace["pairs"][-1]
+        require(pair["camera"] == 1 and pair["cell"] == 8 * 64 + ulps // 8, f"unit_cells: y at {ulps} ulps below 4")
+    stream.column(1000, 3000)
     return stream
 
 
