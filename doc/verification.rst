@@ -112,7 +112,8 @@ Run                  What it does                                               
 ``resets_crossing``  a burst of four POINT beats, then a minimum-length reset of the core,  S4, R8
                      the ingest domain or both, starting 0 to 19 core cycles after the
                      first beat was taken, then six more POINT beats offered through the
-                     reset, and a FLUSH after the last of each kind
+                     reset, and a FLUSH after the last of each kind. Then a core reset
+                     with ``test_mode`` high, followed by a FLUSH
 ``resets_phase``     a stream of POINT beats with a reset pin falling 0.15 to 2.15 ns       R8, S4, S5
                      after an ingest edge, for each pin and both, then a reset of each
                      kind while a FLUSH streams its bands, a reset of each kind while 60
@@ -129,9 +130,10 @@ Run                  What it does                                               
                      with random backpressure, and ``band_time`` with ``out_ready`` high,
                      which times every band
 ``directed``         ``same_word``, ``both_banks``, ``no_imu``, ``imu_late``,               R4, R10, S2,
-                     ``yaw_flip``, ``calib_busy``, ``exact_drop``, ``malformed`` and        S3
-                     ``close_pending``, each after a core reset, with random backpressure
-                     and source pauses
+                     ``yaw_flip``, ``calib_busy``, ``exact_drop``, ``malformed``,           S3
+                     ``close_pending``, ``unit_cells``, ``bank_fill`` and
+                     ``reset_geometry``, each after a core reset, with random
+                     backpressure and source pauses
 ===================  =====================================================================  ============
 
 The throughput window
@@ -185,6 +187,17 @@ has made those cameras ready, and both band headers must count 20 dropped pairs.
 over from the lost COLUMN would instead drop the points themselves, and would keep
 ``status_busy`` high.
 
+``resets_crossing`` ends with a core reset while ``test_mode`` is high, which bypasses the reset
+synchronizers. The block must then leave reset with the pin, clear its banks and answer a FLUSH
+with eight empty bands. The bench sets ``test_mode`` low again inside the next core reset.
+
+Two directed cases depend on the case played before them. ``bank_fill`` leaves eight depth
+updates of camera 3 in an open band and ends on a POINT beat. The core reset before
+``reset_geometry`` must clear those cells, so the FLUSH of ``reset_geometry`` shows the band of
+camera 3 empty. The same reset must also give cameras 6 and 7, which get no CALIB packet, the
+sector 0 to 65535, whatever entry was left at the head of the point queue. You must keep the two
+cases in this order.
+
 Results
 -------
 
@@ -195,27 +208,88 @@ figure for each run.
 =============================  =======  ===========  =======  ==============================================
 Run                            Result   Core cycles  Time     Figures and measurements
 =============================  =======  ===========  =======  ==============================================
-``workload``, seed 1           pass     28,134       0.54 s   ``pairs_per_kcycle`` 46.875 (576 updates in
+``workload``, seed 1           pass     28,134       0.29 s   ``pairs_per_kcycle`` 46.875 (576 updates in
                                                               12,288 cycles, 9 COLUMN beats taken),
                                                               ``depth_loop_cycles`` 4, 17 bands of 257 cycles
-``workload_gap``, seed 2       pass     28,561       0.59 s   input held for 3,958 cycles, 45.247
-``wrap``, seed 3               pass     28,139       0.38 s   bands equal to the workload's
-``resets_crossing``, seed 4    pass     19,185       0.09 s
-``resets_phase``, seed 5       pass     62,599       0.34 s   12 to 14 queued points counted
-``resets_traffic``, seed 6     pass     14,604       0.24 s
-``resets_packet``, seed 7      pass     31,815       0.21 s
-``flush``, seed 8              pass     11,093       0.13 s   ``band_time``: 257 cycles
-``directed``, seed 9           pass     20,008       0.22 s
-``directed``, seed 10          pass     20,153       0.14 s
+``workload_gap``, seed 2       pass     28,561       0.37 s   input held for 3,958 cycles, 45.247
+``wrap``, seed 3               pass     28,139       0.29 s   bands equal to the workload's
+``resets_crossing``, seed 4    pass     21,649       0.20 s
+``resets_phase``, seed 5       pass     62,599       0.31 s   12 to 14 queued points counted
+``resets_traffic``, seed 6     pass     14,604       0.13 s
+``resets_packet``, seed 7      pass     31,815       0.22 s
+``flush``, seed 8              pass     11,093       0.15 s   ``band_time``: 257 cycles
+``directed``, seed 9           pass     27,953       0.19 s
+``directed``, seed 10          pass     28,429       0.32 s
 =============================  =======  ===========  =======  ==============================================
 
-The ten runs take 2.9 s of processor time together. Every run also passes with seeds 11 to 18,
-and from random and all-ones starts of the simulator's registers (``+verilator+rand+reset``).
+The ten runs take 2.5 s of processor time together. Every run also passed with seeds 11 to 18, and
+from random and all-ones starts of the simulator's registers (``+verilator+rand+reset``), before
+the ``test_mode`` reset and the ``unit_cells``, ``bank_fill`` and ``reset_geometry`` cases were
+added. The ``directed`` and ``resets_crossing`` runs were repeated with seeds 11 to 18 from both
+starts after that change, and pass.
 
-The runs have not yet been made on the synthesized or routed netlist, and the mutant check of
-sign-off has not run on this bench. Every standing check was seen to fail on a behavioural stand-in
-of the block with one fault built in at a time (``in_ready`` not gated by the ingest reset, late
-or between edges, a short bank clear, ``out_valid`` or the status not cleared by core reset, a
-changed, withdrawn or misplaced band beat, ``status_busy`` low during a band, and a FIFO kept
-across an ingest reset). The header count of the queued-COLUMN run has not been seen to fail on
-a faulty design, only the ``status_busy`` check that goes with it.
+The runs have not yet been made on the synthesized or routed netlist. Every standing check was
+seen to fail on a behavioural stand-in of the block with one fault built in at a time (``in_ready``
+not gated by the ingest reset, late or between edges, a short bank clear, ``out_valid`` or the
+status not cleared by core reset, a changed, withdrawn or misplaced band beat, ``status_busy`` low
+during a band, and a FIFO kept across an ingest reset). The header count of the queued-COLUMN run
+has not been seen to fail on a faulty design, only the ``status_busy`` check that goes with it.
+
+Mutant check
+------------
+
+The mutant check of sign-off (``signoff run signoff/themisto_ldp.toml --only
+lock,design,bench,mutants``) catches 26 of the 30 mutants drawn over all modules and 19 of the 20
+drawn in control logic, against bars of 85 % and 70 %. The cases and checks below were added for
+survivors of that draw, and each was run on its mutant and seen to fail.
+
+==================================================  ==========================================
+Mutant                                              Caught by
+==================================================  ==========================================
+bit 9 of the first sector column of camera 7        ``reset_geometry``, column 250 below the
+                                                    sector 700 to 799
+sector geometry loaded from the point queue         ``reset_geometry``, column 0 in the reset
+during reset (camera 6)                             sector of camera 6
+bank clear address skipping even and odd            ``reset_geometry``, FLUSH band of camera 3
+addresses (camera 3)                                after ``bank_fill``
+floor of [1, 2) taken as zero (lane 2)              ``unit_cells``, one-pixel cells in column 1
+                                                    and row 1
+bit 2 of the near-path leading-zero count           ``unit_cells``, camera 1, whose first
+(lane 0)                                            addition cancels 20 to 22 bits
+core reset held while ``test_mode`` is high         ``resets_crossing``, ``test_mode`` reset
+==================================================  ==========================================
+
+The five survivors that remain are shown below. No test at the ports can catch the first four.
+
+=================================================  ============================================
+Survivor                                           Reason
+=================================================  ============================================
+round-robin pointer of the depth unit of camera 7  The pointer only matters when two lanes are
+reset to 1 instead of 0                            eligible in the same cycle. Lanes retire
+                                                   pairs 21 cycles apart and a request waits at
+                                                   most a few cycles for a bank write, so the
+                                                   first grant after reset is always made to a
+                                                   lone request, after which the pointer no
+                                                   longer depends on its reset value.
+``s3_far_overflow[3]`` stuck at 1 in the adder of  Option 3 needs a carry out of the far-path
+the pose interpolator                              sum and a second carry from rounding. The
+                                                   largest sum of two significands of one
+                                                   exponent is 2^(e+2) - 2^(e-22), which lies
+                                                   below the rounding threshold
+                                                   2^(e+2) - 2^(e-23), so the option is never
+                                                   selected.
+lane 2 of the crossbar reading ``held`` at         A lane retires at most one request every 64
+camera index with bit 1 set                        cycles and a request register empties within
+                                                   a few cycles, so no register of lane 2 is
+                                                   held when its next request arrives, whatever
+                                                   index is read.
+``input_valid`` stuck at 1 in the context write    ``input_pair`` only changes when a pair
+of lane 1                                          arrives. The extra writes store the same pair
+                                                   again, or a stale pair into a context whose
+                                                   pair retired 49 or more cycles before (143
+                                                   cycles of latency against 192 of rotation).
+inverted ``low == high`` match for                 Not explained. The cases ``short``,
+``result_same`` in the pose history                ``imu_late`` and ``yaw_flip`` search
+                                                   between moving samples and still pass with
+                                                   the mutant.
+=================================================  ============================================
