@@ -1,0 +1,51 @@
+Run records
+===========
+
+Each row is one run of the flow or of a deciding check. Timing is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and the specification's uncertainty, functional mode. Before the clock tree the
+clocks are ideal and parasitics are estimated from placement. The picture ``pictures/placed.png``
+is written by ``scripts/layout_picture.py`` from the placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk_core (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth
+     - 7bda6d7
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13,482 (105,089 cells)
+     - ``2026-12-22-first-placement.rst``
+   * - place
+     - 0f0217a
+     - detailed placement
+     - +85.3
+     - 0
+     - -36.4 (ideal clocks)
+     - 0
+     - not routed
+     - 23,781 with macros, 109,036 instances
+     - ``2026-12-22-first-placement.rst``
+   * - yosys-read bench
+     - 8906e19, 0f0217a
+     - RTL as the synthesis reads it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-22-yosys-read-rtl.rst``
