@@ -259,7 +259,7 @@ bit 2 of the near-path leading-zero count           ``unit_cells``, camera 1, wh
 core reset held while ``test_mode`` is high         ``resets_crossing``, ``test_mode`` reset
 ==================================================  ==========================================
 
-The five survivors that remain are shown below. No test at the ports can catch the first four.
+No test at the ports can catch the five survivors that remain.
 
 =================================================  ============================================
 Survivor                                           Reason
@@ -288,8 +288,12 @@ of lane 1                                          arrives. The extra writes sto
                                                    again, or a stale pair into a context whose
                                                    pair retired 49 or more cycles before (143
                                                    cycles of latency against 192 of rotation).
-inverted ``low == high`` match for                 Not explained. The cases ``short``,
-``result_same`` in the pose history                ``imu_late`` and ``yaw_flip`` search
-                                                   between moving samples and still pass with
-                                                   the mutant.
+PROBE_ADDRESS match inverted for ``result_same``   The bit is no longer written in PROBE_ADDRESS
+in the pose history                                but takes the bracket-end value (``low`` equal
+                                                   to 0 or to ``count``) in every state where
+                                                   ``low == high``. That holds from FETCH_A to
+                                                   the result, so a sample search still returns
+                                                   the right bit. Only the calibration search
+                                                   differs, and the interpolator latches
+                                                   ``same`` only from the sample search.
 =================================================  ============================================
