@@ -328,6 +328,25 @@ When the last beat has been sent it reports the camera done to the dispatcher.
 After core reset every depth unit writes 0xFFFF into both banks at all 128 addresses, and the
 decoder reads no beat until this clear has ended.
 
+The following rules of the flush were settled with the Murphi model of the loop (see "Depth-test
+loop model"):
+
+* The flush engine is granted only in a cycle in which no lane is granted and neither bank
+  presents a write, because its read covers both banks.
+* A flush read is issued only if the beats in the output buffer, plus the reads in G+1 and G+2,
+  leave room for it.
+* The header enters the buffer only when the camera's in-flight count is zero and the buffer has
+  room.
+* The camera is reported done after the clear write of its last address, not when its last beat
+  leaves, so that no pair of the next band can be granted before the band is clear.
+* A flush is not a forwarding source, because its band has drained and the next band's pairs
+  wait.
+
+The model found two faults in weaker variants of these rules, and each is a directed case of the
+testbench. Forwarding from the previous merged word alone loses an update granted two cycles
+after another to the same word (``same_word``). Letting a new pair of a closed camera pass the
+pending flush writes its depth into the old band (``close_pending``).
+
 Resets
 ------
 
