@@ -68,13 +68,11 @@ set core_chains {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] sca
 set_output_delay {*}$core -max 500 [get_ports $core_chains]
 set_output_delay {*}$core -min 0 [get_ports $core_chains]
 
-# Scan enable, timed only in the flow. It settles between shift and capture, so the flow asks for
-# no more than one core period of it and keeps its hold check at the registers of both clocks.
+# Scan enable, timed only in the flow and against the core clock alone. It settles between shift
+# and capture, so the flow asks for no more than one core period of it and keeps its hold checks.
 if {[info exists ::scan_free] && $::scan_free} {
     set_input_delay {*}$core -max 0 [get_ports scan_en]
     set_input_delay {*}$core -min 0 [get_ports scan_en]
-    set_input_delay {*}$ingest -max 0 -add_delay [get_ports scan_en]
-    set_input_delay {*}$ingest -min 0 -add_delay [get_ports scan_en]
 }
 
 # Reset pins

@@ -47,11 +47,10 @@ set core_chains {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] sca
 set_output_delay {*}$core -max 3000 [get_ports $core_chains]
 set_output_delay {*}$core -min 0 [get_ports $core_chains]
 
-# Scan enable, which reaches the flops of both clocks
+# Scan enable, against the core clock alone. The ingest flops see it across the clocks, which
+# run at one period and phase in this mode, so their checks stay those of one clock.
 set_input_delay {*}$core -max 3000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$ingest -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ingest -min 0 -add_delay [get_ports scan_en]
 
 # Functional ports
 set_input_delay {*}$ingest -max 3000 [get_ports {in_valid in_data[*]}]
