@@ -10,9 +10,11 @@ withdrew the 256x64 shape: each camera's z-buffer is two 128x64 banks.
 
 ![Placed layout](runs/pictures/placed.png)
 
-**Status: not signed off.** The RTL is complete and passes its testbench. The design is placed
-on its floorplan. Clock trees, routing, GDS and a full `signoff` run are still to come, and every
-open item is listed in `signoff/pending`.
+**Status: not signed off.** The RTL is complete and passes its testbench and the mutant check.
+The design is placed on its floorplan and meets timing at the slow corner with ideal clocks.
+Clock trees, routing, GDS, coverage, gate-level runs and a full `signoff` run are still to come,
+so most of sign-off has not been run yet. Every miss that a run finds will stand in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -31,6 +33,7 @@ open item is listed in `signoff/pending`.
 | Static IR drop | at most 3% per rail | not yet run | |
 | Setup at SS with OCV, hold at SS and FF | no violation | not yet run on a routed design | |
 | Scan chains | 8, chain 0 on `clk_ingest` | 15 flops in chain 0, 7 x 2,402 in chains 1 to 7 | `place` |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | `signoff --only mutants` at 9897898 |
 
 The throughput and loop figures on the routed netlist, which the hand-off note needs, come with
 the first routed run.
