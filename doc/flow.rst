@@ -81,7 +81,20 @@ Constraints
 ``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` hold the two modes. The flow
 itself times with ``func.sdc`` and ``scan_en`` left free (``::scan_free``), so that the shift
 paths are timed at the functional periods and get their hold repair together with the
-functional paths. Sign-off holds ``scan_en`` at 0 in ``func`` and times it in ``shift``.
+functional paths. In the flow ``scan_en`` arrives at the core clock's edge and has one core
+period to settle. Sign-off holds ``scan_en`` at 0 in ``func`` and times it in ``shift``.
+
+``scan_en`` is timed against ``clk_core`` alone in both files. An arrival on ``clk_ingest`` as
+well would set up hold checks from the ingest clock at every core flop, whose slack is the
+latency difference of the two trees (about 300 ps), and those paths exist in no mode. In
+``shift`` both clocks run at 10 ns in phase, so the ingest flops' checks against ``clk_core``
+are the same as their own clock's.
+
+The reset pins and the crossings into the ingest FIFO's synchronizers are bounded to one core
+period with ``set_max_delay -ignore_clock_latency 1250`` and have no hold check. The FIFO words
+themselves need no exception: the register files' Liberty has no arc from ``wclk`` to
+``rdata_out``, so no timed path crosses the clocks through them. The crossing check in sign-off
+takes them as ``qualified`` by the synchronized write pointer.
 
 Clock trees
 -----------
