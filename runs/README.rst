@@ -49,3 +49,13 @@ is written by ``scripts/layout_picture.py`` from the placed database.
      - 
      - 
      - ``2026-12-22-yosys-read-rtl.rst``
+   * - ci-clone
+     - 9897898
+     - placement, CI gate
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 13,480 (105,315 cells)
+     - ``2026-12-22-ci-shift-reset.rst``
