@@ -90,8 +90,11 @@ latency difference of the two trees (about 300 ps), and those paths exist in no 
 ``shift`` both clocks run at 10 ns in phase, so the ingest flops' checks against ``clk_core``
 are the same as their own clock's.
 
-The reset pins and the crossings into the ingest FIFO's synchronizers are bounded to one core
-period with ``set_max_delay -ignore_clock_latency 1250`` and have no hold check. The FIFO words
+In ``func`` the reset pins and the crossings into the ingest FIFO's synchronizers are bounded to
+one core period with ``set_max_delay -ignore_clock_latency 1250`` and have no hold check. In
+``shift`` the reset pins reach the logic's synchronous resets through the synchronizers' bypass,
+so they are timed there as tester-driven inputs on the shift clock, with 3 ns of input delay like
+every other shift port. The FIFO words
 themselves need no exception: the register files' Liberty has no arc from ``wclk`` to
 ``rdata_out``, so no timed path crosses the clocks through them. The crossing check in sign-off
 takes them as ``qualified`` by the synchronized write pointer.
