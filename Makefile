@@ -23,7 +23,7 @@ STAMPS := $(FLOW_DIR)/stamps
 OPENROAD := openroad -no_init -no_splash -exit
 COMMON := flow/scripts/setup.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 
-.PHONY: all memories synth floorplan place cts route final eco views signoff model test ci-flow clean-flow
+.PHONY: check-files all memories synth floorplan place cts route final eco views signoff model test ci-flow clean-flow
 
 all: final
 
@@ -99,6 +99,20 @@ signoff:
 	rm -rf $(FLOW_DIR)
 	$(MAKE) final views
 	signoff run signoff/themisto_ldp.toml
+
+# Every RTL source must stand in design.json, packages first
+RTL_DIR ?= rtl
+check-files:
+	@python3 -c "import glob, json, sys; \
+	listed = json.load(open('design.json'))['files']; \
+	found = sorted(glob.glob('$(RTL_DIR)/*.sv')); \
+	names = [f.split('/')[-1] for f in listed]; \
+	missing = [f for f in found if f.split('/')[-1] not in names]; \
+	late = [f for f in listed if f.endswith('_pkg.sv') and listed.index(f) >= len([g for g in listed if g.endswith('_pkg.sv')])]; \
+	print('design.json: %d files, %d RTL sources in $(RTL_DIR)' % (len(listed), len(found))); \
+	[print('not in design.json: ' + f) for f in missing]; \
+	[print('package after a module: ' + f) for f in late]; \
+	sys.exit(1 if missing or late else 0)"
 
 model:
 	$(MAKE) -C formal

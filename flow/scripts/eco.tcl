@@ -52,7 +52,7 @@ dict for {name net} $changed {
 }
 puts "ECO: [dict size $changed] nets to route again"
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -verbose 1
 
 set fill {}
 foreach vt $vt_list {
