@@ -75,19 +75,19 @@ route: cts
 
 # Fill and final views
 final: route
-	@$(RUN) final $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/5_2_route.odb $(COMMON) flow/scripts/final.tcl -- \
+	@$(RUN) final $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/5_2_route.odb $(COMMON) flow/scripts/final.tcl flow/scripts/trim_def_ends.py -- \
 		$(OPENROAD) flow/scripts/final.tcl
 
 # Scripted ECO on the routed database
 eco: final
-	@$(RUN) eco $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/6_final.odb $(COMMON) flow/scripts/eco.tcl -- \
+	@$(RUN) eco $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/6_final.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/trim_def_ends.py -- \
 		$(OPENROAD) flow/scripts/eco.tcl
 
 # Hand-off views
-views: final
-	@$(RUN) views_slow $(FLOW_DIR)/views/themisto_ldp_slow.lib $(FLOW_DIR)/6_final.odb $(COMMON) flow/scripts/views.tcl -- \
+views: eco
+	@$(RUN) views_slow $(FLOW_DIR)/views/themisto_ldp_slow.lib $(FLOW_DIR)/7_eco.odb $(COMMON) flow/scripts/views.tcl -- \
 		env VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl
-	@$(RUN) views_fast $(FLOW_DIR)/views/themisto_ldp_fast.lib $(FLOW_DIR)/6_final.odb $(COMMON) flow/scripts/views.tcl -- \
+	@$(RUN) views_fast $(FLOW_DIR)/views/themisto_ldp_fast.lib $(FLOW_DIR)/7_eco.odb $(COMMON) flow/scripts/views.tcl -- \
 		env VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl
 
 # Synthesis through placement, held to the constraints, the macros and the supplies
@@ -97,7 +97,7 @@ ci-flow: place
 # Full rebuild and sign-off
 signoff:
 	rm -rf $(FLOW_DIR)
-	$(MAKE) final views
+	$(MAKE) eco views
 	signoff run signoff/themisto_ldp.toml
 
 # Every RTL source must stand in design.json, packages first

@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/7_eco.odb"
+gds = "build/flow/7_eco.gds"
 
 # Modes
 [[mode]]
@@ -44,12 +44,6 @@ from = ["rst_core_n", "rst_ingest_n"]
 modes = ["func"]
 reason = "each reset pin reaches only the asynchronous pins of its domain's reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ingest_n"]
-modes = ["shift"]
-reason = "in the scan modes test_mode bypasses the reset synchronizers and the pins reset the logic directly"
-
 # Each domain's reset into the other domain
 [[crossing]]
 scheme = "synchroniser"
@@ -66,11 +60,6 @@ reason = "Gray-coded pointers of the ingest FIFO, one bit synchronizer each"
 scheme = "synchroniser"
 from = ["u_ingest.u_read.fifo_clear*", "u_ingest.u_read.core_ready_sent*"]
 reason = "clear handshake and bank clear state from the core side to the write side"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ingest.u_fifo_ram_lo.u_ram", "u_ingest.u_fifo_ram_hi.u_ram"]
-reason = "FIFO words are read only at addresses that the synchronized write pointer shows as written"
 
 # Scan, stitched in the flow
 [[inserted]]

@@ -63,11 +63,8 @@ set_output_delay {*}$core -max 3000 [get_ports {out_valid out_data[*] out_last s
 set_output_delay {*}$core -min 0 [get_ports {out_valid out_data[*] out_last status_*}]
 
 # Reset pins
-# Time the reset pins as inputs on the shift clock, because in the scan modes the tester drives
-# them and they reach the logic's synchronous resets straight through the synchronizers' bypass.
-# A path from a port with no arrival would leave those flops unconstrained.
-set_input_delay {*}$core -max 3000 [get_ports {rst_core_n rst_ingest_n}]
-set_input_delay {*}$core -min 0 [get_ports {rst_core_n rst_ingest_n}]
+# Hold both resets inactive, because the tester keeps them high through every shift
+set_case_analysis 1 [get_ports {rst_core_n rst_ingest_n}]
 
 # Clock crossings
 # Bound the paths into the ingest FIFO's synchronizers to one core period and drop their hold checks,

@@ -48,13 +48,17 @@ foreach {net offset} [list VDD -0.25 VSS 0.25] {
     set first_x [expr {$centre_x + $offset * $pitch - $pitch * floor(($centre_x + $offset * $pitch) / $pitch)}]
     set first_y [expr {$centre_y - $pitch * floor($centre_y / $pitch)}]
     set strap_list [straps $net]
-    for {set x $first_x} {$x < $die_x1} {set x [expr {$x + $pitch}]} {
-        for {set y $first_y} {$y < $die_y1} {set y [expr {$y + $pitch}]} {
+
+    # Take the pads that overlap the die's edge as well, since the array continues beyond the block
+    for {set x [expr {$first_x - $pitch}]} {$x - $pad / 2 < $die_x1} {set x [expr {$x + $pitch}]} {
+        for {set y [expr {$first_y - $pitch}]} {$y - $pad / 2 < $die_y1} {set y [expr {$y + $pitch}]} {
             foreach strap $strap_list {
                 lassign $strap sx0 sx1 sy0 sy1
                 set middle [expr {($sx0 + $sx1) / 2}]
-                if {abs($middle - $x) <= $pad / 2 && $y >= $sy0 && $y <= $sy1} {
-                    lappend points [format {["M9", %.3f, %.3f]} $middle $y]
+                set half [expr {($sx1 - $sx0) / 2}]
+                set feed [expr {min(max($y, $sy0 + $half), $sy1 - $half)}]
+                if {abs($middle - $x) <= $pad / 2 && abs($feed - $y) <= $pad / 2 - $half} {
+                    lappend points [format {["M9", %.3f, %.3f]} $middle $feed]
                 }
             }
         }

@@ -6,6 +6,27 @@ load_stage 3_4_place.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Move the ingest reset synchronizer beside the FIFO's write side, which holds every other ingest
+# flop. Placed by its pin on the south edge, it gave the small ingest tree a 110 um branch and
+# 150 ps of clock slew.
+set write_x 0.0
+set write_y 0.0
+set count 0
+foreach inst [$block getInsts] {
+    if {![string match u_ingest.u_write.* [$inst getName]] || ![$inst isCore]} continue
+    if {[[$inst getMaster] getName] ni [lmap cell [get_lib_cells {*/SDFH* */DFF*}] {get_name $cell}]} continue
+    lassign [$inst getLocation] x y
+    set write_x [expr {$write_x + $x}]
+    set write_y [expr {$write_y + $y}]
+    incr count
+}
+foreach name {u_ingest_reset.u_first_stage u_ingest_reset.u_second_stage} {
+    [$block findInst $name] setLocation [expr {round($write_x / $count)}] [expr {round($write_y / $count)}]
+}
+puts [format "moved the ingest reset synchronizer to (%.1f, %.1f) um, the centre of %d write-side flops" \
+    [expr {$write_x / $count / [$block getDbUnitsPerMicron]}] [expr {$write_y / $count / [$block getDbUnitsPerMicron]}] $count]
+detailed_placement
+
 # Take the SRAM clock pins off before the tree is built. The tree builder would give the SRAMs a
 # macro tree of their own, clocked well ahead of the flops, and their 50 ps hold would then cost
 # buffers at every input.
@@ -27,6 +48,59 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Move each ingest tree buffer that clocks flops to the centre of its flops. The tree builder left
+# them on the trunk, 40 um from the west edge where their flops lie.
+foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {![string match *clk_ingest* [$net getName]]} continue
+    set sink_x 0.0
+    set sink_y 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isClocked]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sink_x [expr {$sink_x + $x}]
+        set sink_y [expr {$sink_y + $y}]
+        incr sinks
+    }
+    if {$sinks == 0} continue
+    $inst setLocation [expr {round($sink_x / $sinks)}] [expr {round($sink_y / $sinks)}]
+    puts "moved [$inst getName] to the centre of its $sinks flops"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Size up the tree buffers whose sinks see more than 45 ps of slew at the slow corner, because
+# sign-off holds every clock pin to 60 ps at the typical corner
+set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+foreach round {1 2 3} {
+    set sized 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $stronger $master]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > 45.0} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+            incr sized
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "round $round: sized up $sized clock buffers"
+    if {$sized == 0} break
+}
 
 # Find the nets of each tree that carry the free clock, ahead of any clock gate
 proc free_tree_nets {port} {
@@ -72,7 +146,7 @@ proc tree_net_for {clock wanted px py} {
     foreach candidate $::candidates($clock) {
         lassign $candidate net arrival x y
         set distance [expr {(abs($x - $px) + abs($y - $py)) / double($::dbu)}]
-        set cost [expr {abs($arrival - $wanted) * 1e12 + 0.1 * $distance}]
+        set cost [expr {abs($arrival - $wanted) * 1e12 + 0.3 * $distance}]
         if {$best eq "" || $cost < $best_cost} {
             set best [list $net $arrival]
             set best_cost $cost

@@ -6,9 +6,11 @@ load_stage 6_final.odb 1
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Time with extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Time with the final stage's parasitics. Extracting here would drop the router's patches from
+# every wire of the database that this stage saves.
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/6_final_$corner.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -23,6 +25,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Repair on the routed parasitics
 remove_fillers
 global_route -start_incremental
 set before [llength [$block getInsts]]
@@ -50,10 +53,11 @@ dict for {name net} $changed {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO: [dict size $changed] nets to route again"
+puts "ECO: [expr {[llength [$block getInsts]] - $before}] instances added, [dict size $changed] nets to route again"
 global_route -end_incremental
-detailed_route -verbose 1
+detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
 
+# Fill the sites again
 set fill {}
 foreach vt $vt_list {
     set tag [string range $vt 0 end-2]
@@ -62,12 +66,18 @@ foreach vt $vt_list {
 }
 filler_placement $fill
 global_connect
-puts "ECO: [expr {[llength [$block getInsts]] - $before}] instances added"
+check_placement -verbose
 
+# Save before extraction, which drops the router's patches
+write_db $flow_dir/7_eco.odb
+write_def $flow_dir/7_eco.def
+write_verilog $flow_dir/7_eco.v
+puts "saved $flow_dir/7_eco.odb"
+stream_gds 7_eco
+
+# Time the result
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
-write_db $flow_dir/7_eco.odb
-write_def $flow_dir/7_eco.def
-puts "saved $flow_dir/7_eco.odb"
+report_tns -digits 1

@@ -84,3 +84,30 @@ proc save_stage {odb} {
 # functional periods together with the functional paths
 set ::scan_free 1
 set sdc_file flow/constraints/func.sdc
+
+# Stream the GDS from the DEF. The technology file names its LEFs relative to the DEF's folder.
+proc stream_gds {stem} {
+    set flow_dir $::flow_dir
+    set platform $::platform
+    set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+    set gds {}
+    foreach vt $::vt_list {
+        set tag [string range $vt 0 end-2]
+        lappend lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+        lappend gds $platform/gds/asap7sc7p5t_28_${tag}_220121a.gds
+    }
+    foreach memory $::memories {
+        lappend lefs [file normalize build/memories/lef/$memory.lef]
+    }
+    exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
+        --output $flow_dir/klayout.lyt --lef-files {*}$lefs --reference-dir $flow_dir
+
+    # Trim the router's zero-extension wire ends first, or the GDS loses the ends of their wires
+    exec python3 flow/scripts/trim_def_ends.py $flow_dir/$stem.def $flow_dir/${stem}_stream.def >@ stdout
+
+    set ::env(GDS_ALLOW_EMPTY) fake.*
+    exec klayout -zz -rd design_name=themisto_ldp -rd in_def=$flow_dir/${stem}_stream.def -rd in_files=[join $gds] \
+        -rd seal_file= -rd out_file=$flow_dir/$stem.gds -rd tech_file=$flow_dir/klayout.lyt -rd layer_map= \
+        -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+    puts "saved $flow_dir/$stem.gds"
+}
