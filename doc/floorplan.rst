@@ -101,15 +101,17 @@ M1, M2     0.018, every row           follow pins
 M5         0.12, 5.4                  straps
 M6         0.288, 5.4                 straps
 M7         0.544, 10.8                mesh
-M8         1.6, 10.8                  mesh, power only
-M9         1.6, 10.8                  mesh, power only, block pins
+M8         1.6, 5.4                   mesh, power only
+M9         1.6, 5.4                   mesh, power only, block pins
 Macros     M5 0.12 every 2.16, M6     joins the SRAMs' M4 rails from M5
 =========  =========================  ===========================================
 
 VDD and VSS enter from a bump array at 50 um pitch for each rail, with 16 um pads and a VDD and
-VSS pair over the centre of the z-buffer array. The M9 pitch of 10.8 um puts at least one strap of
+VSS pair over the centre of the z-buffer array. The M9 pitch of 5.4 um puts two or three straps of
 each net under every pad. For the IR analysis, sign-off is fed at one point on each M9 strap under
-each pad. ``flow/scripts/bump_sources.tcl`` prints these points from the database, and they stand
+each pad, including the pads that overlap the die's edge, since the array continues over the
+neighbouring blocks. M8 and M9 carry power only, so they have twice the strap density of M7: at
+10.8 um the first routed database dropped 3.6% on VDD and 5.1% on VSS. ``flow/scripts/bump_sources.tcl`` prints these points from the database, and they stand
 in the ``[power]`` table of ``signoff/themisto_ldp.toml``, so they must be printed again whenever
 the outline changes.
 

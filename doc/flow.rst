@@ -81,8 +81,10 @@ Constraints
 ``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` hold the two modes. The flow
 itself times with ``func.sdc`` and ``scan_en`` left free (``::scan_free``), so that the shift
 paths are timed at the functional periods and get their hold repair together with the
-functional paths. In the flow ``scan_en`` arrives at the core clock's edge and has one core
-period to settle. Sign-off holds ``scan_en`` at 0 in ``func`` and times it in ``shift``.
+functional paths. In the flow ``scan_en`` arrives at the core clock's edge and has four core
+periods to settle, with a multicycle path that exists only in the flow: at sign-off ``func``
+holds ``scan_en`` at 0, and ``shift`` times it at the 10 ns shift period with 3 ns of input
+delay, so sign-off's own timing of that path stands in for the multicycle's proof.
 
 ``scan_en`` is timed against ``clk_core`` alone in both files. An arrival on ``clk_ingest`` as
 well would set up hold checks from the ingest clock at every core flop, whose slack is the
@@ -92,12 +94,13 @@ are the same as their own clock's.
 
 In ``func`` the reset pins and the crossings into the ingest FIFO's synchronizers are bounded to
 one core period with ``set_max_delay -ignore_clock_latency 1250`` and have no hold check. In
-``shift`` the reset pins reach the logic's synchronous resets through the synchronizers' bypass,
-so they are timed there as tester-driven inputs on the shift clock, with 3 ns of input delay like
-every other shift port. The FIFO words
-themselves need no exception: the register files' Liberty has no arc from ``wclk`` to
-``rdata_out``, so no timed path crosses the clocks through them. The crossing check in sign-off
-takes them as ``qualified`` by the synchronized write pointer.
+``shift`` both reset pins are held at 1 by case analysis, because the tester keeps them inactive
+through every shift. Timed instead like the functional mode, the reset of the ingest domain
+reaches ``in_ready`` through the synchronizers' bypass as a port-to-port path that cannot meet
+the shift port budgets. The FIFO words themselves need no exception: the register files' Liberty
+has no arc from ``wclk`` to ``rdata_out``, so no timed path crosses the clocks through them.
+That crossing lies inside the ``fakeregfile_64x64`` macro, where sign-off's crossing check does
+not look, and it is covered by the ingest unit bench and the ``resets_crossing`` run.
 
 Clock trees
 -----------
@@ -111,9 +114,31 @@ more than 5 ps. Clock wires are estimated on M5. After the trees, the SDC is rea
 ``::clock_tree_built`` set, so that every port budget counts from the mean clock arrival at the
 registers, and setup and hold are repaired at the slow and fast corners with a 10 ps hold margin.
 
+Three steps keep the clock slew under sign-off's 60 ps at the typical corner. Before the trees,
+the ingest reset synchronizer is moved to the centre of the FIFO's write-side flops, since the
+placer leaves it by its pin on the south edge, 110 um from every other ingest flop. After the
+trees, each ingest tree buffer that clocks flops is moved to the centre of its flops, and every
+tree buffer whose sinks see more than 45 ps at the slow corner is sized up, up to three rounds.
+An SRAM clock buffer weighs each um of distance to a tree net as 0.3 ps of arrival error.
+
 Routing
 -------
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power only. ASAP7's
 technology LEF has no antenna rules, so ``repair_antennas`` finds nothing to repair there, and
 the step is kept for completeness.
+
+Final database and ECO
+----------------------
+
+``final.tcl`` fills every empty site, then writes ``6_final.odb``, its DEF and netlist and the GDS
+before it extracts parasitics, because ``extract_parasitics`` drops the router's patches from
+the wires of the database in memory. The SPEF of each corner is kept for ``eco.tcl``, which
+reads it instead of extracting, repairs setup and hold with a 5 ps hold margin on the locked
+placement, routes the changed nets again and writes ``7_eco.odb``, ``.def``, ``.v`` and ``.gds``.
+Sign-off and the hand-off views read the ECO's database.
+
+The GDS is streamed by KLayout from a copy of the DEF without the router's zero-extension end
+points of 9 nm or less (``flow/scripts/trim_def_ends.py``). KLayout applies such a point's
+extension of 0 to the whole path's end, so the GDS would lose the 9 nm that the database gives
+the segment before it.

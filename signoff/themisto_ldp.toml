@@ -68,8 +68,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, and the scan outputs are tied low in the RTL"
 
-# Bump feed points on the M9 straps under each 16 um pad, as printed by flow/scripts/bump_sources.tcl
-# for the current outline
+# Bump feed points on the M9 straps under each 16 um pad, pads over the die's edge included, as
+# printed by flow/scripts/bump_sources.tcl for the current outline and grid
 [power]
-sources.VDD = [["M9", 39.760, 35.608], ["M9", 28.960, 35.608], ["M9", 39.760, 85.608], ["M9", 28.960, 85.608], ["M9", 39.760, 135.608], ["M9", 28.960, 135.608], ["M9", 82.960, 35.608], ["M9", 82.960, 85.608], ["M9", 82.960, 135.608], ["M9", 136.960, 35.608], ["M9", 126.160, 35.608], ["M9", 136.960, 85.608], ["M9", 126.160, 85.608], ["M9", 136.960, 135.608], ["M9", 126.160, 135.608], ["M9", 190.960, 35.608], ["M9", 180.160, 35.608], ["M9", 190.960, 85.608], ["M9", 180.160, 85.608], ["M9", 190.960, 135.608], ["M9", 180.160, 135.608], ["M9", 234.160, 35.608], ["M9", 234.160, 85.608], ["M9", 234.160, 135.608]]
-sources.VSS = [["M9", 14.960, 35.608], ["M9", 4.160, 35.608], ["M9", 14.960, 85.608], ["M9", 4.160, 85.608], ["M9", 14.960, 135.608], ["M9", 4.160, 135.608], ["M9", 58.160, 35.608], ["M9", 58.160, 85.608], ["M9", 58.160, 135.608], ["M9", 112.160, 35.608], ["M9", 101.360, 35.608], ["M9", 112.160, 85.608], ["M9", 101.360, 85.608], ["M9", 112.160, 135.608], ["M9", 101.360, 135.608], ["M9", 166.160, 35.608], ["M9", 155.360, 35.608], ["M9", 166.160, 85.608], ["M9", 155.360, 85.608], ["M9", 166.160, 135.608], ["M9", 155.360, 135.608], ["M9", 209.360, 35.608], ["M9", 209.360, 85.608], ["M9", 209.360, 135.608]]
+sources.VDD = [["M9", 39.260, 35.872], ["M9", 33.860, 35.872], ["M9", 28.460, 35.872], ["M9", 39.260, 85.872], ["M9", 33.860, 85.872], ["M9", 28.460, 85.872], ["M9", 39.260, 135.872], ["M9", 33.860, 135.872], ["M9", 28.460, 135.872], ["M9", 87.860, 35.872], ["M9", 82.460, 35.872], ["M9", 77.060, 35.872], ["M9", 87.860, 85.872], ["M9", 82.460, 85.872], ["M9", 77.060, 85.872], ["M9", 87.860, 135.872], ["M9", 82.460, 135.872], ["M9", 77.060, 135.872], ["M9", 141.860, 35.872], ["M9", 136.460, 35.872], ["M9", 131.060, 35.872], ["M9", 141.860, 85.872], ["M9", 136.460, 85.872], ["M9", 131.060, 85.872], ["M9", 141.860, 135.872], ["M9", 136.460, 135.872], ["M9", 131.060, 135.872], ["M9", 190.460, 35.872], ["M9", 185.060, 35.872], ["M9", 179.660, 35.872], ["M9", 190.460, 85.872], ["M9", 185.060, 85.872], ["M9", 179.660, 85.872], ["M9", 190.460, 135.872], ["M9", 185.060, 135.872], ["M9", 179.660, 135.872], ["M9", 239.060, 35.872], ["M9", 233.660, 35.872], ["M9", 228.260, 35.872], ["M9", 239.060, 85.872], ["M9", 233.660, 85.872], ["M9", 228.260, 85.872], ["M9", 239.060, 135.872], ["M9", 233.660, 135.872], ["M9", 228.260, 135.872]]
+sources.VSS = [["M9", 14.960, 35.872], ["M9", 9.560, 35.872], ["M9", 4.160, 35.872], ["M9", 14.960, 85.872], ["M9", 9.560, 85.872], ["M9", 4.160, 85.872], ["M9", 14.960, 135.872], ["M9", 9.560, 135.872], ["M9", 4.160, 135.872], ["M9", 63.560, 35.872], ["M9", 58.160, 35.872], ["M9", 52.760, 35.872], ["M9", 63.560, 85.872], ["M9", 58.160, 85.872], ["M9", 52.760, 85.872], ["M9", 63.560, 135.872], ["M9", 58.160, 135.872], ["M9", 52.760, 135.872], ["M9", 117.560, 35.872], ["M9", 112.160, 35.872], ["M9", 106.760, 35.872], ["M9", 117.560, 85.872], ["M9", 112.160, 85.872], ["M9", 106.760, 85.872], ["M9", 117.560, 135.872], ["M9", 112.160, 135.872], ["M9", 106.760, 135.872], ["M9", 166.160, 35.872], ["M9", 160.760, 35.872], ["M9", 155.360, 35.872], ["M9", 166.160, 85.872], ["M9", 160.760, 85.872], ["M9", 155.360, 85.872], ["M9", 166.160, 135.872], ["M9", 160.760, 135.872], ["M9", 155.360, 135.872], ["M9", 214.760, 35.872], ["M9", 209.360, 35.872], ["M9", 203.960, 35.872], ["M9", 214.760, 85.872], ["M9", 209.360, 85.872], ["M9", 203.960, 85.872], ["M9", 214.760, 135.872], ["M9", 209.360, 135.872], ["M9", 203.960, 135.872], ["M9", 252.560, 35.872], ["M9", 252.560, 85.872], ["M9", 252.560, 135.872]]
