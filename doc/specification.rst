@@ -415,7 +415,8 @@ fast corner) ahead of the flops' mean. An SRAM input then meets its 50 ps hold w
 and the read in cycle G+1 of the depth loop gains that time. ``clk_ingest`` has a small tree of
 its own in the west, next to the FIFO.
 
-In the ``shift`` mode both clocks run at 10 ns, ``test_mode`` is 1 and ``scan_en`` is timed.
+In the ``shift`` mode both clocks run at 10 ns, ``test_mode`` is 1, both reset pins are held at
+1 and ``scan_en`` is timed.
 
 Size
 ----
@@ -445,3 +446,22 @@ the block's flat synthesis shares and merges logic. ``LANES`` stays at 3, the ne
 values to the planned 50,000, and the planned size is corrected to about 105,000 cells. No
 function was removed and nothing was added to reach a size. The locked ceiling is 100,000 cells,
 against which the synthesized netlist may hold 150,000.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in this section. The outline is fixed with it
+at the size that the 56% starting utilization gives for the frozen netlist (105,315 cells and
+13,480 um2 at synthesis, flops counted at scan size, and 8,886 um2 of macros):
+
+==========  ==========================  =====================
+Outline     Size                        Area
+==========  ==========================  =====================
+Die         257.58 x 171.72 um          44,232 um2
+Core        253.26 x 167.40 um          42,396 um2
+==========  ==========================  =====================
+
+The CI floorplan check holds the placed design to this outline. The testbench's ten runs cover
+99.6% of the RTL's lines and 98.9% of its branches (sign-off's coverage check, first sign-off
+run), with no exclusion. A later RTL change needs a reason from a report, a review finding or a
+failing test, and its commit names that reason.

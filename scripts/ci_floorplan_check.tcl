@@ -52,6 +52,12 @@ set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
 expect {abs($aspect - 1.5) < 0.005} [format "outline %.2f x %.2f um, aspect %.3f (1.5)" \
     [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect]
 expect {$utilization > 55.0 && $utilization <= 56.0} [format "starting utilization with scan flops %.2f%% (55 to 56%%)" $utilization]
+
+# Hold the outline that was fixed at RTL freeze
+expect {abs($die_x1 - $die_x0 - 257.58) < 0.001 && abs($die_y1 - $die_y0 - 171.72) < 0.001 &&
+    abs($core_x1 - $core_x0 - 253.26) < 0.001 && abs($core_y1 - $core_y0 - 167.40) < 0.001} \
+    [format "die %.2f x %.2f um and core %.2f x %.2f um (frozen at 257.58 x 171.72 and 253.26 x 167.40)" \
+    [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 odb::dbDatabase_destroy $start
 
 # The placed design
