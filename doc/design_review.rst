@@ -98,13 +98,15 @@ First review
      - moderate
      - SRAM clock pins are clocked about 40 ps ahead of the flops' mean, and hold and scan buffers
        are counted in the size table.
-     - hold-buffer count after repair, ``placed_cells``
+     - hold-buffer count after repair, ``placed_cells``: 3,939 hold buffers and 112,074 placed
+       cells on the first routed database (first sign-off run)
    * - R12
      - Static IR drop over the z-buffer array is at or over 3%.
      - moderate
-     - 16 um pads as sources on the M9 straps under them, a VDD and VSS pair over the array's
-       centre, widened M8 and M9 over the array, IR run at the floorplan.
-     - ``signoff`` ir on the placed floorplan and on every routed run
+     - 16 um pads as sources on the M9 straps under them, pads over the die's edge included, a
+       VDD and VSS pair over the array's centre, M8 and M9 at twice the M7 strap density.
+     - ``signoff`` ir on every routed run: 3.58% on VDD and 5.11% on VSS with M8 and M9 at
+       10.8 um, before the denser mesh (first sign-off run)
    * - R13
      - The scan swap after the floorplan raises the utilization by about three points.
      - minor

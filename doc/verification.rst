@@ -228,7 +228,11 @@ the ``test_mode`` reset and the ``unit_cells``, ``bank_fill`` and ``reset_geomet
 added. The ``directed`` and ``resets_crossing`` runs were repeated with seeds 11 to 18 from both
 starts after that change, and pass.
 
-The runs have not yet been made on the synthesized or routed netlist. Every standing check was
+Sign-off's gate-level check runs the same ten runs on the synthesized and on the final netlist,
+from three random starts and from all ones. On the first routed database all of them passed, and
+the workload run printed ``pairs_per_kcycle`` 46.875 and ``depth_loop_cycles`` 4 on the final
+netlist (first sign-off run). Sign-off's coverage check measured 99.6% of lines and 98.9% of
+branches over the ten runs, with no exclusion. Every standing check was
 seen to fail on a behavioural stand-in of the block with one fault built in at a time (``in_ready``
 not gated by the ingest reset, late or between edges, a short bank clear, ``out_valid`` or the
 status not cleared by core reset, a changed, withdrawn or misplaced band beat, ``status_busy`` low
@@ -297,3 +301,27 @@ in the pose history                                but takes the bracket-end val
                                                    differs, and the interpolator latches
                                                    ``same`` only from the sample search.
 =================================================  ============================================
+
+Own scripts
+-----------
+
+These scripts cover what sign-off does not measure. Each exits non-zero on a miss, a missing
+input or a tool failure, and each was seen to fail on a bad input.
+
+=================================  =============================================  ===================================
+Script                             What it checks                                 Seen to fail on
+=================================  =============================================  ===================================
+``scripts/fourstate_reset.sh``     no control output unknown after either reset,  the RTL of commit 9ec28a8, whose
+                                   with COLUMN and POINT beats before any IMU     ``out_last`` stayed unknown from
+                                   packet, in Icarus with four-state values       reset onward
+``scripts/layout_targets.tcl``     SLVT at most 35% of logic cells, routed        the placed database before the
+                                   utilization at most 70%, mean clock insertion  clock tree: 5,346 ps mean arrival
+                                   at the slow corner at most 500 ps on           on ``clk_core``
+                                   ``clk_core`` and 250 ps on ``clk_ingest``
+``scripts/ci_floorplan_check.tcl`` outline, frozen die and core, starting         see the CI shift-reset record
+                                   utilization, keep-outs, pin sides, macro
+                                   orientation, scan chains, routing layers
+=================================  =============================================  ===================================
+
+The insertion budget of 500 ps is 40% of a core period, which keeps the block's tree inside what
+the SoC's clock tree can balance against the fabric's registers at the port budgets.
