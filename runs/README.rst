@@ -3,8 +3,9 @@ Run records
 
 Each row is one run of the flow or of a deciding check. Timing is at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and the specification's uncertainty, functional mode. Before the clock tree the
-clocks are ideal and parasitics are estimated from placement. The picture ``pictures/placed.png``
-is written by ``scripts/layout_picture.py`` from the placed database.
+clocks are ideal and parasitics are estimated from placement. After routing, the figures are
+sign-off's own, from parasitics that it extracts. The pictures in ``pictures/`` are written by
+``scripts/layout_picture.py`` from the database named in their file name.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +60,13 @@ is written by ``scripts/layout_picture.py`` from the placed database.
      - 
      - 13,480 (105,315 cells)
      - ``2026-12-22-ci-shift-reset.rst``
+   * - first routed, sign-off
+     - 6b8178e
+     - detailed routing, fill, GDS; full ``signoff`` run
+     - +35.5
+     - 0
+     - -2.1 (FF), +10.6 (SS)
+     - 0
+     - 29,707 Min_Area on M2 (routing), 26,348 deck markers beyond stock
+     - 15,770 (112,074 cells)
+     - ``2026-12-23-first-signoff.rst``
