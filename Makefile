@@ -23,7 +23,7 @@ STAMPS := $(FLOW_DIR)/stamps
 OPENROAD := openroad -no_init -no_splash -exit
 COMMON := flow/scripts/setup.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 
-.PHONY: check-files all memories synth floorplan place cts route final eco views signoff model test ci-flow clean-flow
+.PHONY: check-files all memories synth floorplan place cts route final eco views signoff scan model test ci-flow clean-flow
 
 all: final
 
@@ -94,11 +94,20 @@ views: eco
 ci-flow: place
 	CI_STAGE=3_4_place.odb $(OPENROAD) flow/scripts/ci_checks.tcl
 
+# Scan shift through every chain of the ECO netlist
+scan:
+	NETLIST=$(FLOW_DIR)/7_eco.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh
+
 # Full rebuild and sign-off
 signoff:
 	rm -rf $(FLOW_DIR)
 	$(MAKE) eco views
-	signoff run signoff/themisto_ldp.toml
+	@status=0; \
+	signoff run signoff/themisto_ldp.toml || status=1; \
+	NETLIST=$(FLOW_DIR)/7_eco.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh || status=1; \
+	scripts/fourstate_reset.sh || status=1; \
+	$(OPENROAD) scripts/layout_targets.tcl || status=1; \
+	exit $$status
 
 # Every RTL source must stand in design.json, packages first
 RTL_DIR ?= rtl

@@ -314,6 +314,11 @@ Script                             What it checks                               
 ``scripts/fourstate_reset.sh``     no control output unknown after either reset,  the RTL of commit 9ec28a8, whose
                                    with COLUMN and POINT beats before any IMU     ``out_last`` stayed unknown from
                                    packet, in Icarus with four-state values       reset onward
+``scripts/scan_shift.sh``          each of the eight chains of the routed netlist  a netlist copy with the scan inputs
+                                   shifts a pseudo-random sequence in Verilator    of two flops of chain 3 swapped
+                                   after exactly its listed length, with the
+                                   polarity traced from the netlist, from two
+                                   random starts
 ``scripts/layout_targets.tcl``     SLVT at most 35% of logic cells, routed        the placed database before the
                                    utilization at most 70%, mean clock insertion  clock tree: 5,346 ps mean arrival
                                    at the slow corner at most 500 ps on           on ``clk_core``
@@ -325,3 +330,11 @@ Script                             What it checks                               
 
 The insertion budget of 500 ps is 40% of a core period, which keeps the block's tree inside what
 the SoC's clock tree can balance against the fabric's registers at the port budgets.
+
+The scan shift run drives both clock ports from one 10 ns tester clock, with ``test_mode`` and
+``scan_en`` at 1 and both resets high, and builds its cell models from the typical Liberty with
+Yosys at run time. It is zero-delay and two-state: shift timing is left to sign-off's ``shift``
+mode, an unknown shows only as a bit that differs between the two starts, capture is not run,
+and one tester clock drives both domains, so a chain that crossed them would not show there (the
+CI floorplan check holds each chain to one clock). On the first routed database all eight chains
+passed: chain 0 with 15 flops and chains 1 to 7 with 2,402 or 2,403.

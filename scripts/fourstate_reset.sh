@@ -22,7 +22,7 @@ done
 
 # Icarus cannot read some of the RTL's SystemVerilog (streaming concatenation, unpacked array
 # parameters), so Yosys elaborates it to plain Verilog first. Kit cells and macros stay black
-# boxes and are simulated from tb/cells and tb/models. Yosys turns if statements into muxes,
+# boxes and are simulated from tb/cells, tb/models and tests/fourstate. Yosys turns if statements into muxes,
 # so an X spreads at least as far as it would in the RTL.
 echo "fourstate_reset: elaborating ${#sources[@]} RTL files"
 yosys -q -l "$build/elaborate.log" -p "
@@ -42,7 +42,8 @@ yosys -q -l "$build/elaborate.log" -p "
 # Compile with the cell and macro models
 echo "fourstate_reset: compiling"
 iverilog -g2012 -s fourstate_tb -o "$build/fourstate.vvp" \
-  tb/ldp_bench_pkg.sv rtl/ldp_pkg.sv tb/cells/*.sv tb/models/*.sv \
+  tb/ldp_bench_pkg.sv rtl/ldp_pkg.sv tb/cells/*.sv tests/fourstate/fakeram7_128x64.sv \
+  tb/models/fakeram7_64x256.sv tb/models/fakeregfile_64x64.sv \
   "$build/themisto_ldp_elaborated.v" tests/fourstate/fourstate_tb.sv \
   > "$build/compile.log" 2>&1 || { cat "$build/compile.log"; echo "FOURSTATE FAIL: compile"; exit 1; }
 
