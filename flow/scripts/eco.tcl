@@ -9,7 +9,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Time with the final stage's parasitics. Extracting here would drop the router's patches from
 # every wire of the database that this stage saves.
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/6_final_$corner.spef
+    read_spef -corner $corner $flow_dir/6_final.spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -24,9 +24,7 @@ stream_gds 6_final
 # Time the routed design with extracted parasitics at both corners, and keep them for the ECO
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {slow fast} {
-    write_spef -corner $corner $flow_dir/6_final_$corner.spef
-}
+write_spef $flow_dir/6_final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
