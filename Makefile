@@ -84,29 +84,29 @@ eco: final
 		$(OPENROAD) flow/scripts/eco.tcl
 
 # Hand-off views
-views: eco
-	@$(RUN) views_slow $(FLOW_DIR)/views/themisto_ldp_slow.lib $(FLOW_DIR)/7_eco.odb $(COMMON) flow/scripts/views.tcl -- \
+views: final
+	@$(RUN) views_slow $(FLOW_DIR)/views/themisto_ldp_slow.lib $(FLOW_DIR)/6_final.odb $(COMMON) flow/scripts/views.tcl -- \
 		env VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl
-	@$(RUN) views_fast $(FLOW_DIR)/views/themisto_ldp_fast.lib $(FLOW_DIR)/7_eco.odb $(COMMON) flow/scripts/views.tcl -- \
+	@$(RUN) views_fast $(FLOW_DIR)/views/themisto_ldp_fast.lib $(FLOW_DIR)/6_final.odb $(COMMON) flow/scripts/views.tcl -- \
 		env VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl
 
 # Synthesis through placement, held to the constraints, the macros and the supplies
 ci-flow: place
 	CI_STAGE=3_4_place.odb $(OPENROAD) flow/scripts/ci_checks.tcl
 
-# Scan shift through every chain of the ECO netlist
+# Scan shift through every chain of the final netlist
 scan:
-	NETLIST=$(FLOW_DIR)/7_eco.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh
+	NETLIST=$(FLOW_DIR)/6_final.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh
 
 # Full rebuild and sign-off
 signoff:
 	rm -rf $(FLOW_DIR)
-	$(MAKE) eco views
+	$(MAKE) final views
 	@status=0; \
 	signoff run signoff/themisto_ldp.toml || status=1; \
-	NETLIST=$(FLOW_DIR)/7_eco.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh || status=1; \
+	NETLIST=$(FLOW_DIR)/6_final.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh || status=1; \
 	scripts/fourstate_reset.sh || status=1; \
-	$(OPENROAD) scripts/layout_targets.tcl || status=1; \
+	TARGET_DB=6_final.odb $(OPENROAD) scripts/layout_targets.tcl || status=1; \
 	exit $$status
 
 # Every RTL source must stand in design.json, packages first

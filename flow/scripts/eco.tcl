@@ -14,6 +14,9 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Take the fill out first, since locked fill would keep every free site
+remove_fillers
+
 # Keep every placed cell where it is, so that only new and resized cells move
 set held {}
 set masters {}
@@ -26,7 +29,6 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the routed parasitics
-remove_fillers
 global_route -start_incremental
 set before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 0

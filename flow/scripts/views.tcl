@@ -5,7 +5,7 @@ source flow/scripts/setup.tcl
 
 # Write the sign-off form of the functional constraints, with scan_en held at 0
 set ::scan_free 0
-load_stage 7_eco.odb 1
+load_stage 6_final.odb 1
 
 file mkdir $flow_dir/views
 define_process_corner -ext_model_index 0 X
@@ -20,6 +20,6 @@ if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $flow_dir/views/themisto_ldp.lef
     write_verilog $flow_dir/views/themisto_ldp.v
     write_sdc -no_timestamp $flow_dir/views/themisto_ldp.sdc
-    file copy -force $flow_dir/7_eco.gds $flow_dir/views/themisto_ldp.gds
+    file copy -force $flow_dir/6_final.gds $flow_dir/views/themisto_ldp.gds
 }
 puts "wrote the $view_corner views to $flow_dir/views"
