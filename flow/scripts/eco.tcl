@@ -57,7 +57,29 @@ dict for {name net} $changed {
 }
 puts "ECO: [expr {[llength [$block getInsts]] - $before}] instances added, [dict size $changed] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
+
+# Route again. The router can stop on pins of untouched nets that lost their access points
+# (DRT-1231), so drop those nets' wires as well and try again.
+foreach attempt {1 2 3} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    set dropped 0
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr dropped
+    }
+    puts "ECO: detailed route attempt $attempt stopped ($message), $dropped nets to route again"
+    if {$dropped == 0 || $attempt == 3} {
+        error "ECO: detailed route failed: $message"
+    }
+}
 
 # Fill the sites again
 set fill {}
