@@ -20,12 +20,18 @@ def trim(text, limit):
     tokens = TOKEN.findall(text)
     kept = []
     previous = None
+    previous_extension = None
+    run = 0
     dropped = 0
     for index, token in enumerate(tokens):
         match = POINT.fullmatch(token)
         if not match:
             if token in ("NEW", "ROUTED", "FIXED", "COVER", "SHIELD", ";", "+"):
                 previous = None
+                run = 0
+            elif previous is not None and not token.startswith("M"):
+                # A via starts a new run of segments at the current point
+                run = 1
             kept.append(token)
             continue
         x_text, y_text, extension = match.groups()
@@ -33,11 +39,16 @@ def trim(text, limit):
         y = previous[1] if y_text == "*" else int(y_text)
         following = tokens[index + 1] if index + 1 < len(tokens) else ";"
         is_end = following in ("NEW", ";", "+")
-        if (extension is not None and int(extension) == 0 and is_end and previous is not None
-                and abs(x - previous[0]) + abs(y - previous[1]) <= limit):
+
+        # Drop the point only where a segment of the same run ends at the previous point with the
+        # default extension, which then covers it
+        if (extension is not None and int(extension) == 0 and is_end and run >= 2
+                and previous_extension is None and abs(x - previous[0]) + abs(y - previous[1]) <= limit):
             dropped += 1
             continue
         previous = (x, y)
+        previous_extension = extension
+        run += 1
         kept.append(token)
     return " ".join(kept), dropped
 
