@@ -9,7 +9,9 @@ measured on it. Figures name the run that made them, and the run records hold th
 Views
 -----
 
-``make views`` writes the hand-off views of the ECO database under ``build/flow/views``:
+``make views`` writes the hand-off views of the final database under ``build/flow/views``. They
+are written from the database of the second sign-off run, which still misses hold on six scan
+paths (see the run records), because the ECO stage has not yet finished:
 
 =============================  ==========================================================
 File                           Contents
@@ -62,8 +64,8 @@ Clocks and port timing
 ``clk_core`` (800 MHz) and ``clk_ingest`` (400 MHz) are asynchronous to each other. Every port
 budget of the constraints counts from the mean arrival of its clock at the block's registers,
 so the block's clock ports must be driven in step with the fabric's registers at that mean. The
-routed design's mean insertion delay at the slow corner is 322 ps on ``clk_core`` and 52 ps on
-``clk_ingest`` (first sign-off run, ``scripts/layout_targets.tcl``). Budgets at the ports:
+routed design's mean insertion delay at the slow corner is 318 ps on ``clk_core`` and 66 ps on
+``clk_ingest`` (second sign-off run's database, ``scripts/layout_targets.tcl``). Budgets at the ports:
 
 =======================  ==================  =============================================
 Ports                    Clock               Budget inside the block

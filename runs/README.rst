@@ -5,7 +5,9 @@ Each row is one run of the flow or of a deciding check. Timing is at the slow co
 100 C) with 5% OCV and the specification's uncertainty, functional mode. Before the clock tree the
 clocks are ideal and parasitics are estimated from placement. After routing, the figures are
 sign-off's own, from parasitics that it extracts. The pictures in ``pictures/`` are written by
-``scripts/layout_picture.py`` from the database named in their file name.
+``scripts/layout_picture.py`` from the database named in their record. ``signoff.csv`` is written
+by ``signoff run --record`` and holds the main figures of the second sign-off run, which later runs
+are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +72,13 @@ sign-off's own, from parasitics that it extracts. The pictures in ``pictures/`` 
      - 29,707 Min_Area on M2 (routing), 26,348 deck markers beyond stock
      - 15,770 (112,074 cells)
      - ``2026-12-23-first-signoff.rst``
+   * - second sign-off
+     - 61acb13
+     - final database and GDS; ECO stopped (DRT-1231); full ``signoff`` run
+     - +8.5
+     - 0
+     - -11.7 (SS), -9.2 (FF), 6 scan ``SI`` endpoints
+     - 0
+     - none beyond stock in 94 of 468 windows
+     - 15,792 (112,276 cells)
+     - ``2026-12-23-second-signoff.rst``
