@@ -20,7 +20,7 @@ Command             What it builds
 ``make cts``        clock trees, SRAM clock taps, post-tree repair
 ``make route``      global routing with repair, detailed routing
 ``make final``      fill, ``6_final.odb``, ``.def``, ``.v`` and ``.gds``
-``make eco``        timing ECO on the routed database, ``7_eco.odb``
+``make eco``        timing ECO on the routed database, ``7_eco.odb`` (see below)
 ``make views``      GDS, LEF, Liberty and SPEF at each corner, netlist and SDC
 ``make ci-flow``    ``make place`` and the CI gate on the placed database
 ``make signoff``    a clean rebuild to GDS and views, then ``signoff run``
@@ -136,7 +136,9 @@ before it extracts parasitics, because ``extract_parasitics`` drops the router's
 the wires of the database in memory. The SPEF of each corner is kept for ``eco.tcl``, which
 reads it instead of extracting, repairs setup and hold with a 5 ps hold margin on the locked
 placement, routes the changed nets again and writes ``7_eco.odb``, ``.def``, ``.v`` and ``.gds``.
-Sign-off and the hand-off views read the ECO's database.
+Where the router stops on pins that lost their access points (DRT-1231), the stage drops those
+nets' wires and routes again, up to three times. That retry has not been run yet, and the one run
+of the stage stopped there, so sign-off and the hand-off views read ``6_final.odb`` for now.
 
 The GDS is streamed by KLayout from a copy of the DEF without the router's zero-extension end
 points of 9 nm or less (``flow/scripts/trim_def_ends.py``). KLayout applies such a point's
