@@ -13,7 +13,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # Write the timing model and parasitics of this session's corner only, since a model written with
 # several corners loaded takes the slow clock-to-output at the fast corner too
-write_timing_model -corner $view_corner -library_name themisto_ldp_$view_corner $flow_dir/views/themisto_ldp_$view_corner.lib
+write_timing_model -library_name themisto_ldp_$view_corner $flow_dir/views/themisto_ldp_$view_corner.lib
 write_spef $flow_dir/views/themisto_ldp_$view_corner.spef
 
 if {$view_corner eq "slow"} {
