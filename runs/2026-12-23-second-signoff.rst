@@ -82,8 +82,14 @@ two-point path of its own, ``NEW M2 ( 60990 28197 ) ( 60993 * 0 )``, and so the 
 The step now drops a point only where a segment of the same run ends before it with the default
 extension (commit e4444ef). On this database it then drops nothing, and on the first run's
 database 24 points instead of 31, which accounts for the 7 wires that the first version left
-missing there. The GDS was streamed again with the corrected step and ``lvs`` and ``drc`` were run
-on it again (``runs/2026-12-23-second-signoff.rst``, section below).
+missing there. The GDS was streamed again with the corrected step, and ``signoff run --only
+lvs,drc`` on it passed every item: no wire of the database is missing from the GDS, and the deck
+finds no class of marker beyond a stock block's in the same 94 windows (82,700 stock markers).
 
 Own scripts on this database: the scan shift passed on all eight chains (199 s), and the
 four-state reset run passed on the RTL.
+
+The hand-off views were then written from this database by ``flow/scripts/views.tcl`` for the slow
+and the fast corner, each in a session of its own. ``make views`` itself was not used for them,
+since a run of it with another thread count had restarted synthesis and was stopped: the stage
+stamps hash the command line, thread count included.

@@ -79,6 +79,6 @@ are compared with.
      - 0
      - -11.7 (SS), -9.2 (FF), 6 scan ``SI`` endpoints
      - 0
-     - none beyond stock in 94 of 468 windows
+     - none beyond stock in 94 of 468 windows; LVS clean after the GDS was streamed again
      - 15,792 (112,276 cells)
      - ``2026-12-23-second-signoff.rst``

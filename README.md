@@ -36,7 +36,7 @@ Figures after routing are `signoff`'s own, on the final database of the second s
 | SLVT share | at most 35% of cells | 8.6% of logic cells | `scripts/layout_targets.tcl`, second sign-off database |
 | Signal layers | M1 to M7, M8 and M9 power only | 0 um of signal wire on M8 and M9 | second sign-off (routing) |
 | Static IR drop | at most 3% per rail | VDD 1.60%, VSS 1.80% | second sign-off (ir) |
-| DRC and GDS | no class beyond a stock block's | none beyond stock in 94 of 468 windows; see the run record for the GDS wire check | second sign-off |
+| DRC and LVS | no class beyond a stock block's | none beyond stock in 94 of 468 windows, every wire and pin traced | second sign-off, GDS streamed again |
 | Clock slew | at most 60 ps at TT | 81 ps at 1 of 16,870 pins (open) | second sign-off (clocks) |
 | Port register skew | 5% of the period | 42.6 ps on `clk_core`, 0.4 ps on `clk_ingest` at SS | second sign-off (clocks) |
 | Clock insertion at the registers | at most 500 ps and 250 ps (own budget) | 318 ps on `clk_core`, 66 ps on `clk_ingest` at SS | `scripts/layout_targets.tcl` |
