@@ -93,3 +93,8 @@ min = 46.875
 [[goal]]
 figure = "bench_depth_loop_cycles"
 max = 4
+
+# Outline fixed at RTL freeze: 257.58 x 171.72 um, width 1.5 times height, 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 44232
