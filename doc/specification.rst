@@ -442,8 +442,10 @@ crossbar, depth units and flush                about 20k   request registers, fo
 =============================================  ==========  ==============================
 
 The unit figures come from each unit's own synthesis and add up to more than the block, because
-the block's flat synthesis shares and merges logic. ``LANES`` stays at 3, the nearer of the legal
-values to the planned 50,000, and the planned size is corrected to about 105,000 cells. No
+the block's flat synthesis shares and merges logic. ``LANES`` stays at 3 because the throughput
+target sets it. Each lane adds the same share of the rate, so two lanes would give 31.25 pairs per
+1,000 cycles against the 46.875 required, although two would come nearer the planned 50,000 cells.
+The planned size is corrected to about 105,000 cells. No
 function was removed and nothing was added to reach a size. The locked ceiling is 100,000 cells,
 against which the synthesized netlist may hold 150,000.
 

@@ -34,7 +34,6 @@ set banks [macros_of fakeram7_128x64 *u_depth*]
 set calibs [macros_of fakeram7_128x64 *u_lane*]
 set lanes [llength $calibs]
 set all_macros [concat $fifos $poses $banks $calibs]
-set unassigned [expr {[llength [$block getInsts]] > 0 ? 0 : 0}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && $inst ni $all_macros} {
         error "macro [$inst getName] of [[$inst getMaster] getName] belongs to no region"
