@@ -47,6 +47,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Move registers left far out on branch nets to the nearest buffer of their branch
+hang_far_sinks_on_leaves 40
 estimate_parasitics -placement
 
 # Move each ingest tree buffer that clocks flops to the centre of its flops. The tree builder left

@@ -1,16 +1,12 @@
 # Timing ECO on the routed database
 
 source flow/scripts/setup.tcl
-load_stage 6_final.odb 1
-
-set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Time with the final stage's parasitics. Extracting here would drop the router's patches from
 # every wire of the database that this stage saves.
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/6_final.spef
-}
+load_routed_stage 6_final.odb 6_final.spef
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -28,18 +24,37 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair on the routed parasitics
+# Move registers left far from their driver on a branch of the clock tree
+set changed [hang_far_sinks_on_leaves 40]
+
+# Repair slew, setup and hold on the routed parasitics at both corners
 global_route -start_incremental
 set before [llength [$block getInsts]]
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
+
+# Pad new and resized cells by one site, so that no pin of an untouched neighbour loses the access
+# that the router found for it on the first route
+set moving {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus PLACED
+    lappend moving $inst
+}
+if {[llength $moving]} {
+    set_placement_padding -instances [lmap inst $moving {sta::find_instance [$inst getName]}] -left 1 -right 1
+}
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+if {[llength $moving]} {
+    set_placement_padding -instances [lmap inst $moving {sta::find_instance [$inst getName]}] -left 0 -right 0
+}
 
 # Drop the wires of every net on a new or resized cell, so that they are routed again
-set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
@@ -99,9 +114,8 @@ write_verilog $flow_dir/7_eco.v
 puts "saved $flow_dir/7_eco.odb"
 stream_gds 7_eco
 
-# Time the result
+# Extract as sign-off does and keep the parasitics. The timing reports come from sessions of their
+# own (signoff_form.sh), which read these parasitics ahead of the constraints.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+write_spef $flow_dir/7_eco.spef

@@ -21,10 +21,8 @@ write_verilog $flow_dir/6_final.v
 puts "saved $flow_dir/6_final.odb"
 stream_gds 6_final
 
-# Time the routed design with extracted parasitics at both corners, and keep them for the ECO
+# Extract as sign-off does and keep the parasitics. The timing reports come from sessions of their
+# own (signoff_form.sh), which read these parasitics ahead of the constraints.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1

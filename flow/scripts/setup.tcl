@@ -20,10 +20,10 @@ foreach memory $memories {
     read_lef build/memories/lef/$memory.lef
 }
 
-# Read Liberty at the slow and fast corners, or at one of them for a view
+# Read Liberty at the slow and fast corners, or at one corner alone for a view or a report
 set corner_tags {slow SS fast FF}
 if {[info exists ::env(VIEW_CORNER)]} {
-    set corner_tags [dict filter $corner_tags key $::env(VIEW_CORNER)]
+    set corner_tags [dict filter {slow SS fast FF typical TT} key $::env(VIEW_CORNER)]
 }
 define_corners {*}[dict keys $corner_tags]
 foreach {corner tag} $corner_tags {
@@ -71,6 +71,19 @@ proc load_stage {odb {tree_built 0}} {
     bar_cells
 }
 
+# Read the constraints once the parasitics are in place. The port budgets count from the register
+# nearest the mean clock arrival, and that register is chosen when the constraints are read.
+proc load_routed_stage {odb spef} {
+    read_db $::flow_dir/$odb
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::flow_dir/$spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $::sdc_file
+    set_flow_rc
+    bar_cells
+}
+
 proc save_stage {odb} {
     # Join the supply pins of cells added in the stage
     if {[llength [[ord::get_db_block] getNets]] && [[ord::get_db_block] findNet VDD] ne "NULL"} {
@@ -110,4 +123,52 @@ proc stream_gds {stem} {
         -rd seal_file= -rd out_file=$flow_dir/$stem.gds -rd tech_file=$flow_dir/klayout.lyt -rd layer_map= \
         -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
     puts "saved $flow_dir/$stem.gds"
+}
+
+# Move register clock pins that hang far from their driver on a branch net to the nearest tree
+# buffer of that branch. Clock gates, SRAM clock buffers and delay chains stay where they are. The tree builder leaves a few registers on branch nets that run 70 um
+# to a cluster of leaf buffers, and the wire's far end then misses the clock slew limit.
+proc hang_far_sinks_on_leaves {max_distance_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set buffers {}
+        set registers {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[string match clkbuf_* [[$iterm getInst] getName]]} {
+                lappend buffers $iterm
+            } elseif {[$iterm isClocked] && [regexp {^(DFF|SDF)} [$master getName]]} {
+                lappend registers $iterm
+            }
+        }
+        if {$driver eq "" || ![llength $buffers] || ![llength $registers]} continue
+        lassign [$driver getAvgXY] - driver_x driver_y
+        foreach register $registers {
+            lassign [$register getAvgXY] - x y
+            if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $max_distance_um} continue
+            set nearest ""
+            foreach buffer $buffers {
+                lassign [$buffer getAvgXY] - buffer_x buffer_y
+                set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $buffer
+                    set nearest_distance $distance
+                }
+            }
+            set leaf [[[$nearest getInst] findITerm Y] getNet]
+            $register disconnect
+            $register connect $leaf
+            dict set changed [$net getName] $net
+            dict set changed [$leaf getName] $leaf
+            puts [format "moved %s from %s to %s, %.1f um away" [[$register getInst] getName] [$net getName] \
+                [$leaf getName] [expr {$nearest_distance / double($dbu)}]]
+        }
+    }
+    return $changed
 }
