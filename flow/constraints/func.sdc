@@ -90,8 +90,15 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ingest_n}]
 # because the two clocks are unrelated. They carry the Gray pointers, the other side's reset and the
 # clear handshake.
 set core_side [get_pins -hierarchical *u_read*u_first_stage/D]
-set ingest_side [get_pins -hierarchical *u_write*u_first_stage/D]
+set ingest_side [get_pins -hierarchical {*u_write*u_core_reset_sync*u_first_stage/D *u_write*u_clear_sync*u_first_stage/D}]
+set read_gray [get_pins -hierarchical *u_write*g_read_gray_sync*u_first_stage/D]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ingest] -to $core_side
 set_false_path -hold -from [get_clocks clk_ingest] -to $core_side
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to $ingest_side
 set_false_path -hold -from [get_clocks clk_core] -to $ingest_side
+
+# Bound the read pointer's Gray bits to half a core period and drop their hold checks. The pointer
+# can step on every core cycle, so its bits must reach the write side within less than one core
+# period of each other for the write side to see either the old or the new pointer.
+set_max_delay 625 -ignore_clock_latency -from [get_clocks clk_core] -to $read_gray
+set_false_path -hold -from [get_clocks clk_core] -to $read_gray

@@ -1,18 +1,32 @@
 # Global routing and antenna repair
 
 source flow/scripts/setup.tcl
-load_stage 4_cts.odb 1
+read_db $flow_dir/4_cts.odb
+set_flow_rc
+bar_cells
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 file mkdir $flow_dir/reports
 global_route -verbose -congestion_iterations 50 -congestion_report_file $flow_dir/reports/congestion_route.rpt
 
-# Repair what the routed wires show, then route the changed nets again
+# Read the constraints on the routed wires' parasitics, since the register that the port budgets
+# count from is chosen as they are read
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# Repair what the routed wires show, then route the changed nets again
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+
+# Repair hold with the margins that sign-off's extraction showed on the second flow run. Register
+# paths read up to 9 ps better here than after routing. Paths from the core clock's input ports,
+# whose long wires are estimated here at up to three times their extracted delay, read up to 35 ps
+# better, so those ports are timed here 40 ps early.
+set_input_delay -min -40 {*}[at_mean_arrival clk_core] [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] \
+    scan_in[5] scan_in[6] scan_in[7] out_ready}]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
