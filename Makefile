@@ -23,7 +23,7 @@ STAMPS := $(FLOW_DIR)/stamps
 OPENROAD := openroad -no_init -no_splash -exit
 COMMON := flow/scripts/setup.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 
-.PHONY: check-files all memories synth floorplan place cts route final eco views signoff scan model test ci-flow clean-flow
+.PHONY: check-files all memories synth floorplan place cts route final eco views model-compare signoff scan model test ci-flow clean-flow
 
 all: final
 
@@ -73,40 +73,53 @@ route: cts
 	@$(RUN) route_detail $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_1_global_route.odb $(COMMON) flow/scripts/detail_route.tcl -- \
 		$(OPENROAD) flow/scripts/detail_route.tcl
 
-# Fill and final views
+# Fill and final database, timed in sign-off's form
+REPORTS := flow/scripts/signoff_form.sh flow/scripts/signoff_form.tcl
 final: route
-	@$(RUN) final $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/5_2_route.odb $(COMMON) flow/scripts/final.tcl flow/scripts/trim_def_ends.py -- \
-		$(OPENROAD) flow/scripts/final.tcl
+	@$(RUN) final $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/5_2_route.odb $(COMMON) flow/scripts/final.tcl flow/scripts/trim_def_ends.py \
+		$(REPORTS) -- bash -c '$(OPENROAD) flow/scripts/final.tcl && flow/scripts/signoff_form.sh 6_final'
+	@cat $(FLOW_DIR)/reports/6_final_signoff_form.txt
 
-# Scripted ECO on the routed database
+# Scripted ECO on the routed database, the one that sign-off judges
 eco: final
-	@$(RUN) eco $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/6_final.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/trim_def_ends.py -- \
-		$(OPENROAD) flow/scripts/eco.tcl
+	@$(RUN) eco $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/6_final.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/trim_def_ends.py \
+		$(REPORTS) -- bash -c '$(OPENROAD) flow/scripts/eco.tcl && flow/scripts/signoff_form.sh 7_eco'
+	@cat $(FLOW_DIR)/reports/7_eco_signoff_form.txt
 
-# Hand-off views
-views: final
-	@$(RUN) views_slow $(FLOW_DIR)/views/themisto_ldp_slow.lib $(FLOW_DIR)/6_final.odb $(COMMON) flow/scripts/views.tcl -- \
-		env VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl
-	@$(RUN) views_fast $(FLOW_DIR)/views/themisto_ldp_fast.lib $(FLOW_DIR)/6_final.odb $(COMMON) flow/scripts/views.tcl -- \
-		env VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl
+# Hand-off views, one session for each corner and mode
+VIEW_INPUTS := $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.spef $(COMMON) flow/scripts/views.tcl
+views: eco
+	@$(RUN) views_slow $(FLOW_DIR)/views/themisto_ldp_slow.lib $(VIEW_INPUTS) -- \
+		env VIEW_CORNER=slow VIEW_DB=7_eco.odb $(OPENROAD) flow/scripts/views.tcl
+	@$(RUN) views_fast $(FLOW_DIR)/views/themisto_ldp_fast.lib $(VIEW_INPUTS) -- \
+		env VIEW_CORNER=fast VIEW_DB=7_eco.odb $(OPENROAD) flow/scripts/views.tcl
+	@$(RUN) views_shift_slow $(FLOW_DIR)/views/themisto_ldp_shift_slow.sdc $(VIEW_INPUTS) -- \
+		env VIEW_CORNER=slow VIEW_MODE=shift VIEW_DB=7_eco.odb $(OPENROAD) flow/scripts/views.tcl
+	@$(RUN) views_shift_fast $(FLOW_DIR)/views/themisto_ldp_shift_fast.sdc $(VIEW_INPUTS) -- \
+		env VIEW_CORNER=fast VIEW_MODE=shift VIEW_DB=7_eco.odb $(OPENROAD) flow/scripts/views.tcl
+
+# Timing models against flat timing of the signed-off database
+model-compare: views
+	VIEW_DB=7_eco.odb scripts/model_compare.sh
 
 # Synthesis through placement, held to the constraints, the macros and the supplies
 ci-flow: place
 	CI_STAGE=3_4_place.odb $(OPENROAD) flow/scripts/ci_checks.tcl
 
-# Scan shift through every chain of the final netlist
+# Scan shift through every chain of the signed-off netlist
 scan:
-	NETLIST=$(FLOW_DIR)/6_final.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh
+	NETLIST=$(FLOW_DIR)/7_eco.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh
 
-# Full rebuild and sign-off
+# Full rebuild and sign-off. Detailed routing peaks near 40 GB, so nothing else runs beside it.
+SIGNOFF_OUT ?= build/signoff
 signoff:
 	rm -rf $(FLOW_DIR)
-	$(MAKE) final views
+	$(MAKE) views
 	@status=0; \
-	signoff run signoff/themisto_ldp.toml || status=1; \
-	NETLIST=$(FLOW_DIR)/6_final.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh || status=1; \
+	signoff run signoff/themisto_ldp.toml -j 7 --record --out $(SIGNOFF_OUT) || status=1; \
+	NETLIST=$(FLOW_DIR)/7_eco.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh || status=1; \
 	scripts/fourstate_reset.sh || status=1; \
-	TARGET_DB=6_final.odb $(OPENROAD) scripts/layout_targets.tcl || status=1; \
+	TARGET_DB=7_eco.odb $(OPENROAD) scripts/layout_targets.tcl || status=1; \
 	exit $$status
 
 # Every RTL source must stand in design.json, packages first

@@ -21,9 +21,10 @@ Command             What it builds
 ``make route``      global routing with repair, detailed routing
 ``make final``      fill, ``6_final.odb``, ``.def``, ``.v`` and ``.gds``
 ``make eco``        timing ECO on the routed database, ``7_eco.odb`` (see below)
-``make views``      GDS, LEF, Liberty and SPEF at each corner, netlist and SDC
+``make views``      from ``7_eco.odb``: GDS, LEF, Liberty and SPEF at each corner, netlist, SDC
 ``make ci-flow``    ``make place`` and the CI gate on the placed database
-``make signoff``    a clean rebuild to GDS and views, then ``signoff run``
+``make signoff``    a clean rebuild through the ECO and views, ``signoff run --record``, and
+                    the scan shift, four-state reset and layout target scripts
 ``make model``      the Murphi models in ``formal/``
 ``make test``       what CI runs (``.ci/run``)
 ==================  ===================================================================
@@ -117,8 +118,12 @@ registers, and setup and hold are repaired at the slow and fast corners with a 1
 Three steps keep the clock slew under sign-off's 60 ps at the typical corner. Before the trees,
 the ingest reset synchronizer is moved to the centre of the FIFO's write-side flops, since the
 placer leaves it by its pin on the south edge, 110 um from every other ingest flop. After the
-trees, each ingest tree buffer that clocks flops is moved to the centre of its flops, and every
-tree buffer whose sinks see more than 45 ps at the slow corner is sized up, up to three rounds.
+trees, every register whose clock pin lies more than 40 um from the driver of its branch net is
+moved to the nearest tree buffer of that branch, each ingest tree buffer that clocks flops is
+moved to the centre of its flops, and every tree buffer whose sinks see more than 45 ps at the
+slow corner is sized up, up to three rounds. The first step exists because the tree builder can
+leave a register at the far end of a 70 um branch wire, where no driver size brings its slew
+under the limit.
 An SRAM clock buffer weighs each um of distance to a tree net as 0.3 ps of arrival error.
 
 Routing
@@ -128,17 +133,37 @@ Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power onl
 technology LEF has no antenna rules, so ``repair_antennas`` finds nothing to repair there, and
 the step is kept for completeness.
 
+``global_route.tcl`` reads the SDC only after it has estimated parasitics from the global routes,
+because the register that the port budgets count from is chosen as the SDC is read. It repairs
+hold with a 15 ps margin and times the core clock's input ports (``scan_in[1..7]``,
+``out_ready``) 40 ps early for hold. Both margins are measured: on the second flow run, register
+paths read up to 9 ps better at this stage than at sign-off, and the worst port path 35 ps better,
+since global routing overestimates its long data wire three times (record
+``2026-12-23-flow-against-signoff.rst``). The SDC's port budgets are unchanged.
+
 Final database and ECO
 ----------------------
 
 ``final.tcl`` fills every empty site, then writes ``6_final.odb``, its DEF and netlist and the GDS
 before it extracts parasitics, because ``extract_parasitics`` drops the router's patches from
-the wires of the database in memory. The SPEF of each corner is kept for ``eco.tcl``, which
-reads it instead of extracting, repairs setup and hold with a 5 ps hold margin on the locked
-placement, routes the changed nets again and writes ``7_eco.odb``, ``.def``, ``.v`` and ``.gds``.
-Where the router stops on pins that lost their access points (DRT-1231), the stage drops those
-nets' wires and routes again, up to three times. That retry has not been run yet, and the one run
-of the stage stopped there, so sign-off and the hand-off views read ``6_final.odb`` for now.
+the wires of the database in memory. The SPEF is kept for ``eco.tcl``, the stage whose database
+sign-off judges and the views are written from.
+
+``eco.tcl`` reads the SPEF at both corners before the SDC, takes the fill out and locks every
+placed cell. It moves far registers off clock branch nets as the tree stage does, then runs
+``repair_design`` with a 5% margin, setup repair and hold repair with a 5 ps margin on the
+extracted parasitics. New and resized cells alone are unlocked, padded by one site on each side
+and legalized, so that no untouched neighbour loses the pin access that the first route found.
+The wires of every changed net are dropped and routed again. Where the router still stops on a
+pin without an access point (DRT-1231), the stage drops that net's wires and routes again, up to
+three times. It then fills, writes ``7_eco.odb``, ``.def``, ``.v``, ``.gds`` and ``7_eco.spef``.
+
+After ``final.tcl`` and after ``eco.tcl``, ``flow/scripts/signoff_form.sh`` times the database as
+sign-off does: one session for each mode and corner (functional and shift at the slow and fast
+corners, functional at the typical corner), the SPEF read before the SDC, ``scan_en`` held at 0 in
+the functional mode. Each session writes its paths to ``build/flow/reports`` and one line with
+setup, hold, the slowest clock pin and the count of slew violations. On the second run's final
+database these lines equal sign-off's figures to 0.1 ps.
 
 The GDS is streamed by KLayout from a copy of the DEF without the router's zero-extension end
 points of 9 nm or less (``flow/scripts/trim_def_ends.py``). KLayout applies such a point's
