@@ -255,7 +255,8 @@ specification and interface were reviewed again in the same way.
      - The read pointer can change every core cycle, so a bound of one core period on its Gray
        bits leaves no margin for skew.
      - minor
-     - Open: a tighter maximum delay on the read pointer bits is to be set in the constraints.
+     - Fixed: both modes bound the read pointer's Gray bits to 625 ps, half a core period, with
+       ``set_max_delay -ignore_clock_latency``, and the other crossings stay at one core period.
      - ``signoff`` timing
    * - T12
      - ``out_ready`` had no stated input budget.

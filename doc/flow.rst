@@ -94,7 +94,8 @@ latency difference of the two trees (about 300 ps), and those paths exist in no 
 are the same as their own clock's.
 
 In ``func`` the reset pins and the crossings into the ingest FIFO's synchronizers are bounded to
-one core period with ``set_max_delay -ignore_clock_latency 1250`` and have no hold check. In
+one core period with ``set_max_delay -ignore_clock_latency 1250`` and have no hold check, and
+the read pointer's Gray bits to half a core period (625 ps). In
 ``shift`` both reset pins are held at 1 by case analysis, because the tester keeps them inactive
 through every shift. Timed instead like the functional mode, the reset of the ingest domain
 reaches ``in_ready`` through the synchronizers' bypass as a port-to-port path that cannot meet

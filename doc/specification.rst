@@ -401,7 +401,9 @@ clk_ingest    2.5 ns    south centre    ingest write side, write side of the reg
 ============  ========  ==============  ==================================================
 
 The core rate follows the LPDDR5X-6400 controller of the SoC. Signals cross between the clocks
-only through these paths, each bounded by a maximum delay of one core period:
+only through these paths, each bounded by a maximum delay of one core period, and the read
+pointer's Gray bits by half of one, since that pointer can step on every core cycle and its bits
+must reach the ingest side less than one step apart:
 
 * the FIFO's Gray-coded write and read pointers, through two-stage synchronizers,
 * the reset copies, the FIFO clear handshake and the end of the bank clear (which opens
