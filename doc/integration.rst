@@ -9,30 +9,155 @@ measured on it. Figures name the run that made them, and the run records hold th
 Views
 -----
 
-``make views`` writes the hand-off views of the final database under ``build/flow/views``. They
-are written from the database of the second sign-off run, which still misses hold on six scan
-paths (see the run records), because the ECO stage has not yet finished:
+``make views`` writes the hand-off views of the signed-off database ``7_eco.odb`` under
+``build/flow/views``. Each timing view is written in a session that loads one corner and reads
+the parasitics extracted by the ECO stage (``7_eco.spef``) before the constraints, as sign-off
+does. The first lines of each text view name its corner and its source database. In the Liberty
+models this is the ``comment`` attribute of the library.
 
-=============================  ==========================================================
-File                           Contents
-=============================  ==========================================================
-``themisto_ldp.gds``           layout, with the three SRAM shapes as empty kit cells
-``themisto_ldp.lef``           abstract: pins, and every occupied layer as obstruction
-``themisto_ldp.v``             routed netlist
-``themisto_ldp_slow.lib``      timing model at SS, 0.63 V, 100 C
-``themisto_ldp_fast.lib``      timing model at FF
-``themisto_ldp_slow.spef``     parasitics at the slow corner, and likewise ``_fast``
-``themisto_ldp.sdc``           the functional constraints with ``scan_en`` held at 0
-=============================  ==========================================================
+===============================  ===========  ================================================
+File                             Corner       Contents
+===============================  ===========  ================================================
+``themisto_ldp.gds``             any          layout (copy of ``7_eco.gds``), with the three
+                                              SRAM shapes as empty kit cells
+``themisto_ldp.lef``             any          abstract, see `Pins and layers`_
+``themisto_ldp.v``               any          routed netlist
+``themisto_ldp_slow.lib``        slow         timing model at SS, 0.63 V, 100 C
+``themisto_ldp_fast.lib``        fast         timing model at FF
+``themisto_ldp_slow.spef``       slow         parasitics of ``7_eco.spef``
+``themisto_ldp_fast.spef``       fast         the same parasitics
+``themisto_ldp_func_slow.sdc``   slow         functional constraints, ``scan_en`` held at 0
+``themisto_ldp_func_fast.sdc``   fast         functional constraints, ``scan_en`` held at 0
+``themisto_ldp_shift_slow.sdc``  slow         scan shift constraints
+``themisto_ldp_shift_fast.sdc``  fast         scan shift constraints
+===============================  ===========  ================================================
 
-Each timing model is written in a session that loads one corner only, because a model written
-with several corners loaded takes the slow clock-to-output at the fast corner too. The models
-count the clock ports' driving cell (``BUFx4``) into every arc, about 25 ps. Time the block flat
-with its netlist and SPEF where hold at the boundary is close.
+The kit has one extraction rule set, so both SPEF files carry the same RC. The constraints are
+written for each corner because every port delay counts from the register nearest the mean clock
+arrival, and that register is chosen again at each corner. The slow and fast files differ only in
+those register names.
 
-The SRAM timing views of the kit are typical only, so every path through a macro is an estimate
-at the slow and fast corners, and so are the macros' power figures, which come from the
-specification (1.5 mW per 128x64, 3 mW for the 64x256, 2 mW per register file).
+Timing model
+~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` from the functional constraints with the driving
+cells of all inputs removed, because a driving cell adds its delay to every arc. With the
+``BUFx4`` of the constraints on the clock ports, the insertion delay of ``clk_core`` read 321.0 ps at
+the slow corner instead of 298.2 ps, and every clock-to-output arc was 18 to 25 ps later (7 to
+10 ps at the fast corner). The drivers of the block ports are timed in your design.
+
+The model holds the clock insertion delay of the block as clock tree path arcs. With ideal
+clocks, OpenSTA takes that insertion out of each arc, as it does for your registers before the
+tree.
+Once your trees are built, propagate the clocks so that the arcs count as written. ``VDD`` and
+``VSS`` appear in the model as input pins without arcs, while the routed netlist has no supply
+ports.
+
+Model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/model_compare.sh`` times a few boundary arcs twice at each corner. The flat side reads
+the database, its SPEF and the sign-off form of ``func.sdc`` with propagated clocks, then sets
+the port delays of the measured ports to 0 against the clock edge at the clock port, the clock
+uncertainty to 0 and no driving cell. The model side instantiates the model once in an empty top
+with the same clocks, propagated through no wire, and 10 fF on every output. A setup arc is the
+period less the slack, a hold arc is the negative hold slack and a clock-to-output arc is the
+arrival at the port. The script fails where the two sides differ by more than 5 ps, the hold
+margin that the ECO leaves on the paths of the block.
+
+The figures below come from ``6_final.odb`` of the second flow run. They will be measured again on
+the signed-off database. The last column is flat timing with every derate removed.
+
+===============  ==============  ======  =======  =======  ==========  ===============
+Port             Arc             Corner  Flat ps  Model    Difference  Flat without
+                                                  ps       ps          derate ps
+===============  ==============  ======  =======  =======  ==========  ===============
+``in_data[0]``   setup           slow    131.3    116.4    -14.8       116.4
+``in_data[0]``   hold            slow    21.4     7.5      -13.9       7.5
+``in_ready``     clock to out    slow    676.9    658.6    -18.3       644.7
+                 (max)
+``in_ready``     clock to out    slow    242.8    638.5    +395.7      255.6
+                 (min)
+``out_data[0]``  clock to out    slow    617.9    603.0    -14.8       588.4
+                 (max)
+``out_data[0]``  clock to out    slow    536.7    602.3    +65.6       564.9
+                 (min)
+``out_ready``    setup           slow    217.7    168.9    -48.8       168.9
+``out_ready``    hold            slow    324.3    294.5    -29.7       294.5
+``in_data[0]``   setup           fast    66.2     58.1     -8.1        58.1
+``in_data[0]``   hold            fast    55.5     47.5     -8.0        47.5
+``in_ready``     clock to out    fast    416.0    403.4    -12.6       396.2
+                 (max)
+``in_ready``     clock to out    fast    148.8    402.9    +254.1      156.6
+                 (min)
+``out_data[0]``  clock to out    fast    365.9    355.6    -10.2       348.4
+                 (max)
+``out_data[0]``  clock to out    fast    318.6    354.6    +36.0       335.4
+                 (min)
+``out_ready``    setup           fast    169.2    137.0    -32.1       137.0
+``out_ready``    hold            fast    212.6    194.5    -18.0       194.5
+===============  ==============  ======  =======  =======  ==========  ===============
+
+Every arc differs by more than 5 ps, so the check fails on these views. A model of the wrong corner
+fails by far more (up to 274 ps with the fast model at the slow corner).
+
+Where the model is off
+~~~~~~~~~~~~~~~~~~~~~~
+
+Where an arc of the model is off by more than a few picoseconds, consider these causes in turn.
+
+* Hold at the outputs. The model has one clock-to-output arc for each output, taken from the
+  latest path, and your timer uses it for early paths too. The earliest flat path to ``in_ready``
+  arrives at 242.8 ps at the slow corner against 638.5 ps in the model, so hold at a register that
+  ``in_ready`` or ``out_*`` feeds reads up to 396 ps better than it is. Time hold on these paths
+  flat, with ``themisto_ldp.v`` and the corner's SPEF read with ``read_spef -path`` for the block
+  instance.
+* Derates. ``write_timing_model`` leaves every derate out, and the setup and hold arcs of the
+  model equal flat timing without derates to 0.1 ps. They miss the 5% on-chip variation of the
+  block, 8 to 49 ps on these arcs. Your derates apply to the model's clock-to-output arcs as cell
+  delays but not to its setup and hold arcs. With 5% early and late on cells, the latest
+  clock-to-output becomes 8 to 15 ps pessimistic, and the setup and hold arcs stay as in the
+  table. Add the table's difference as margin on the input arcs, or time them flat.
+* Output load. The model's clock-to-output grows faster with load than flat timing does. On the
+  rising ``in_ready`` at the slow corner without derates it exceeds flat timing by 4 ps at
+  2.88 fF and by 16 ps at 46 fF.
+* Driving cell on the clock ports. The views carry none. A model written from constraints with
+  ``set_driving_cell`` counts that cell's delay into every arc, about 20 ps through each clock port
+  at the slow corner.
+* SRAM views. The SRAM views of the kit are typical only, so each path through a macro is an
+  estimate at the slow and fast corners, in flat timing and in the model alike. The setup and
+  hold arcs of ``in_data[0]`` end at the write data pin of the register file of the ingest FIFO
+  (``u_ingest.u_fifo_ram_lo.u_ram``), whose setup and hold times are the typical ones at both
+  corners.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+The abstract is 257.58 um by 171.72 um. Every signal pin is a single shape 0.2 um deep and
+0.024 um wide on the edge of the block:
+
+=================================================================  =====  ======  =====  ==================
+Pins                                                               Count  Edge    Layer  Span along the
+                                                                                         edge (um)
+=================================================================  =====  ======  =====  ==================
+``in_valid``, ``in_data[127:0]``, ``in_ready``                     130    west    M4     y 61.10 to 110.66
+``out_valid``, ``out_last``, ``out_data[127:0]``, ``out_ready``    131    east    M4     y 60.91 to 110.86
+``clk_ingest``, ``clk_core``                                       2      south   M5     x 127.78, 129.79
+``rst_ingest_n``, ``rst_core_n``                                   2      south   M5     x 125.76, 131.76
+``scan_out[7:0]``, ``scan_in[7:0]``, ``test_mode``, ``scan_en``    18     south   M5     x 115.87 to 124.06
+``status_*``, ``status_point_drops[15:0]``                         20     south   M5     x 133.54 to 142.68
+``VSS``                                                            1      inside  M9     47 straps
+``VDD``                                                            1      inside  M9     47 straps
+=================================================================  =====  ======  =====  ==================
+
+``VSS`` and ``VDD`` are vertical M9 straps 1.6 um wide, 5.4 um apart on each rail and 2.7 um from
+each other. The ``VSS`` straps start at x = 3.36 um and the ``VDD`` straps at x = 6.06 um, and all
+run from y = 2.15 um to about 169.6 um. M8 has no pin.
+
+The abstract obstructs M1 to M9 and the threshold voltage layers with one rectangle from (0, 0)
+to (257.58, 171.107) um on each layer, so you can route nothing over the block, and the M9
+obstruction covers the supply straps too. Your bumps land on the straps from above. The
+0.61 um strip along the north edge above the obstruction holds no shape of the block.
 
 Memory release
 --------------
