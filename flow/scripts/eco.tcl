@@ -73,9 +73,16 @@ dict for {name net} $changed {
 puts "ECO: [expr {[llength [$block getInsts]] - $before}] instances added, [dict size $changed] nets to route again"
 global_route -end_incremental
 
+# Route again only what changed. With nothing to repair, the routed database stands as it is.
+if {[dict size $changed] == 0} {
+    set attempts {}
+} else {
+    set attempts {1 2 3}
+}
+
 # Route again. The router can stop on pins of untouched nets that lost their access points
 # (DRT-1231), so drop those nets' wires as well and try again.
-foreach attempt {1 2 3} {
+foreach attempt $attempts {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1} message]
     set text [utl::teeStringEnd]

@@ -16,8 +16,9 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# Repair what the routed wires show, then route the changed nets again
-repair_design -slew_margin 10 -cap_margin 10
+# Repair what the routed wires show, then route the changed nets again. The slew margin is 20%
+# because a long net that read under the 10% margin here reached 328 ps at sign-off's fast corner.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Repair hold with the margins that sign-off's extraction showed on the second flow run. Register
