@@ -113,7 +113,7 @@ scan:
 # Full rebuild and sign-off. Detailed routing peaks near 40 GB, so nothing else runs beside it.
 SIGNOFF_OUT ?= build/signoff
 signoff:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT)
 	$(MAKE) views
 	@status=0; \
 	signoff run signoff/themisto_ldp.toml -j 7 --record --out $(SIGNOFF_OUT) || status=1; \
