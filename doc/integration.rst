@@ -65,41 +65,43 @@ period less the slack, a hold arc is the negative hold slack and a clock-to-outp
 arrival at the port. The script fails where the two sides differ by more than 5 ps, the hold
 margin that the ECO leaves on the paths of the block.
 
-The figures below come from ``6_final.odb`` of the second flow run. They will be measured again on
-the signed-off database. The last column is flat timing with every derate removed.
+The figures below come from ``7_eco.odb`` of the third flow run, the signed-off database
+(``make model-compare``, record ``runs/2026-12-23-third-signoff.rst``). The last column is flat
+timing with every derate removed.
 
 ===============  ==============  ======  =======  =======  ==========  ===============
 Port             Arc             Corner  Flat ps  Model    Difference  Flat without
                                                   ps       ps          derate ps
 ===============  ==============  ======  =======  =======  ==========  ===============
-``in_data[0]``   setup           slow    131.3    116.4    -14.8       116.4
-``in_data[0]``   hold            slow    21.4     7.5      -13.9       7.5
-``in_ready``     clock to out    slow    676.9    658.6    -18.3       644.7
+``in_data[0]``   setup           slow    131.1    116.2    -14.8       116.2
+``in_data[0]``   hold            slow    21.6     7.8      -13.9       7.8
+``in_ready``     clock to out    slow    710.8    690.8    -20.0       676.9
                  (max)
-``in_ready``     clock to out    slow    242.8    638.5    +395.7      255.6
+``in_ready``     clock to out    slow    243.1    671.2    +428.2      255.9
                  (min)
-``out_data[0]``  clock to out    slow    617.9    603.0    -14.8       588.4
+``out_data[0]``  clock to out    slow    617.8    603.0    -14.9       588.4
                  (max)
-``out_data[0]``  clock to out    slow    536.7    602.3    +65.6       564.9
+``out_data[0]``  clock to out    slow    536.6    602.3    +65.7       564.8
                  (min)
-``out_ready``    setup           slow    217.7    168.9    -48.8       168.9
-``out_ready``    hold            slow    324.3    294.5    -29.7       294.5
-``in_data[0]``   setup           fast    66.2     58.1     -8.1        58.1
-``in_data[0]``   hold            fast    55.5     47.5     -8.0        47.5
-``in_ready``     clock to out    fast    416.0    403.4    -12.6       396.2
+``out_ready``    setup           slow    233.8    185.5    -48.3       185.5
+``out_ready``    hold            slow    242.6    208.3    -34.2       208.3
+``in_data[0]``   setup           fast    66.1     57.9     -8.1        57.9
+``in_data[0]``   hold            fast    55.7     47.7     -8.0        47.7
+``in_ready``     clock to out    fast    430.9    417.7    -13.3       410.4
                  (max)
-``in_ready``     clock to out    fast    148.8    402.9    +254.1      156.6
+``in_ready``     clock to out    fast    149.1    416.4    +267.3      157.0
                  (min)
 ``out_data[0]``  clock to out    fast    365.9    355.6    -10.2       348.4
                  (max)
-``out_data[0]``  clock to out    fast    318.6    354.6    +36.0       335.4
+``out_data[0]``  clock to out    fast    318.5    354.6    +36.1       335.3
                  (min)
-``out_ready``    setup           fast    169.2    137.0    -32.1       137.0
-``out_ready``    hold            fast    212.6    194.5    -18.0       194.5
+``out_ready``    setup           fast    164.2    132.2    -31.9       132.2
+``out_ready``    hold            fast    172.3    152.1    -20.2       152.1
 ===============  ==============  ======  =======  =======  ==========  ===============
 
-Every arc differs by more than 5 ps, so the check fails on these views. A model of the wrong corner
-fails by far more (up to 274 ps with the fast model at the slow corner).
+Every arc differs by more than 5 ps, so the check fails on these views and is listed as a miss
+of the hand-off. A model of the wrong corner fails by far more (up to 274 ps with the fast model
+at the slow corner, on the second run's views).
 
 Where the model is off
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -108,13 +110,13 @@ Where an arc of the model is off by more than a few picoseconds, consider these 
 
 * Hold at the outputs. The model has one clock-to-output arc for each output, taken from the
   latest path, and your timer uses it for early paths too. The earliest flat path to ``in_ready``
-  arrives at 242.8 ps at the slow corner against 638.5 ps in the model, so hold at a register that
-  ``in_ready`` or ``out_*`` feeds reads up to 396 ps better than it is. Time hold on these paths
+  arrives at 243.1 ps at the slow corner against 671.2 ps in the model, so hold at a register that
+  ``in_ready`` or ``out_*`` feeds reads up to 428 ps better than it is. Time hold on these paths
   flat, with ``themisto_ldp.v`` and the corner's SPEF read with ``read_spef -path`` for the block
   instance.
 * Derates. ``write_timing_model`` leaves every derate out, and the setup and hold arcs of the
   model equal flat timing without derates to 0.1 ps. They miss the 5% on-chip variation of the
-  block, 8 to 49 ps on these arcs. Your derates apply to the model's clock-to-output arcs as cell
+  block, 8 to 48 ps on these arcs. Your derates apply to the model's clock-to-output arcs as cell
   delays but not to its setup and hold arcs. With 5% early and late on cells, the latest
   clock-to-output becomes 8 to 15 ps pessimistic, and the setup and hold arcs stay as in the
   table. Add the table's difference as margin on the input arcs, or time them flat.
@@ -179,7 +181,7 @@ Sustained throughput              46.875 pairs     46.875 pairs     46.875 pairs
 
 The figures after the rebank are printed by the testbench's workload run (``+test=workload``):
 on the RTL by sign-off's bench check, and on the routed netlist by sign-off's gate-level check,
-which runs the same bench on the final netlist. The figures before the rebank are the plan's,
+which runs the same bench on the netlist of the signed-off database (third sign-off run). The figures before the rebank are the plan's,
 not measured: no RTL with 256x64 banks was written, because the rebank was decided before the
 RTL.
 
@@ -190,7 +192,7 @@ Clocks and port timing
 budget of the constraints counts from the mean arrival of its clock at the block's registers,
 so the block's clock ports must be driven in step with the fabric's registers at that mean. The
 routed design's mean insertion delay at the slow corner is 318 ps on ``clk_core`` and 66 ps on
-``clk_ingest`` (second sign-off run's database, ``scripts/layout_targets.tcl``). Budgets at the ports:
+``clk_ingest`` (third run's signed-off database, ``scripts/layout_targets.tcl``). Budgets at the ports:
 
 =======================  ==================  =============================================
 Ports                    Clock               Budget inside the block
@@ -213,8 +215,9 @@ Scan
 ----
 
 Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``: chain 0 holds the ingest-clock flops
-and chains 1 to 7 the core-clock flops, about 2,400 each. Shift at up to 100 MHz with
-``test_mode`` and ``scan_en`` at 1 and both reset pins held high. ``SDFH`` scan flops have only an
+and chains 1 to 7 the core-clock flops: 15 flops in chain 0, 2,402 in chains 1 to 6 and 2,403
+in chain 7. Shift at up to 100 MHz with ``test_mode`` and ``scan_en`` at 1 and both reset pins
+held high. ``SDFH`` scan flops have only an
 inverted output, so each chain inverts at every flop whose ``QN`` drives the next ``SI``. The
 chain order and polarity come from the flow's record of the chains (``build/flow/scan_chains.tcl``).
 
@@ -226,3 +229,15 @@ and VSS pair over the centre of the z-buffer array. M8 and M9 carry power only, 
 routed above M7. The block's static drop is computed with ideal supplies at the bumps, so the
 drop of the package and of the SoC's bumps comes on top of it, and the block's limit of 3% per rail
 is its whole share.
+
+The static drop on the workload at the slow corner is 1.60% on VDD (11.2 mV) and 1.80% on VSS
+(12.6 mV), for 116.6 mW of which 87.9 mW is in the macros (third sign-off run).
+
+Estimates
+---------
+
+The kit's SRAM and register file views are typical only. Every figure that involves a macro is
+therefore an estimate at the slow and fast corners: paths into and out of the 22 macros (each
+derated by 10% in the constraints), the model arcs that end at the ingest FIFO's register file,
+the macros' power (taken from the specification) and so the IR drop, which is carried mostly by
+the macros' 87.9 mW.

@@ -91,8 +91,10 @@ larger at FF: 315.4 ps at SS, 314.5 ps at TT and 328.0 ps at FF at ``place9835/A
 repair had seen the net on global-route parasitics only. The ECO stage now runs ``repair_design``
 on the extracted parasitics with both corners loaded, which buffers that net.
 
-Not done
---------
+Result
+------
 
-The route stage's new margins have not been checked against sign-off on a routed database of their
-own. The third flow run (record to follow) is the first to use them.
+The third flow run used these changes (record ``2026-12-23-third-signoff.rst``). Sign-off read
+hold at +20.9 ps at SS and +7.0 ps at FF, the slowest clock pin at 50.8 ps at TT and no slew over
+0.32 ns, and the flow's ``signoff_form.sh`` lines on that database equal sign-off's slack figures
+to 0.1 ps. The route stage placed 2,774 hold buffers where it had placed 143.

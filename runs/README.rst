@@ -6,7 +6,7 @@ Each row is one run of the flow or of a deciding check. Timing is at the slow co
 clocks are ideal and parasitics are estimated from placement. After routing, the figures are
 sign-off's own, from parasitics that it extracts. The pictures in ``pictures/`` are written by
 ``scripts/layout_picture.py`` from the database named in their record. ``signoff.csv`` is written
-by ``signoff run --record`` and holds the main figures of the second sign-off run, which later runs
+by ``signoff run --record`` and holds the main figures of the third sign-off run, which later runs
 are compared with.
 
 .. list-table::
@@ -82,3 +82,24 @@ are compared with.
      - none beyond stock in 94 of 468 windows; LVS clean after the GDS was streamed again
      - 15,792 (112,276 cells)
      - ``2026-12-23-second-signoff.rst``
+   * - third sign-off
+     - dd4e224
+     - ``make signoff`` from an empty build: ECO (nothing to repair), views, own scripts;
+       ``signoff run --record``
+     - +4.3
+     - 0
+     - +20.9 (SS), +7.0 (FF)
+     - 0
+     - none beyond stock in 94 of 468 windows; LVS clean; SIGNOFF PASS
+     - 16,001 (115,100 cells)
+     - ``2026-12-23-third-signoff.rst``
+   * - flow against sign-off
+     - 61acb13 database, e003f7f scripts
+     - second run's final database timed by the flow's sessions; ECO stage tried on it
+     - +8.5
+     - 
+     - -11.7 (SS), equal to sign-off
+     - 
+     - 
+     - 
+     - ``2026-12-23-flow-against-signoff.rst``, ``2026-12-23-third-signoff.rst``

@@ -8,43 +8,59 @@ of each image cell in a z-buffer per camera, and streams each camera's buffer ou
 800 MHz. It is one flat block on ASAP7 with 22 SRAM macros, after the memory release that
 withdrew the 256x64 shape: each camera's z-buffer is two 128x64 banks.
 
-![Routed layout](runs/pictures/routed.png)
+![Units of the routed block](runs/pictures/units.png)
 
-**Status: not signed off.** RTL is frozen with its outline (see the specification). The full
-design is routed to GDS by the flow's own stages, and a full `signoff` run in both modes passes
-every check but three, which stand in `signoff/pending` with their figures: hold on six scan
-paths by up to 11.7 ps, one clock pin at 81 ps of slew against 60, and 17 pins at 0.328 ns
-against the fast corner's 0.32 ns. The ECO stage meant for them stopped in detailed routing
-(DRT-1231) and its retry has not been run, so the final database is the one judged and handed
-off.
+The picture shows the signed-off database with each standard cell coloured by its unit and each
+SRAM macro drawn darker in the same colour, with the lane or depth index on it. Only registers and
+macros keep their unit's name after synthesis, so every other cell is given the unit of the
+registers it feeds. Clock tree and repair buffers are grey. Ingest and the decoder lie west by
+the ingest port, the transform in the centre-west, the pose history and interpolator along the
+north edge, the eight depth units with their sixteen z-buffer banks in the east beside the band
+port, the crossbar between the lanes and the banks, and two of the three lanes along the south
+edge. No lane's logic lies next to its own calibration RAM, and lane 0's lies among the depth
+banks. `openroad -python -exit scripts/layout_picture.py DATABASE PNG` draws the picture from any
+placed or routed database and prints each unit's centroid.
+
+**Status: signed off (SIGNOFF PASS).** RTL is frozen with its outline (see the specification).
+One `make signoff NUM_CORES=8` from an empty build at commit dd4e224 rebuilt the block through
+the ECO stage and the views, and its own scripts passed (scan shift through all 8 chains,
+four-state reset, layout targets). Its `signoff run` step refused an output folder left by
+earlier runs, so `signoff run --record` was run by hand on the same build: SIGNOFF PASS, 28
+checks passed (`runs/2026-12-23-third-signoff.rst`, figures in `runs/signoff.csv`). The recipe
+now empties that folder. `signoff/pending` is empty.
+
+Open: the ECO stage had nothing to repair on this run, and an ECO that must route again stopped
+with DRT-1231 on the previous run's database (cause not found). The timing models differ from flat
+timing by more than 5 ps on every compared arc (`make model-compare` fails, see
+`doc/integration.rst`). CI takes about 31 minutes against its 20-minute aim.
 
 ## Targets and results
 
-Figures after routing are `signoff`'s own, on the final database of the second sign-off run
-(`runs/2026-12-23-second-signoff.rst`, commit 61acb13), unless the row names another run.
+Figures after routing are `signoff`'s own, on `7_eco.odb` of the third flow run
+(`runs/2026-12-23-third-signoff.rst`, commit dd4e224), unless the row names another run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.25 ns, no violation | +8.5 ps (func), +1,087 ps (shift) | second sign-off |
-| Ingest clock | 2.5 ns | met, in the figure above | second sign-off |
-| Hold at SS and FF | no violation | -11.7 ps at SS, -9.2 ps at FF, 6 scan `SI` endpoints (open) | second sign-off |
-| Sustained throughput | at least 46.875 pairs / 1,000 cycles | 46.875 on RTL and on the routed netlist | bench and gatesim, second sign-off |
-| Depth-test loop, grant to write | at most 4 cycles | 4 on RTL and on the routed netlist | bench and gatesim, second sign-off |
+| Core clock, setup at SS with OCV | 1.25 ns, no violation | +4.3 ps (func), +483 ps (shift) | third sign-off |
+| Ingest clock | 2.5 ns | met, in the figure above | third sign-off |
+| Hold at SS, TT and FF | no violation | +20.9 ps at SS, +13.5 ps at TT, +7.0 ps at FF | third sign-off |
+| Sustained throughput | at least 46.875 pairs / 1,000 cycles | 46.875 on RTL and on the routed netlist | bench and gatesim, third sign-off |
+| Depth-test loop, grant to write | at most 4 cycles | 4 on RTL and on the routed netlist | bench and gatesim, third sign-off |
 | Starting utilization | 56% | 55.65% with flops at scan size | `floorplan`, CI floorplan check |
-| Outline | width 1.5 x height, fixed at RTL freeze | 257.58 x 171.72 um die, 253.26 x 167.40 um core | CI floorplan check |
-| Planned size | about 50,000 instances | 105,315 cells at synthesis, 112,276 placed | second sign-off |
-| SLVT share | at most 35% of cells | 8.6% of logic cells | `scripts/layout_targets.tcl`, second sign-off database |
-| Signal layers | M1 to M7, M8 and M9 power only | 0 um of signal wire on M8 and M9 | second sign-off (routing) |
-| Static IR drop | at most 3% per rail | VDD 1.60%, VSS 1.80% | second sign-off (ir) |
-| DRC and LVS | no class beyond a stock block's | none beyond stock in 94 of 468 windows, every wire and pin traced | second sign-off, GDS streamed again |
-| Clock slew | at most 60 ps at TT | 81 ps at 1 of 16,870 pins (open) | second sign-off (clocks) |
-| Port register skew | 5% of the period | 42.6 ps on `clk_core`, 0.4 ps on `clk_ingest` at SS | second sign-off (clocks) |
-| Clock insertion at the registers | at most 500 ps and 250 ps (own budget) | 318 ps on `clk_core`, 66 ps on `clk_ingest` at SS | `scripts/layout_targets.tcl` |
-| Scan chains | 8, chain 0 on `clk_ingest` | 15 flops in chain 0, 2,402 or 2,403 in chains 1 to 7, all shift | `scripts/scan_shift.sh` on the final netlist |
-| Four-state reset | no unknown control output | pass | `scripts/fourstate_reset.sh` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | second sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | second sign-off |
-| Power on the workload | for the IR analysis | 116.5 mW at SS, 87.9 mW of it in the macros (estimate) | second sign-off (power) |
+| Outline | width 1.5 x height, fixed at RTL freeze, at most 44,232 um2 | 257.58 x 171.72 um die (44,232 um2), 253.26 x 167.40 um core | third sign-off (goals) |
+| Planned size | about 50,000 instances | 105,315 cells at synthesis, 115,100 placed | third sign-off |
+| SLVT share | at most 35% of cells | 8.4% of logic cells | `scripts/layout_targets.tcl`, third run |
+| Signal layers | M1 to M7, M8 and M9 power only | 0 um of signal wire on M8 and M9, 767 mm in all | third sign-off (routing) |
+| Static IR drop | at most 3% per rail | VDD 1.60%, VSS 1.80% | third sign-off (ir) |
+| DRC and LVS | no class beyond a stock block's | none beyond stock in 94 of 468 windows, LVS clean | third sign-off |
+| Clock slew | at most 60 ps at TT | 50.8 ps | third sign-off (clocks) |
+| Port register skew | 5% of the period | passes, sign-off's port skew figure 69 ps | third sign-off (clocks) |
+| Clock insertion at the registers | at most 500 ps and 250 ps (own budget) | 318 ps on `clk_core`, 66 ps on `clk_ingest` at SS | `scripts/layout_targets.tcl`, third run |
+| Scan chains | 8, chain 0 on `clk_ingest` | 15 flops in chain 0, 2,402 or 2,403 in chains 1 to 7, all shift | `scripts/scan_shift.sh` on `7_eco.v` |
+| Four-state reset | no unknown control output | pass | `scripts/fourstate_reset.sh`, third run |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | third sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | third sign-off |
+| Power on the workload | for the IR analysis | 116.6 mW at SS, 87.9 mW of it in the macros (estimate) | third sign-off (power) |
 
 ## Using the repository
 
@@ -56,17 +72,21 @@ Python 3 and, for `make model` only, the Debian package `rumur`.
 |---|---|
 | `make test` | what CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to that stage; a stage runs again only when the content of an input has changed |
-| `make eco` | the timing ECO on the routed database, `build/flow/7_eco.odb` and `.gds`; its one run stopped in detailed routing, and the retry added since has not been run |
-| `make views` | the hand-off views under `build/flow/views` |
-| `make signoff` | a clean rebuild to the final database and views, then `signoff run` and the own scripts below; about three hours on 8 threads |
-| `make scan` | the scan shift run through every chain of the final netlist (`scripts/scan_shift.sh`) |
+| `make eco` | the timing ECO on the routed database, `build/flow/7_eco.odb` and `.gds`, the database that sign-off judges; it repairs only true violations and leaves a clean database unrouted |
+| `make views` | the hand-off views under `build/flow/views`, written from `7_eco.odb` |
+| `make model-compare` | the timing models against flat timing at a few ports (fails today, see the integration note) |
+| `make signoff` | a clean rebuild through the ECO and views, `signoff run --record` and the own scripts below; about two and a half hours on 8 threads |
+| `make scan` | the scan shift run through every chain of `7_eco.v` (`scripts/scan_shift.sh`) |
 | `make model` | the Murphi model of the depth-test loop (outside CI) |
 | `scripts/fourstate_reset.sh` | the four-state reset run in Icarus |
-| `TARGET_DB=6_final.odb openroad -no_init -exit scripts/layout_targets.tcl` | SLVT share, routed utilization and clock insertion on the final database |
+| `TARGET_DB=7_eco.odb openroad -no_init -exit scripts/layout_targets.tcl` | SLVT share, routed utilization and clock insertion on the signed-off database |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases` |
 
 `build/` holds every generated file and is never committed. Detailed routing needs about 40 GB
-of memory.
+of memory. The scan shift run is zero-delay and two-state and drives both clocks from one tester
+clock, and the DRC check samples 94 of the die's 468 windows. CI (`.ci/run`) runs the bench,
+coverage and mutants beside the flow through placement and took 1,838 s on a clean clone of
+dd4e224 (placement alone 1,160 s of it).
 
 ## Documents
 
