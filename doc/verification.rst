@@ -326,6 +326,9 @@ Script                             What it checks                               
 ``scripts/ci_floorplan_check.tcl`` outline, frozen die and core, starting         see the CI shift-reset record
                                    utilization, keep-outs, pin sides, macro
                                    orientation, scan chains, routing layers
+``scripts/model_compare.sh``       the timing models against flat timing of the   the fast model in the slow model's
+                                   same database at four ports, within 5 ps       place (up to 274 ps off); it fails
+                                                                                  on the signed-off views too
 =================================  =============================================  ===================================
 
 The insertion budget of 500 ps is 40% of a core period, which keeps the block's tree inside what
@@ -337,4 +340,14 @@ Yosys at run time. It is zero-delay and two-state: shift timing is left to sign-
 mode, an unknown shows only as a bit that differs between the two starts, capture is not run,
 and one tester clock drives both domains, so a chain that crossed them would not show there (the
 CI floorplan check holds each chain to one clock). On the first routed database all eight chains
-passed: chain 0 with 15 flops and chains 1 to 7 with 2,402 or 2,403.
+passed: chain 0 with 15 flops and chains 1 to 7 with 2,402 or 2,403. On the signed-off database (third run) they pass again
+with the same lengths.
+
+Sign-off's DRC check runs the deck on 94 of the die's 468 windows, drawn by its seed, so the other
+windows are not checked.
+
+CI runs ``.ci/run``: the sign-off bench, coverage and mutants in the background beside the flow
+through placement, then ``signoff run --early`` on the placed database and the floorplan check. A
+clean clone of dd4e224 took 1,838 s, of which the flow took 1,747 s and global placement 1,035 s
+of that, against an aim of 20 minutes. Global placement's two timing-driven passes are estimated, from the
+log's timestamps and a smaller trial, to take most of it. Dropping them, or keeping one, would make CI's placement differ from the flow's, so they stay.

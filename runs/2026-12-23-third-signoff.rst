@@ -70,6 +70,14 @@ run's three rows still in ``signoff/pending``, failed only on those rows (``noth
 the pending row ... remove the row``) for hold, clock slew and slew, and was stopped once that
 was clear.
 
+``signoff run signoff/themisto_ldp.toml -j 8 --release --out build/so/release`` on the same build,
+after the record was written:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS themisto_ldp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Before and after
 ----------------
 

@@ -27,7 +27,8 @@ the ECO stage and the views, and its own scripts passed (scan shift through all 
 four-state reset, layout targets). Its `signoff run` step refused an output folder left by
 earlier runs, so `signoff run --record` was run by hand on the same build: SIGNOFF PASS, 28
 checks passed (`runs/2026-12-23-third-signoff.rst`, figures in `runs/signoff.csv`). The recipe
-now empties that folder. `signoff/pending` is empty.
+now empties that folder. `signoff/pending` is empty. `signoff run --release` on the same build
+also gave SIGNOFF PASS (29 checks), and release 1.0 is described in `doc/release_notes.rst`.
 
 Open: the ECO stage had nothing to repair on this run, and an ECO that must route again stopped
 with DRT-1231 on the previous run's database (cause not found). The timing models differ from flat
@@ -86,7 +87,7 @@ Python 3 and, for `make model` only, the Debian package `rumur`.
 of memory. The scan shift run is zero-delay and two-state and drives both clocks from one tester
 clock, and the DRC check samples 94 of the die's 468 windows. CI (`.ci/run`) runs the bench,
 coverage and mutants beside the flow through placement and took 1,838 s on a clean clone of
-dd4e224 (placement alone 1,160 s of it).
+dd4e224 (global placement alone 1,035 s of it).
 
 ## Documents
 
@@ -99,4 +100,5 @@ dd4e224 (placement alone 1,160 s of it).
 - `doc/floorplan.rst` and `doc/flow.rst`: the floorplan, pins, power grid and flow stages.
 - `doc/verification.rst`: the testbench, its runs and the own scripts.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
+- `doc/release_notes.rst`: what release 1.0 contains, its figures and open items.
 - `runs/`: the table of runs and a record of each run that decided something.
