@@ -171,19 +171,19 @@ camera's z-buffer is two ``fakeram7_128x64`` banks, selected by the low bit of t
 with the same capacity. The depth-test loop keeps its four cycles from bank grant to write and
 the lanes keep their rate:
 
-================================  ===============  ===============  ===================
-Figure                            Before rebank    After, RTL       After, routed
-================================  ===============  ===============  ===================
-Depth-test loop, grant to write   4 cycles         4 cycles         4 cycles
-Sustained throughput              46.875 pairs     46.875 pairs     46.875 pairs
-                                  per 1,000 cycles per 1,000 cycles per 1,000 cycles
-================================  ===============  ===============  ===================
+================================  ================  ================  ================
+Figure                            Before rebank     After, RTL        After, routed
+================================  ================  ================  ================
+Depth-test loop, grant to write   4 cycles          4 cycles          4 cycles
+Sustained throughput              46.875 pairs      46.875 pairs      46.875 pairs
+                                  per 1,000 cycles  per 1,000 cycles  per 1,000 cycles
+================================  ================  ================  ================
 
 The figures after the rebank are printed by the testbench's workload run (``+test=workload``):
 on the RTL by sign-off's bench check, and on the routed netlist by sign-off's gate-level check,
-which runs the same bench on the netlist of the signed-off database (third sign-off run). The figures before the rebank are the plan's,
-not measured: no RTL with 256x64 banks was written, because the rebank was decided before the
-RTL.
+which runs the same bench on the netlist of the signed-off database (third sign-off run). The
+figures before the rebank are the plan's, not measured: no RTL with 256x64 banks was written,
+because the rebank was decided before the RTL.
 
 Clocks and port timing
 ----------------------
@@ -194,15 +194,15 @@ so the block's clock ports must be driven in step with the fabric's registers at
 routed design's mean insertion delay at the slow corner is 318 ps on ``clk_core`` and 66 ps on
 ``clk_ingest`` (third run's signed-off database, ``scripts/layout_targets.tcl``). Budgets at the ports:
 
-=======================  ==================  =============================================
-Ports                    Clock               Budget inside the block
-=======================  ==================  =============================================
-``in_*`` (west)          ``clk_ingest``      1.1 ns of the 2.5 ns period is outside
-``out_*`` (east)         ``clk_core``        0.5 ns of the 1.25 ns period is outside
-``status_*``, scan       their chain's clock 40% of the period is outside
-``rst_core_n``,          none                asynchronous, at most 1.25 ns to the
-``rst_ingest_n``                             synchronizers
-=======================  ==================  =============================================
+=======================  ===================  =============================================
+Ports                    Clock                Budget inside the block
+=======================  ===================  =============================================
+``in_*`` (west)          ``clk_ingest``       1.1 ns of the 2.5 ns period is outside
+``out_*`` (east)         ``clk_core``         0.5 ns of the 1.25 ns period is outside
+``status_*``, scan       their chain's clock  40% of the period is outside
+``rst_core_n``,          none                 asynchronous, at most 1.25 ns to the
+``rst_ingest_n``                              synchronizers
+=======================  ===================  =============================================
 
 Resets
 ------

@@ -308,28 +308,28 @@ Own scripts
 These scripts cover what sign-off does not measure. Each exits non-zero on a miss, a missing
 input or a tool failure, and each was seen to fail on a bad input.
 
-=================================  =============================================  ===================================
-Script                             What it checks                                 Seen to fail on
-=================================  =============================================  ===================================
-``scripts/fourstate_reset.sh``     no control output unknown after either reset,  the RTL of commit 9ec28a8, whose
-                                   with COLUMN and POINT beats before any IMU     ``out_last`` stayed unknown from
-                                   packet, in Icarus with four-state values       reset onward
-``scripts/scan_shift.sh``          each of the eight chains of the routed netlist  a netlist copy with the scan inputs
-                                   shifts a pseudo-random sequence in Verilator    of two flops of chain 3 swapped
-                                   after exactly its listed length, with the
-                                   polarity traced from the netlist, from two
-                                   random starts
-``scripts/layout_targets.tcl``     SLVT at most 35% of logic cells, routed        the placed database before the
-                                   utilization at most 70%, mean clock insertion  clock tree: 5,346 ps mean arrival
-                                   at the slow corner at most 500 ps on           on ``clk_core``
-                                   ``clk_core`` and 250 ps on ``clk_ingest``
-``scripts/ci_floorplan_check.tcl`` outline, frozen die and core, starting         see the CI shift-reset record
-                                   utilization, keep-outs, pin sides, macro
-                                   orientation, scan chains, routing layers
-``scripts/model_compare.sh``       the timing models against flat timing of the   the fast model in the slow model's
-                                   same database at four ports, within 5 ps       place (up to 274 ps off); it fails
-                                                                                  on the signed-off views too
-=================================  =============================================  ===================================
+==================================  =============================================  ===================================
+Script                              What it checks                                 Seen to fail on
+==================================  =============================================  ===================================
+``scripts/fourstate_reset.sh``      no control output unknown after either reset,  the RTL of commit 9ec28a8, whose
+                                    with COLUMN and POINT beats before any IMU     ``out_last`` stayed unknown from
+                                    packet, in Icarus with four-state values       reset onward
+``scripts/scan_shift.sh``           each of the eight chains of the routed         a netlist copy with the scan inputs
+                                    netlist shifts a pseudo-random sequence in     of two flops of chain 3 swapped
+                                    Verilator after exactly its listed length,
+                                    with the polarity traced from the netlist,
+                                    from two random starts
+``scripts/layout_targets.tcl``      SLVT at most 35% of logic cells, routed        the placed database before the
+                                    utilization at most 70%, mean clock insertion  clock tree: 5,346 ps mean arrival
+                                    at the slow corner at most 500 ps on           on ``clk_core``
+                                    ``clk_core`` and 250 ps on ``clk_ingest``
+``scripts/ci_floorplan_check.tcl``  outline, frozen die and core, starting         see the CI shift-reset record
+                                    utilization, keep-outs, pin sides, macro
+                                    orientation, scan chains, routing layers
+``scripts/model_compare.sh``        the timing models against flat timing of the   the fast model in the slow model's
+                                    same database at four ports, within 5 ps       place (up to 274 ps off); it fails
+                                                                                   on the signed-off views too
+==================================  =============================================  ===================================
 
 The insertion budget of 500 ps is 40% of a core period, which keeps the block's tree inside what
 the SoC's clock tree can balance against the fabric's registers at the port budgets.

@@ -39,16 +39,16 @@ The route stage repaired hold at a 5 ps margin on global-route parasitics. The s
 sign-off failed read as follows there, with the constraints read after the estimate as the stage
 now does:
 
-==========================================  ===========  ===========  ===========
-Endpoint (``SI`` pin), fast corner           Route stage  Sign-off     Difference
-==========================================  ===========  ===========  ===========
-``g_lane[2].u_lane.u_add.s2_larger[5]``     +25.9 ps     -9.2 ps      35.1 ps
-``g_lane[2].u_lane.u_mul.s1_carry[4]``      +2.9 ps      -9.0 ps      11.9 ps
-``g_depth[2].u_depth.merge_read[50]``       +5.9 ps      -2.9 ps      8.8 ps
-``g_depth[2].u_depth.merge_read[58]``       +6.1 ps      -2.7 ps      8.8 ps
-``g_depth[3].u_depth.merge_upper[24]``      +5.6 ps      -2.0 ps      7.6 ps
-``g_depth[2].u_depth.write_word[19]``       +5.2 ps      -0.3 ps      5.5 ps
-==========================================  ===========  ===========  ===========
+============================================  ===========  ===========  ===========
+Endpoint (``SI`` pin), fast corner            Route stage  Sign-off     Difference
+============================================  ===========  ===========  ===========
+``g_lane[2].u_lane.u_add.s2_larger[5]``       +25.9 ps     -9.2 ps      35.1 ps
+``g_lane[2].u_lane.u_mul.s1_carry[4]``        +2.9 ps      -9.0 ps      11.9 ps
+``g_depth[2].u_depth.merge_read[50]``         +5.9 ps      -2.9 ps      8.8 ps
+``g_depth[2].u_depth.merge_read[58]``         +6.1 ps      -2.7 ps      8.8 ps
+``g_depth[3].u_depth.merge_upper[24]``        +5.6 ps      -2.0 ps      7.6 ps
+``g_depth[2].u_depth.write_word[19]``         +5.2 ps      -0.3 ps      5.5 ps
+============================================  ===========  ===========  ===========
 
 With the constraints read before the estimate, as the stage did, the first endpoint read +47.2 ps
 (a difference of 56 ps), because the reference register was chosen without parasitics. On the

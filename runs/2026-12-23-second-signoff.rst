@@ -19,7 +19,7 @@ clock trees            508 s       ingest reset synchronizer moved to (4.3, 109.
                                    hold buffers; setup +44.3 ps, hold +9.7 ps (flow's estimate)
 global route           251 s       overflow 0 on every layer, 143 hold buffers, setup +1.3 ps
 detailed route         76 min      0 violations, 39.4 GB peak memory
-final                  about 8 min fill, database, DEF, GDS and SPEF
+final                  8 min       fill, database, DEF, GDS and SPEF
 ECO                    stopped     68 hold endpoints, 81 hold buffers placed, then DRT-1231 in
                                    detailed routing after 35 minutes
 =====================  ==========  ==================================================================
