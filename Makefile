@@ -23,7 +23,7 @@ STAMPS := $(FLOW_DIR)/stamps
 OPENROAD := openroad -no_init -no_splash -exit
 COMMON := flow/scripts/setup.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 
-.PHONY: check-files all memories synth floorplan place cts route final eco views model-compare signoff scan model test ci-flow clean-flow
+.PHONY: check-files all memories synth floorplan place cts route final eco views model-compare signoff signoff-checks scan model test ci-flow clean-flow
 
 all: final
 
@@ -88,17 +88,21 @@ eco: final
 
 # Hand-off views, one session for each corner and mode
 VIEW_INPUTS := $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.spef $(COMMON) flow/scripts/views.tcl
+MODEL_INPUTS := $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.spef $(COMMON) flow/scripts/boundary_model.tcl flow/scripts/boundary_lib.py \
+	flow/scripts/boundary_models.sh
 views: eco
-	@$(RUN) views_slow $(FLOW_DIR)/views/themisto_ldp_slow.lib $(VIEW_INPUTS) -- \
+	@$(RUN) views_slow $(FLOW_DIR)/views/themisto_ldp_func_slow.sdc $(VIEW_INPUTS) -- \
 		env VIEW_CORNER=slow VIEW_DB=7_eco.odb $(OPENROAD) flow/scripts/views.tcl
-	@$(RUN) views_fast $(FLOW_DIR)/views/themisto_ldp_fast.lib $(VIEW_INPUTS) -- \
+	@$(RUN) views_fast $(FLOW_DIR)/views/themisto_ldp_func_fast.sdc $(VIEW_INPUTS) -- \
 		env VIEW_CORNER=fast VIEW_DB=7_eco.odb $(OPENROAD) flow/scripts/views.tcl
 	@$(RUN) views_shift_slow $(FLOW_DIR)/views/themisto_ldp_shift_slow.sdc $(VIEW_INPUTS) -- \
 		env VIEW_CORNER=slow VIEW_MODE=shift VIEW_DB=7_eco.odb $(OPENROAD) flow/scripts/views.tcl
 	@$(RUN) views_shift_fast $(FLOW_DIR)/views/themisto_ldp_shift_fast.sdc $(VIEW_INPUTS) -- \
 		env VIEW_CORNER=fast VIEW_MODE=shift VIEW_DB=7_eco.odb $(OPENROAD) flow/scripts/views.tcl
+	@$(RUN) views_model $(FLOW_DIR)/views/themisto_ldp_fast_early.lib $(MODEL_INPUTS) -- \
+		flow/scripts/boundary_models.sh
 
-# Timing models against flat timing of the signed-off database
+# Boundary models against flat timing of the signed-off database
 model-compare: views
 	VIEW_DB=7_eco.odb scripts/model_compare.sh
 
@@ -114,9 +118,14 @@ scan:
 SIGNOFF_OUT ?= build/signoff
 signoff:
 	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT)
-	$(MAKE) views
+	$(MAKE) signoff-checks
+
+# Sign-off of the build as it stands, after every stage whose inputs changed has run again
+signoff-checks: views
+	rm -rf $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run signoff/themisto_ldp.toml -j 7 --record --out $(SIGNOFF_OUT) || status=1; \
+	VIEW_DB=7_eco.odb scripts/model_compare.sh || status=1; \
 	NETLIST=$(FLOW_DIR)/7_eco.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh || status=1; \
 	scripts/fourstate_reset.sh || status=1; \
 	TARGET_DB=7_eco.odb $(OPENROAD) scripts/layout_targets.tcl || status=1; \

@@ -170,3 +170,40 @@ The GDS is streamed by KLayout from a copy of the DEF without the router's zero-
 points of 9 nm or less (``flow/scripts/trim_def_ends.py``). KLayout applies such a point's
 extension of 0 to the whole path's end, so the GDS would lose the 9 nm that the database gives
 the segment before it.
+
+Hand-off views and boundary models
+----------------------------------
+
+``make views`` writes the hand-off views of ``7_eco.odb``, which the integration note lists.
+``flow/scripts/views.tcl`` writes the constraints of each corner and mode, the SPEF copies, the
+abstract, the netlist and the GDS, one session for each corner and mode.
+
+The timing models are measured from flat timing and not written by ``write_timing_model``. That
+command gives each output one clock-to-output arc, taken from the latest path, for early and late
+paths alike, and leaves every derate out of the arcs. On the third flow run's views every arc that
+was compared missed flat timing by more than 5 ps, the earliest ``in_ready`` by 428 ps at the slow
+corner (release 1.0). A post-processing step could put the derates back, but not the early arcs,
+which the command never measures.
+
+``flow/scripts/boundary_model.tcl`` therefore times the routed database as sign-off does (the
+SPEF, then the sign-off form of ``func.sdc`` with its derates, one corner to a session) with every
+port delay at 0 against the clock edge at the clock port, no clock uncertainty and no driving
+cell, and reads each port's slack on a grid of clock slews, data slews and output loads. A setup
+value is the period less the late slack, a hold value the negative early slack, and a
+clock-to-output value the arrival at the port, late and early. The clock tree path arcs are the
+mean early and late arrival at the registers of each clock. ``flow/scripts/boundary_lib.py``
+writes a late and an early library for each corner from the measurements, and
+``flow/scripts/boundary_models.sh`` runs the fourteen sessions, four at a time.
+
+Each output load is timed in a session of its own. OpenSTA keeps a net's reduced parasitics once
+it has timed the net and does not rebuild them when the port load changes: on the third run's
+database, ``set_load`` of 1, 4 and 8 fF on ``out_valid`` after a first timing at the 10 fF of the
+constraints left its delay and slew at their 10 fF values, and a load set before the first timing
+left later loads about 1 ps off. Reading the SPEF again after each ``set_load`` cured this for
+one port but not for a load set on every output. Slews at the input ports are changed within a
+session, since a net's reduced parasitics do not depend on them, and the comparison with flat
+timing would show it if they did.
+
+``scripts/model_compare.sh`` times every signal port flat and through the models at points
+between the grid points, each flat point in a fresh session, and ``make signoff`` runs it after
+sign-off. The integration note gives the figures.

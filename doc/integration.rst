@@ -22,8 +22,10 @@ File                             Corner       Contents
                                               SRAM shapes as empty kit cells
 ``themisto_ldp.lef``             any          abstract, see `Pins and layers`_
 ``themisto_ldp.v``               any          routed netlist
-``themisto_ldp_slow.lib``        slow         timing model at SS, 0.63 V, 100 C
-``themisto_ldp_fast.lib``        fast         timing model at FF
+``themisto_ldp_slow_late.lib``   slow         late arcs at SS, 0.63 V, 100 C
+``themisto_ldp_slow_early.lib``  slow         early arcs at SS
+``themisto_ldp_fast_late.lib``   fast         late arcs at FF, 0.77 V, 0 C
+``themisto_ldp_fast_early.lib``  fast         early arcs at FF
 ``themisto_ldp_slow.spef``       slow         parasitics of ``7_eco.spef``
 ``themisto_ldp_fast.spef``       fast         the same parasitics
 ``themisto_ldp_func_slow.sdc``   slow         functional constraints, ``scan_en`` held at 0
@@ -37,100 +39,110 @@ written for each corner because every port delay counts from the register neares
 arrival, and that register is chosen again at each corner. The slow and fast files differ only in
 those register names.
 
-Timing model
-~~~~~~~~~~~~
+Timing models
+~~~~~~~~~~~~~
 
-Each model is written by ``write_timing_model`` from the functional constraints with the driving
-cells of all inputs removed, because a driving cell adds its delay to every arc. With the
-``BUFx4`` of the constraints on the clock ports, the insertion delay of ``clk_core`` read 321.0 ps at
-the slow corner instead of 298.2 ps, and every clock-to-output arc was 18 to 25 ps later (7 to
-10 ps at the fast corner). The drivers of the block ports are timed in your design.
+Each corner has a late and an early library for the one cell ``themisto_ldp``. Read them as the
+maximum and minimum libraries of the corner:
 
-The model holds the clock insertion delay of the block as clock tree path arcs. With ideal
-clocks, OpenSTA takes that insertion out of each arc, as it does for your registers before the
-tree.
-Once your trees are built, propagate the clocks so that the arcs count as written. ``VDD`` and
-``VSS`` appear in the model as input pins without arcs, while the routed netlist has no supply
-ports.
+.. code-block:: tcl
+
+   read_liberty -max themisto_ldp_slow_late.lib
+   read_liberty -min themisto_ldp_slow_early.lib
+
+OpenSTA then takes clock-to-output delays and output transitions of late paths from the late
+library and those of early paths from the early one. Both libraries carry the same setup, hold
+and clock tree path arcs, because OpenSTA takes setup arcs and clock tree path arcs from the
+``-max`` library and hold arcs from the ``-min`` library.
+
+The arcs are measured on the signed-off database with its SPEF and the block's own 5% on-chip
+variation (10% on the SRAMs), so the block's derates are inside every arc. Put no derate on the
+block instance. If your constraints derate all cells, set the block's instance back to 1:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 1.0 -cell_delay [get_cells u_themisto_ldp]
+   set_timing_derate -late 1.0 -cell_delay [get_cells u_themisto_ldp]
+   set_timing_derate -early 1.0 -cell_check [get_cells u_themisto_ldp]
+   set_timing_derate -late 1.0 -cell_check [get_cells u_themisto_ldp]
+
+Every arc counts from the clock edge at the block's clock pin, and includes the block's own
+clock tree. The arcs are tables:
+
+====================  ==================================  ======================================
+Arc                   Table axes                          Grid
+====================  ==================================  ======================================
+setup and hold        data slew at the pin, clock slew    5 to 250 ps, and 10 to 120 ps
+                      at the clock pin
+clock to output,      clock slew, output load             10 to 120 ps, and 1 to 128 fF
+output transition
+clock tree path       clock slew                          10 to 120 ps
+====================  ==================================  ======================================
+
+The last grid point is each pin's limit in the library (``max_transition`` on inputs and clocks,
+``max_capacitance`` on outputs), so your timer flags a port driven or loaded beyond the measured
+range instead of extrapolating. The input capacitance is the port's pins and wire.
+
+The clock tree path arcs give the mean early and late arrival of each clock at the block's
+registers. With ideal clocks, OpenSTA takes the clock tree path delay out of the block's arcs,
+the late one out of late clock-to-output and hold arcs and the early one out of early
+clock-to-output and setup arcs, so that the block's registers are timed as if their tree were
+ideal, as yours are before the tree. On the slow models at 30 ps clock slew it took 441.6 ps and
+386.3 ps out of the ``clk_core`` arcs, a few picoseconds more than the tables' 433.3 and
+378.6 ps at that slew. Once your trees are built, propagate the clocks, and the arcs count as
+written.
+
+``rst_core_n``, ``rst_ingest_n``, ``test_mode`` and ``scan_en`` have no arcs. The resets are
+asynchronous and reach only their synchronizers, within 1.25 ns of the pin (see `Clocks and port
+timing`_). ``test_mode`` and ``scan_en`` are held at 0 in functional mode. ``VDD`` and ``VSS``
+are power and ground pins of the cell, while the routed netlist has no supply ports.
+
+Scan shift at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+No shift-mode model is delivered, because the functional models already hold the shift paths
+at the ports. The arcs of ``scan_in[7:0]`` end at each chain's first ``SI`` pin and those of
+``scan_out[7:0]`` start at each chain's last flop, and both modes clock these flops through the
+same tree, since the clock gates' test enable changes no delay. Time the scan ports in shift with
+the functional models and your shift clock (100 MHz at most), where these arcs leave several
+nanoseconds.
+
+Shift mode holds both resets high by case analysis, so the one port that only shift mode times
+is ``scan_en``. Drive it within the budget of the shift constraints
+(``themisto_ldp_shift_*.sdc``): at most 3 ns of the 10 ns shift period outside the block, against
+the mean arrival of ``clk_core`` at the block's registers. Sign-off times the block in shift mode
+with these budgets.
 
 Model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/model_compare.sh`` times a few boundary arcs twice at each corner. The flat side reads
-the database, its SPEF and the sign-off form of ``func.sdc`` with propagated clocks, then sets
-the port delays of the measured ports to 0 against the clock edge at the clock port, the clock
-uncertainty to 0 and no driving cell. The model side instantiates the model once in an empty top
-with the same clocks, propagated through no wire, and 10 fF on every output. A setup arc is the
-period less the slack, a hold arc is the negative hold slack and a clock-to-output arc is the
-arrival at the port. The script fails where the two sides differ by more than 5 ps, the hold
-margin that the ECO leaves on the paths of the block.
+``make model-compare`` (``scripts/model_compare.sh``) times every signal port of the functional
+mode twice at each corner, flat and through the models, and fails where an arc differs by more
+than 5 ps, the hold margin that the ECO leaves on the block's paths. The flat side reads the
+database, its SPEF and the sign-off form of ``func.sdc`` with propagated clocks, sets every port
+delay to 0 against the clock edge at the clock port, no clock uncertainty and no driving cell,
+and takes each arc from the worst path for a rising and a falling port. It runs one session for
+each corner, input slew and output load, with the slew and load set before the first timing. The
+model side instantiates the two libraries once in an empty top with the same clocks. The points
+lie between the grid points of the models: 12 and 48 ps on every input, clocks included, and 3,
+10 and 40 fF on every output.
 
-The figures below come from ``7_eco.odb`` of the third flow run, the signed-off database
-(``make model-compare``, record ``runs/2026-12-23-third-signoff.rst``). The last column is flat
-timing with every derate removed.
+RESULTS_TABLE
 
-===============  ==============  ======  =======  =======  ==========  ===============
-Port             Arc             Corner  Flat ps  Model    Difference  Flat without
-                                                  ps       ps          derate ps
-===============  ==============  ======  =======  =======  ==========  ===============
-``in_data[0]``   setup           slow    131.1    116.2    -14.8       116.2
-``in_data[0]``   hold            slow    21.6     7.8      -13.9       7.8
-``in_ready``     clock to out    slow    710.8    690.8    -20.0       676.9
-                 (max)
-``in_ready``     clock to out    slow    243.1    671.2    +428.2      255.9
-                 (min)
-``out_data[0]``  clock to out    slow    617.8    603.0    -14.9       588.4
-                 (max)
-``out_data[0]``  clock to out    slow    536.6    602.3    +65.7       564.8
-                 (min)
-``out_ready``    setup           slow    233.8    185.5    -48.3       185.5
-``out_ready``    hold            slow    242.6    208.3    -34.2       208.3
-``in_data[0]``   setup           fast    66.1     57.9     -8.1        57.9
-``in_data[0]``   hold            fast    55.7     47.7     -8.0        47.7
-``in_ready``     clock to out    fast    430.9    417.7    -13.3       410.4
-                 (max)
-``in_ready``     clock to out    fast    149.1    416.4    +267.3      157.0
-                 (min)
-``out_data[0]``  clock to out    fast    365.9    355.6    -10.2       348.4
-                 (max)
-``out_data[0]``  clock to out    fast    318.5    354.6    +36.1       335.3
-                 (min)
-``out_ready``    setup           fast    164.2    132.2    -31.9       132.2
-``out_ready``    hold            fast    172.3    152.1    -20.2       152.1
-===============  ==============  ======  =======  =======  ==========  ===============
+Known differences
+~~~~~~~~~~~~~~~~~
 
-Every arc differs by more than 5 ps, so the check fails on these views and is listed as a miss
-of the hand-off. A model of the wrong corner fails by far more (up to 274 ps with the fast model
-at the slow corner, on the second run's views).
-
-Where the model is off
-~~~~~~~~~~~~~~~~~~~~~~
-
-Where an arc of the model is off by more than a few picoseconds, consider these causes in turn.
-
-* Hold at the outputs. The model has one clock-to-output arc for each output, taken from the
-  latest path, and your timer uses it for early paths too. The earliest flat path to ``in_ready``
-  arrives at 243.1 ps at the slow corner against 671.2 ps in the model, so hold at a register that
-  ``in_ready`` or ``out_*`` feeds reads up to 428 ps better than it is. Time hold on these paths
-  flat, with ``themisto_ldp.v`` and the corner's SPEF read with ``read_spef -path`` for the block
-  instance.
-* Derates. ``write_timing_model`` leaves every derate out, and the setup and hold arcs of the
-  model equal flat timing without derates to 0.1 ps. They miss the 5% on-chip variation of the
-  block, 8 to 48 ps on these arcs. Your derates apply to the model's clock-to-output arcs as cell
-  delays but not to its setup and hold arcs. With 5% early and late on cells, the latest
-  clock-to-output becomes 8 to 15 ps pessimistic, and the setup and hold arcs stay as in the
-  table. Add the table's difference as margin on the input arcs, or time them flat.
-* Output load. The model's clock-to-output grows faster with load than flat timing does. On the
-  rising ``in_ready`` at the slow corner without derates it exceeds flat timing by 4 ps at
-  2.88 fF and by 16 ps at 46 fF.
-* Driving cell on the clock ports. The views carry none. A model written from constraints with
-  ``set_driving_cell`` counts that cell's delay into every arc, about 20 ps through each clock port
-  at the slow corner.
+* Slews at a shared gate. The models take each input's arcs with every input at the same slew.
+  Where two inputs meet at one gate, OpenSTA carries the worse slew on, so a port's arc can
+  depend a little on its neighbours' slews. The comparison drives every input alike, as the
+  models were measured.
+* Wire at the top. The input capacitance is a lump, and the clock-to-output tables are indexed
+  by the total load. Your timer reduces the top's wire on each port net as it does for any cell.
 * SRAM views. The SRAM views of the kit are typical only, so each path through a macro is an
-  estimate at the slow and fast corners, in flat timing and in the model alike. The setup and
-  hold arcs of ``in_data[0]`` end at the write data pin of the register file of the ingest FIFO
-  (``u_ingest.u_fifo_ram_lo.u_ram``), whose setup and hold times are the typical ones at both
-  corners.
+  estimate at the slow and fast corners, in flat timing and in the models alike. The setup and
+  hold arcs of ``in_data`` and ``in_valid`` end at the write pins of the ingest FIFO's register
+  files (``u_ingest.u_fifo_ram_lo.u_ram`` and ``u_fifo_ram_hi``), whose setup and hold times are
+  the typical ones at both corners.
 
 Pins and layers
 ~~~~~~~~~~~~~~~

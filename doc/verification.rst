@@ -326,9 +326,11 @@ Script                              What it checks                              
 ``scripts/ci_floorplan_check.tcl``  outline, frozen die and core, starting         see the CI shift-reset record
                                     utilization, keep-outs, pin sides, macro
                                     orientation, scan chains, routing layers
-``scripts/model_compare.sh``        the timing models against flat timing of the   the fast model in the slow model's
-                                    same database at four ports, within 5 ps       place (up to 274 ps off); it fails
-                                                                                   on the signed-off views too
+``scripts/model_compare.sh``        the late and early timing models against       the fast models in the slow
+                                    flat timing of the same database at every      models' place (4,366 of 4,368
+                                    signal port, both corners, two input slews     arcs off), release 1.0's model
+                                    and three loads, within 5 ps                   (up to 445 ps off), and models
+                                                                                   measured with stale port loads
 ==================================  =============================================  ===================================
 
 The insertion budget of 500 ps is 40% of a core period, which keeps the block's tree inside what

@@ -1,112 +1,140 @@
-# Timing model against flat timing
+# Boundary model against flat timing
 
 set corner $::env(VIEW_CORNER)
 set side $::env(COMPARE_SIDE)
-set flat_file $::env(COMPARE_FLAT)
+set slew $::env(COMPARE_SLEW)
+set loads $::env(COMPARE_LOADS)
 
-set periods {clk_core 1250 clk_ingest 2500}
-set arcs {
-    {in_data[0] clk_ingest setup}
-    {in_data[0] clk_ingest hold}
-    {in_ready clk_ingest clk-to-out-max}
-    {in_ready clk_ingest clk-to-out-min}
-    {out_data[0] clk_core clk-to-out-max}
-    {out_data[0] clk_core clk-to-out-min}
-    {out_ready clk_core setup}
-    {out_ready clk_core hold}
+# Measure one port's arcs from the slack of its worst path for each edge
+proc worst_slack {args} {
+    set paths [find_timing_paths {*}$args]
+    if {![llength $paths]} {
+        return ""
+    }
+    return [get_property [lindex $paths 0] slack]
 }
 
-# Zero the port budgets, uncertainty and drivers, so that every slack gives the bare arc
-proc bare_ports {} {
-    foreach {clock period} $::periods {
-        set_clock_uncertainty -setup 0 [get_clocks $clock]
-        set_clock_uncertainty -hold 0 [get_clocks $clock]
+proc input_arcs {name period} {
+    set values {}
+    foreach edge {rise fall} {
+        set setup [worst_slack -${edge}_from [get_ports $name] -path_delay max]
+        set hold [worst_slack -${edge}_from [get_ports $name] -path_delay min]
+        if {$setup eq "" || $hold eq ""} {
+            error "model_compare: $name has no path for a $edge input"
+        }
+        lappend values [list setup $edge [expr {$period - $setup}]] [list hold $edge [expr {-$hold}]]
     }
-    foreach arc $::arcs {
-        lassign $arc port clock kind
-        if {[string match clk-to-out* $kind]} {
-            set_output_delay 0 -clock $clock [get_ports $port]
+    return $values
+}
+
+proc output_arcs {name period} {
+    set values {}
+    set port [get_ports $name]
+    foreach edge {rise fall} {
+        set late [worst_slack -${edge}_to $port -path_delay max]
+        set early [worst_slack -${edge}_to $port -path_delay min]
+        if {$late eq "" || $early eq ""} {
+            error "model_compare: $name has no path for a $edge output"
+        }
+        lappend values [list "clock to output, late" $edge [expr {$period - $late}]] \
+            [list "clock to output, early" $edge $early] \
+            [list "output transition, late" $edge [get_property $port slew_max_$edge]] \
+            [list "output transition, early" $edge [get_property $port slew_min_$edge]]
+    }
+    return $values
+}
+
+# Set the port delays to 0 against the clock edge at each clock port, and clear the uncertainty
+proc bare_ports {related} {
+    foreach clock [all_clocks] {
+        set_clock_uncertainty -setup 0 $clock
+        set_clock_uncertainty -hold 0 $clock
+    }
+    dict for {name clock} $related {
+        if {[get_property [get_ports $name] direction] eq "input"} {
+            set_input_delay 0 -clock $clock [get_ports $name]
         } else {
-            set_input_delay 0 -clock $clock [get_ports $port]
+            set_output_delay 0 -clock $clock [get_ports $name]
         }
     }
-
-    # Set a null driving cell, since OpenSTA has no command that removes one
-    foreach port [all_inputs] {
-        sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
-    }
 }
 
-# Measure one arc from the slack of its worst path
-proc arc_value {port clock kind} {
-    set period [dict get $::periods $clock]
-    switch $kind {
-        setup {set paths [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay max]}
-        hold {set paths [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay min]}
-        clk-to-out-max {set paths [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] -path_delay max]}
-        clk-to-out-min {set paths [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] -path_delay min]}
-    }
-    if {![llength $paths]} {
-        error "model_compare: no $kind path at $port against $clock"
-    }
-    set slack [get_property [lindex $paths 0] slack]
-    switch $kind {
-        setup - clk-to-out-max {return [expr {$period - $slack}]}
-        hold {return [expr {-$slack}]}
-        clk-to-out-min {return $slack}
-    }
-}
-
+# Flat timing, one load to a session
 if {$side eq "flat"} {
     source flow/scripts/setup.tcl
     set view_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "7_eco.odb"}]
-
-    # Load the database and the stage's parasitics
-    puts "model_compare: flat timing of $flow_dir/$view_db at the $corner corner"
+    set load [lindex $loads 0]
+    puts "model_compare: flat timing of $flow_dir/$view_db at the $corner corner, $slew ps slews, $load fF loads"
     read_db $flow_dir/$view_db
     read_spef $flow_dir/[file rootname $view_db].spef
-    report_parasitic_annotation
 
     # Read the sign-off form of the constraints as if before the tree, so that no port delay has a
-    # reference pin, which OpenSTA could not replace. Propagate the clocks afterwards.
+    # reference pin, and propagate the clocks through the routed tree
     set ::scan_free 0
     set ::clock_tree_built 0
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
-    bare_ports
 
-    # Measure the arcs and keep their paths in the log
-    set values {}
-    foreach arc $arcs {
-        lassign $arc port clock kind
-        dict set values $port,$kind [arc_value $port $clock $kind]
-        if {[string match clk-to-out* $kind]} {
-            report_checks -from [get_clocks $clock] -to [get_ports $port] -path_delay [string map {clk-to-out- {}} $kind] \
-                -format full_clock_expanded -digits 2
+    # Set every slew and load before the first timing, since OpenSTA does not recompute a net's
+    # reduced parasitics for a later change of its port load
+    foreach port [all_inputs] {
+        sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
+    }
+    set_input_transition $slew [all_inputs]
+    set_load $load [all_outputs]
+
+    # Find the clock of every signal port from its worst path. The resets, which are asynchronous,
+    # and the mode pins, which are held by case analysis, have no arc.
+    set untimed {rst_core_n rst_ingest_n test_mode scan_en}
+    set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    set related {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        if {$name in $untimed || $name in $clock_ports} {
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            set paths [find_timing_paths -from $port]
         } else {
-            report_checks -from [get_ports $port] -to [get_clocks $clock] -path_delay [dict get {setup max hold min} $kind] \
-                -format full_clock_expanded -digits 2
+            set paths [find_timing_paths -to $port]
+        }
+        if {![llength $paths]} {
+            error "model_compare: signal port $name has no timed path"
+        }
+        dict set related $name [get_name [get_property [lindex $paths 0] endpoint_clock]]
+    }
+    bare_ports $related
+
+    set flat_file $::env(COMPARE_FLAT)
+    set output [open $flat_file w]
+    dict for {name clock} $related {
+        puts $output [list port $name $clock]
+    }
+    dict for {name clock} $related {
+        set period [get_property [get_clocks $clock] period]
+        if {[get_property [get_ports $name] direction] eq "input"} {
+            if {$::env(COMPARE_CHECKS)} {
+                foreach arc [input_arcs $name $period] {
+                    puts $output [list $name $load {*}$arc]
+                }
+            }
+        } else {
+            foreach arc [output_arcs $name $period] {
+                puts $output [list $name $load {*}$arc]
+            }
         }
     }
-
-    # Measure them again without derates, which write_timing_model leaves out of the model
-    unset_timing_derate
-    set output [open $flat_file w]
-    foreach arc $arcs {
-        lassign $arc port clock kind
-        set value [dict get $values $port,$kind]
-        set underated [arc_value $port $clock $kind]
-        puts "model_compare: flat $port $kind [format %.1f $value] ps, [format %.1f $underated] ps without derates"
-        puts $output [list $port $kind $value $underated]
-    }
     close $output
+    puts "model_compare: wrote $flat_file"
     exit
 }
 
-# Read the model
-set model $::env(COMPARE_MODEL)
-puts "model_compare: model $model at the $corner corner"
-read_liberty $model
+# Read the late and early models
+set late $::env(COMPARE_LATE)
+set early $::env(COMPARE_EARLY)
+puts "model_compare: $late and $early against flat timing at the $corner corner, $slew ps slews"
+read_liberty -max $late
+read_liberty -min $early
 
 # Write a top with one instance of the model
 set buses {}
@@ -130,7 +158,7 @@ dict for {name direction} $directions {
     lappend declarations "  $direction$range $name;"
     lappend connections ".$name\($name\)"
 }
-set top [file rootname $flat_file]_top.v
+set top $::env(COMPARE_TOP)
 set file [open $top w]
 puts $file "module model_top ([join [dict keys $directions] {, }]);"
 puts $file [join $declarations \n]
@@ -140,45 +168,82 @@ close $file
 read_verilog $top
 link_design model_top
 
-# Propagate the clocks, which reach the model without wire. With ideal clocks OpenSTA takes the
-# model's clock tree delay out of every arc, as it would before the tree of the integrating design.
-create_clock -name clk_core -period [dict get $periods clk_core] [get_ports clk_core]
-create_clock -name clk_ingest -period [dict get $periods clk_ingest] [get_ports clk_ingest]
-set_propagated_clock [all_clocks]
-set_load 10 [all_outputs]
-bare_ports
-
 # Read the flat arcs
-set file [open $flat_file]
 set flat {}
-set flat_underated {}
-foreach line [split [string trim [read $file]] \n] {
-    lassign $line port kind value underated
-    dict set flat $port,$kind $value
-    dict set flat_underated $port,$kind $underated
-}
-close $file
-
-# Compare. The model may differ from flat timing by at most 5 ps, the hold margin that the ECO
-# leaves on the block's paths, so that a model error cannot hide a hold violation that flat timing would show.
-set limit 5.0
-set passed 0
-set failed 0
-puts [format "%-12s %-15s %-6s %9s %9s %11s %15s" port arc corner "flat ps" "model ps" "difference" "flat, no derate"]
-foreach arc $arcs {
-    lassign $arc port clock kind
-    set flat_value [dict get $flat $port,$kind]
-    set model_value [arc_value $port $clock $kind]
-    set difference [expr {$model_value - $flat_value}]
-    if {abs($difference) > $limit} {
-        set verdict "beyond $limit ps"
-        incr failed
-    } else {
-        set verdict ok
-        incr passed
+set related {}
+foreach flat_file $::env(COMPARE_FLAT_FILES) {
+    set file [open $flat_file]
+    foreach line [split [string trim [read $file]] \n] {
+        if {[lindex $line 0] eq "port"} {
+            dict set related [lindex $line 1] [lindex $line 2]
+            continue
+        }
+        lassign $line name load kind edge value
+        dict set flat $name,$load,$kind,$edge $value
     }
-    puts [format "%-12s %-15s %-6s %9.1f %9.1f %+11.1f %15.1f  %s" $port $kind $corner $flat_value $model_value $difference \
-              [dict get $flat_underated $port,$kind] $verdict]
+    close $file
 }
-puts "model_compare: $corner: $passed passed, $failed failed"
+
+# Time the model with propagated clocks, which reach it through no wire
+create_clock -name clk_core -period 1250 [get_ports clk_core]
+create_clock -name clk_ingest -period 2500 [get_ports clk_ingest]
+set_propagated_clock [all_clocks]
+bare_ports $related
+set_input_transition $slew [all_inputs]
+
+# Derate the top as an integrating design would, and set the block back to 1 as the integration
+# note asks, since its on-chip variation is inside the arcs
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -cell_check
+set_timing_derate -late 1.05 -cell_check
+foreach type {cell_delay cell_check} {
+    set_timing_derate -early 1.0 -$type [get_cells block]
+    set_timing_derate -late 1.0 -$type [get_cells block]
+}
+
+# Compare every arc at every load. The limit is the hold margin that the ECO leaves on the block's
+# paths, so that a model error cannot hide a hold miss that flat timing would show.
+set limit 5.0
+set compared 0
+set failed 0
+set worst {}
+foreach load $loads {
+    set_load $load [all_outputs]
+    dict for {name clock} $related {
+        set period [get_property [get_clocks $clock] period]
+        if {[get_property [get_ports $name] direction] eq "input"} {
+            if {$load != [lindex $loads 0]} {
+                continue
+            }
+            set arcs [input_arcs $name $period]
+        } else {
+            set arcs [output_arcs $name $period]
+        }
+        foreach arc $arcs {
+            lassign $arc kind edge model
+            set key $name,$load,$kind,$edge
+            if {![dict exists $flat $key]} {
+                error "model_compare: flat timing has no $kind arc for a $edge at $name, $load fF"
+            }
+            set difference [expr {$model - [dict get $flat $key]}]
+            incr compared
+            if {abs($difference) > $limit} {
+                incr failed
+            }
+            if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
+                dict set worst $kind [list $difference $name $edge $load [dict get $flat $key] $model]
+            }
+        }
+    }
+}
+
+# Print the worst arc of each class
+puts [format "%-26s %-22s %-5s %6s %9s %9s %10s" class port edge "fF" "flat ps" "model ps" "difference"]
+dict for {kind entry} $worst {
+    lassign $entry difference name edge load flat_value model_value
+    puts [format "%-26s %-22s %-5s %6s %9.1f %9.1f %+10.1f  %s" $kind $name $edge $load $flat_value $model_value \
+              $difference [expr {abs($difference) > $limit ? "beyond $limit ps" : "ok"}]]
+}
+puts "model_compare: $corner corner, $slew ps slews: $compared arcs compared, $failed beyond $limit ps"
 exit [expr {$failed > 0}]

@@ -58,28 +58,6 @@ add_header $view_dir/themisto_ldp_func_$view_corner.sdc $view_dir/themisto_ldp_f
     [list "Functional mode with scan_en at 0, $corner_line" \
          "The port delays refer to the registers nearest the mean clock arrival at this corner."]
 
-# Clear the driving cell of every input, the clock ports included, because write_timing_model adds
-# the driver into every arc (about 20 ps through each clock port at the slow corner) and the
-# integrating design times its own drivers. OpenSTA has no command that removes a driving cell, so a null cell is set instead.
-# write_sdc crashes on a null cell, so the constraints must be written before this step.
-foreach port [all_inputs] {
-    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
-}
-
-# Write the timing model. Note that write_timing_model leaves every set_timing_derate out of the arcs.
-puts "views: writing the $view_corner timing model"
-set model $view_dir/themisto_ldp_$view_corner.lib
-write_timing_model -library_name themisto_ldp_$view_corner $model
-set file [open $model]
-set text [read $file]
-close $file
-if {![regsub {comment\s*: "";} $text "comment : \"$corner_line\";" text]} {
-    error "views: no library comment in $model"
-}
-set file [open $model w]
-puts -nonewline $file $text
-close $file
-
 # Copy the stage's parasitics. The kit has one extraction corner, so the slow and fast files carry the same RC.
 add_header $flow_dir/$stem.spef $view_dir/themisto_ldp_$view_corner.spef // \
     [list "Parasitics for the $view_corner corner of themisto_ldp, copied from $flow_dir/$stem.spef" \
