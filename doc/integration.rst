@@ -88,8 +88,8 @@ registers. With ideal clocks, OpenSTA takes the clock tree path delay out of the
 the late one out of late clock-to-output and hold arcs and the early one out of early
 clock-to-output and setup arcs, so that the block's registers are timed as if their tree were
 ideal, as yours are before the tree. On the slow models at 30 ps clock slew it took 441.6 ps and
-386.3 ps out of the ``clk_core`` arcs, a few picoseconds more than the tables' 433.3 and
-378.6 ps at that slew. Once your trees are built, propagate the clocks, and the arcs count as
+386.3 ps out of the ``clk_core`` arcs, 8 ps more than the tables' 433.3 and 378.6 ps at that
+slew (``runs/2026-12-23-boundary-models.rst``). Once your trees are built, propagate the clocks, and the arcs count as
 written.
 
 ``rst_core_n``, ``rst_ingest_n``, ``test_mode`` and ``scan_en`` have no arcs. The resets are
@@ -123,11 +123,53 @@ database, its SPEF and the sign-off form of ``func.sdc`` with propagated clocks,
 delay to 0 against the clock edge at the clock port, no clock uncertainty and no driving cell,
 and takes each arc from the worst path for a rising and a falling port. It runs one session for
 each corner, input slew and output load, with the slew and load set before the first timing. The
-model side instantiates the two libraries once in an empty top with the same clocks. The points
+model side instantiates the two libraries once in an empty top with the same clocks, derates the
+top's cells by 5% and sets the block's instance back to 1 as shown above. The points
 lie between the grid points of the models: 12 and 48 ps on every input, clocks included, and 3,
 10 and 40 fF on every output.
 
-RESULTS_TABLE
+The figures below come from the views of the fourth flow run, the release 1.1 build
+(``make signoff`` at commit 46867ad, record ``runs/2026-12-23-fourth-signoff.rst``). Each of the
+four comparisons (two corners, two slews) covered 4,368 arcs: setup and hold of 138 inputs, and
+clock-to-output and output transition, late and early, of 159 outputs at three loads, each for a
+rising and a falling port. The table gives the worst arc of each class over both slews.
+
+===========================  ======  =========================  =======  =======  ==========
+Class                        Corner  Port, edge, load, slew     Flat ps  Model    Difference
+                                                                         ps       ps
+===========================  ======  =========================  =======  =======  ==========
+setup                        slow    ``scan_in[1]``, fall,      -94.9    -94.7    +0.1
+                                     12 ps
+hold                         slow    ``scan_in[3]``, fall,      212.4    212.3    -0.2
+                                     12 ps
+clock to output, late        slow    ``scan_out[4]``, fall,     616.8    615.4    -1.4
+                                     40 fF, 48 ps
+clock to output, early       slow    ``scan_out[4]``, fall,     544.8    543.6    -1.3
+                                     40 fF, 48 ps
+output transition, late      slow    ``scan_out[7]``, rise,     135.8    133.7    -2.0
+                                     40 fF
+output transition, early     slow    ``scan_out[7]``, rise,     135.7    133.7    -2.0
+                                     40 fF
+setup                        fast    ``in_data[117]``, rise,    71.3     71.3     -0.1
+                                     12 ps
+hold                         fast    ``scan_in[5]``, fall,      163.2    163.1    -0.1
+                                     12 ps
+clock to output, late        fast    ``scan_out[4]``, fall,     356.3    354.9    -1.4
+                                     40 fF, 12 ps
+clock to output, early       fast    ``scan_out[4]``, fall,     320.3    319.1    -1.2
+                                     40 fF, 48 ps
+output transition, late      fast    ``scan_out[4]``, rise,     68.6     66.6     -2.0
+                                     40 fF
+output transition, early     fast    ``scan_out[4]``, rise,     68.6     66.6     -2.0
+                                     40 fF
+===========================  ======  =========================  =======  =======  ==========
+
+No arc differs by more than 5 ps, so ``make model-compare`` passes. The largest differences are
+at 40 fF, between the grid's 32 and 64 fF, where the tables interpolate a delay and a transition
+that are not quite linear in the load. The models err early there, by at most 1.4 ps on delay,
+which makes late paths optimistic by that much, so keep 2 ps of your setup margin for the
+block's outputs at loads between grid points. The same check rejects models of the wrong corner
+and release 1.0's single model (``runs/2026-12-23-boundary-models.rst``).
 
 Known differences
 ~~~~~~~~~~~~~~~~~

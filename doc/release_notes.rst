@@ -1,6 +1,73 @@
 Themisto-LDP release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 replaces the timing models of release 1.0 with boundary models measured from flat
+timing, so that an integrator can time the block's ports at both corners, early and late,
+without flat timing. The RTL, floorplan and flow stages up to the views are those of release 1.0.
+Its figures come from one ``make signoff NUM_CORES=8`` on a fresh clone of commit 46867ad, with
+no build folder (record ``runs/2026-12-23-fourth-signoff.rst``). That run ended with status 0
+after 3 h 19 min. Its ``signoff run --record`` gave SIGNOFF PASS with 28 checks passed, its
+model comparison passed, and ``signoff run --release`` on the same build gave SIGNOFF PASS (29 checks passed, its figures equal to the record in 20 of 20 items).
+The release commit is the one that adds these notes. Later commits change only records and
+documents.
+
+Changes
+~~~~~~~
+
+* ``make views`` writes a late and an early Liberty library for each corner
+  (``themisto_ldp_<corner>_late.lib`` and ``_early.lib``) in place of ``themisto_ldp_<corner>.lib``.
+  They are measured on the signed-off database with its SPEF and the block's derates by
+  ``flow/scripts/boundary_model.tcl`` and written by ``flow/scripts/boundary_lib.py``. Setup and
+  hold arcs are tables over data and clock slew, clock-to-output arcs and output transitions
+  tables over clock slew and output load, and the clock tree path arcs remain.
+* ``make model-compare`` compares every signal port of the functional mode with flat timing at
+  both corners, two input slews and three loads, early and late, and ``make signoff`` runs it.
+  It passes within 2.0 ps on 4 x 4,368 arcs, and fails on the fast models at the slow corner and
+  on release 1.0's model.
+* The integration note tells how to read the models (``read_liberty -max`` and ``-min``), that
+  the block instance takes no derate, how ideal and propagated clocks treat the arcs, the load
+  and slew range, and how the scan ports are timed in shift without a shift-mode model.
+* ``make signoff-checks`` runs the sign-off steps of ``make signoff`` on the build as it stands.
+
+Main figures
+~~~~~~~~~~~~
+
+==================================  =====================================================
+Figure                              Value (fourth sign-off run)
+==================================  =====================================================
+setup, func, SS                     +5.6 ps
+hold, SS / TT / FF                  +21.1 / +13.5 / +7.0 ps
+clock pin slew, TT                  50.7 ps (limit 60)
+static IR drop, VDD / VSS           1.60% / 1.80%
+throughput, RTL and routed          46.875 pairs per 1,000 cycles
+depth-test loop, RTL and routed     4 cycles
+coverage, lines / branches          99.6% / 98.9%
+mutants, all / control              26 of 30 / 19 of 20
+models against flat timing          within 0.2 ps on setup and hold, 1.4 ps on
+                                    clock-to-output, 2.0 ps on output transition
+==================================  =====================================================
+
+The setup and hold figures are not those of release 1.0 (+4.3 ps and +20.9 ps at SS). Every cell
+stands where it stood in release 1.0's build, but detailed routing did not repeat (767,182 um of
+wire against 767,180 um), and the setup path moved by 1.3 ps.
+
+Open items
+~~~~~~~~~~
+
+* Detailed routing does not repeat from run to run on the same placement. The cause was not
+  looked for.
+* The ECO stage had nothing to repair in this release. On an earlier run's database, an ECO that
+  had to route again stopped with DRT-1231, and its cause was not found.
+* The models take each input's arcs with every input at the same slew, and ideal-clock timing
+  through them is an estimate (see the integration note).
+* The SRAM views are typical only, so paths, model arcs and power through the macros are
+  estimates.
+* CI takes about 31 minutes against its 20-minute aim.
+* The DRC check samples 94 of 468 windows, and the scan shift run is zero-delay and two-state.
+
 Release 1.0
 -----------
 

@@ -45,27 +45,20 @@ time, in 12 minutes, and the models at the same points. Each point compares 4,36
 hold of 138 inputs, and clock-to-output and output transition, late and early, of 159 outputs at
 three loads, for a rising and a falling port. The worst arc of each class over both slews:
 
-===========================  ======  =====================  =========  =========  ==========
-Class                        Corner  Port, edge, load       Flat ps    Model ps   Difference
-===========================  ======  =====================  =========  =========  ==========
-setup                        slow    ``scan_in[3]``, fall   -107.0     -106.8     +0.2
-hold                         slow    ``scan_in[1]``, fall   207.0      206.8      -0.2
-clock to output, late        slow    ``scan_out[4]``, fall, 617.1      615.8      -1.4
-                                     40 fF
-clock to output, early       slow    ``scan_out[4]``, fall, 545.1      543.9      -1.3
-                                     40 fF
-output transition, late      slow    ``scan_out[7]``, rise, 135.8      133.7      -2.0
-                                     40 fF
-setup                        fast    ``in_data[117]``,      71.3       71.3       -0.1
-                                     rise
-hold                         fast    ``scan_in[5]``, fall   163.7      163.6      -0.1
-clock to output, late        fast    ``scan_out[4]``, fall, 362.3      361.0      -1.4
-                                     40 fF
-clock to output, early       fast    ``scan_out[4]``, fall, 320.6      319.4      -1.3
-                                     40 fF
-output transition, late      fast    ``scan_out[4]``, rise, 68.6       66.6       -2.0
-                                     40 fF
-===========================  ======  =====================  =========  =========  ==========
+=======================  ======  ============================  =======  ========  ==========
+Class                    Corner  Port, edge, load              Flat ps  Model ps  Difference
+=======================  ======  ============================  =======  ========  ==========
+setup                    slow    ``scan_in[3]``, fall          -107.0   -106.8    +0.2
+hold                     slow    ``scan_in[1]``, fall          207.0    206.8     -0.2
+clock to output, late    slow    ``scan_out[4]``, fall, 40 fF  617.1    615.8     -1.4
+clock to output, early   slow    ``scan_out[4]``, fall, 40 fF  545.1    543.9     -1.3
+output transition, late  slow    ``scan_out[7]``, rise, 40 fF  135.8    133.7     -2.0
+setup                    fast    ``in_data[117]``, rise        71.3     71.3      -0.1
+hold                     fast    ``scan_in[5]``, fall          163.7    163.6     -0.1
+clock to output, late    fast    ``scan_out[4]``, fall, 40 fF  362.3    361.0     -1.4
+clock to output, early   fast    ``scan_out[4]``, fall, 40 fF  320.6    319.4     -1.3
+output transition, late  fast    ``scan_out[4]``, rise, 40 fF  68.6     66.6      -2.0
+=======================  ======  ============================  =======  ========  ==========
 
 Every arc lies within 5 ps (``model_compare: PASSED``). The largest differences are at 40 fF,
 between the grid's 32 and 64 fF, where the tables interpolate a delay that is not quite linear in
@@ -76,16 +69,16 @@ Bad inputs
 
 The comparison was run on three sets of models that it must reject, with the same flat points:
 
-=====================================================  ==================================
-Models                                                 Result
-=====================================================  ==================================
-fast models at the slow corner (``MODEL_CORNER=fast``)  4,366 of 4,368 arcs beyond 5 ps at
-                                                       each slew, up to -368.7 ps
-release 1.0's model, read as both late and early       2,819 to 3,096 of 4,368 beyond 5 ps;
-                                                       early ``in_ready`` +445.4 ps
-first measurement, loads changed within one session    2,369 of 4,368 beyond 5 ps at the
-                                                       fast corner, 48 ps slews
-=====================================================  ==================================
+=======================================================  ======================================
+Models                                                   Result
+=======================================================  ======================================
+fast models at the slow corner (``MODEL_CORNER=fast``)   4,366 of 4,368 arcs beyond 5 ps at each
+                                                         slew, up to -368.7 ps
+release 1.0's model, read as both late and early         2,819 to 3,096 of 4,368 beyond 5 ps,
+                                                         early ``in_ready`` +445.4 ps
+first measurement, loads changed within one session      2,369 of 4,368 beyond 5 ps at the fast
+                                                         corner, 48 ps slews
+=======================================================  ======================================
 
 ``flow/scripts/boundary_lib.py`` refuses a measurement table with a hole in its grid (one delay
 line of ``out_valid`` removed: ``out_valid lacks delays at [(30.0, 16.0)]``).

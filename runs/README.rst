@@ -6,7 +6,7 @@ Each row is one run of the flow or of a deciding check. Timing is at the slow co
 clocks are ideal and parasitics are estimated from placement. After routing, the figures are
 sign-off's own, from parasitics that it extracts. The pictures in ``pictures/`` are written by
 ``scripts/layout_picture.py`` from the database named in their record. ``signoff.csv`` is written
-by ``signoff run --record`` and holds the main figures of the third sign-off run, which later runs
+by ``signoff run --record`` and holds the main figures of the fourth sign-off run, which later runs
 are compared with.
 
 .. list-table::
@@ -103,3 +103,24 @@ are compared with.
      - 
      - 
      - ``2026-12-23-flow-against-signoff.rst``, ``2026-12-23-third-signoff.rst``
+   * - boundary models
+     - dd4e224 database, 46867ad scripts
+     - third run's database: models measured and compared with flat timing at every signal port
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-23-boundary-models.rst``
+   * - fourth sign-off (release 1.1)
+     - 46867ad
+     - ``make signoff`` on a fresh clone: ECO (nothing to repair), views, boundary models,
+       ``signoff run --record``, model comparison, own scripts
+     - +5.6
+     - 0
+     - +21.1 (SS), +7.0 (FF)
+     - 0
+     - none beyond stock in 94 of 468 windows; LVS clean; SIGNOFF PASS
+     - 16,001 (115,100 cells)
+     - ``2026-12-23-fourth-signoff.rst``

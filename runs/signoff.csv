@@ -9,11 +9,11 @@ themisto_ldp,core_area_um2,42395.7
 themisto_ldp,die_area_um2,44231.6
 themisto_ldp,excepted_endpoints,76
 themisto_ldp,exceptions,18
-themisto_ldp,hold_slack_ns,0.007043
+themisto_ldp,hold_slack_ns,0.007029
 themisto_ldp,max_delays_ns,1.875
 themisto_ldp,period_ns,1.25
-themisto_ldp,power_mw,116.573
-themisto_ldp,setup_slack_ns,0.004348
+themisto_ldp,power_mw,116.574
+themisto_ldp,setup_slack_ns,0.005565
 themisto_ldp,synth_cells,105315
 themisto_ldp,timed_endpoints,88296
-themisto_ldp,wire_length_um,767180
+themisto_ldp,wire_length_um,767182

@@ -10,7 +10,7 @@ withdrew the 256x64 shape: each camera's z-buffer is two 128x64 banks.
 
 ![Units of the routed block](runs/pictures/units.png)
 
-The picture shows the signed-off database with each standard cell coloured by its unit and each
+The picture shows the third run's signed-off database, whose placement the fourth run repeats cell for cell, with each standard cell coloured by its unit and each
 SRAM macro drawn darker in the same colour, with the lane or depth index on it. Only registers and
 macros keep their unit's name after synthesis, so every other cell is given the unit of the
 registers it feeds. Clock tree and repair buffers are grey. Ingest and the decoder lie west by
@@ -21,47 +21,49 @@ edge. No lane's logic lies next to its own calibration RAM, and lane 0's lies am
 banks. `openroad -python -exit scripts/layout_picture.py DATABASE PNG` draws the picture from any
 placed or routed database and prints each unit's centroid.
 
-**Status: signed off (SIGNOFF PASS).** RTL is frozen with its outline (see the specification).
-One `make signoff NUM_CORES=8` from an empty build at commit dd4e224 rebuilt the block through
-the ECO stage and the views, and its own scripts passed (scan shift through all 8 chains,
-four-state reset, layout targets). Its `signoff run` step refused an output folder left by
-earlier runs, so `signoff run --record` was run by hand on the same build: SIGNOFF PASS, 28
-checks passed (`runs/2026-12-23-third-signoff.rst`, figures in `runs/signoff.csv`). The recipe
-now empties that folder. `signoff/pending` is empty. `signoff run --release` on the same build
-also gave SIGNOFF PASS (29 checks), and release 1.0 is described in `doc/release_notes.rst`.
+**Status: signed off (SIGNOFF PASS), release 1.1.** RTL is frozen with its outline (see the
+specification). One `make signoff NUM_CORES=8` on a fresh clone of commit 46867ad rebuilt the
+block from synthesis through the ECO stage, the views and the boundary timing models, and ended
+with status 0 after 3 h 19 min: `signoff run --record` gave SIGNOFF PASS (28 checks),
+`make model-compare` passed on every signal port at both corners (4 x 4,368 arcs within 2.0 ps),
+and the scan shift, four-state reset and layout target scripts passed
+(`runs/2026-12-23-fourth-signoff.rst`, figures in `runs/signoff.csv`). `signoff run --release` on
+the same build gave SIGNOFF PASS (29 checks passed, its figures equal to the record in 20 of 20 items). `signoff/pending` is empty. Release 1.1 is described in
+`doc/release_notes.rst`.
 
-Open: the ECO stage had nothing to repair on this run, and an ECO that must route again stopped
-with DRT-1231 on the previous run's database (cause not found). The timing models differ from flat
-timing by more than 5 ps on every compared arc (`make model-compare` fails, see
-`doc/integration.rst`). CI takes about 31 minutes against its 20-minute aim.
+Open: detailed routing does not repeat from run to run (setup +5.6 ps in this run, +4.3 ps in
+release 1.0's, on the same placement). The ECO stage had nothing to repair, and an ECO that must
+route again stopped with DRT-1231 on an earlier run's database (cause not found). CI takes about
+31 minutes against its 20-minute aim.
 
 ## Targets and results
 
-Figures after routing are `signoff`'s own, on `7_eco.odb` of the third flow run
-(`runs/2026-12-23-third-signoff.rst`, commit dd4e224), unless the row names another run.
+Figures after routing are `signoff`'s own, on `7_eco.odb` of the fourth flow run
+(`runs/2026-12-23-fourth-signoff.rst`, commit 46867ad), unless the row names another run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.25 ns, no violation | +4.3 ps (func), +483 ps (shift) | third sign-off |
-| Ingest clock | 2.5 ns | met, in the figure above | third sign-off |
-| Hold at SS, TT and FF | no violation | +20.9 ps at SS, +13.5 ps at TT, +7.0 ps at FF | third sign-off |
-| Sustained throughput | at least 46.875 pairs / 1,000 cycles | 46.875 on RTL and on the routed netlist | bench and gatesim, third sign-off |
-| Depth-test loop, grant to write | at most 4 cycles | 4 on RTL and on the routed netlist | bench and gatesim, third sign-off |
+| Core clock, setup at SS with OCV | 1.25 ns, no violation | +5.6 ps (func), +483 ps (shift) | fourth sign-off |
+| Ingest clock | 2.5 ns | met, in the figure above | fourth sign-off |
+| Hold at SS, TT and FF | no violation | +21.1 ps at SS, +13.5 ps at TT, +7.0 ps at FF | fourth sign-off |
+| Sustained throughput | at least 46.875 pairs / 1,000 cycles | 46.875 on RTL and on the routed netlist | bench and gatesim, fourth sign-off |
+| Depth-test loop, grant to write | at most 4 cycles | 4 on RTL and on the routed netlist | bench and gatesim, fourth sign-off |
 | Starting utilization | 56% | 55.65% with flops at scan size | `floorplan`, CI floorplan check |
-| Outline | width 1.5 x height, fixed at RTL freeze, at most 44,232 um2 | 257.58 x 171.72 um die (44,232 um2), 253.26 x 167.40 um core | third sign-off (goals) |
-| Planned size | about 50,000 instances | 105,315 cells at synthesis, 115,100 placed | third sign-off |
-| SLVT share | at most 35% of cells | 8.4% of logic cells | `scripts/layout_targets.tcl`, third run |
-| Signal layers | M1 to M7, M8 and M9 power only | 0 um of signal wire on M8 and M9, 767 mm in all | third sign-off (routing) |
-| Static IR drop | at most 3% per rail | VDD 1.60%, VSS 1.80% | third sign-off (ir) |
-| DRC and LVS | no class beyond a stock block's | none beyond stock in 94 of 468 windows, LVS clean | third sign-off |
-| Clock slew | at most 60 ps at TT | 50.8 ps | third sign-off (clocks) |
-| Port register skew | 5% of the period | passes, sign-off's port skew figure 69 ps | third sign-off (clocks) |
-| Clock insertion at the registers | at most 500 ps and 250 ps (own budget) | 318 ps on `clk_core`, 66 ps on `clk_ingest` at SS | `scripts/layout_targets.tcl`, third run |
+| Outline | width 1.5 x height, fixed at RTL freeze, at most 44,232 um2 | 257.58 x 171.72 um die (44,232 um2), 253.26 x 167.40 um core | fourth sign-off (goals) |
+| Planned size | about 50,000 instances | 105,315 cells at synthesis, 115,100 placed | fourth sign-off |
+| SLVT share | at most 35% of cells | 8.4% of logic cells | `scripts/layout_targets.tcl`, fourth run |
+| Signal layers | M1 to M7, M8 and M9 power only | 0 um of signal wire on M8 and M9, 767 mm in all | fourth sign-off (routing) |
+| Static IR drop | at most 3% per rail | VDD 1.60%, VSS 1.80% | fourth sign-off (ir) |
+| DRC and LVS | no class beyond a stock block's | none beyond stock in 94 of 468 windows, LVS clean | fourth sign-off |
+| Clock slew | at most 60 ps at TT | 50.7 ps | fourth sign-off (clocks) |
+| Port register skew | 5% of the period | passes | fourth sign-off (clocks) |
+| Clock insertion at the registers | at most 500 ps and 250 ps (own budget) | 318 ps on `clk_core`, 66 ps on `clk_ingest` at SS | `scripts/layout_targets.tcl`, fourth run |
 | Scan chains | 8, chain 0 on `clk_ingest` | 15 flops in chain 0, 2,402 or 2,403 in chains 1 to 7, all shift | `scripts/scan_shift.sh` on `7_eco.v` |
-| Four-state reset | no unknown control output | pass | `scripts/fourstate_reset.sh`, third run |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | third sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | third sign-off |
-| Power on the workload | for the IR analysis | 116.6 mW at SS, 87.9 mW of it in the macros (estimate) | third sign-off (power) |
+| Four-state reset | no unknown control output | pass | `scripts/fourstate_reset.sh`, fourth run |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | fourth sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | fourth sign-off |
+| Power on the workload | for the IR analysis | 116.6 mW at SS, 87.9 mW of it in the macros (estimate) | fourth sign-off (power) |
+| Boundary models against flat timing | within 5 ps, every signal port, both corners | within 2.0 ps on 4 x 4,368 arcs | `make model-compare`, fourth run |
 
 ## Using the repository
 
@@ -74,9 +76,10 @@ Python 3 and, for `make model` only, the Debian package `rumur`.
 | `make test` | what CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its gate, `signoff run --early` on the placed database and the floorplan check |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to that stage; a stage runs again only when the content of an input has changed |
 | `make eco` | the timing ECO on the routed database, `build/flow/7_eco.odb` and `.gds`, the database that sign-off judges; it repairs only true violations and leaves a clean database unrouted |
-| `make views` | the hand-off views under `build/flow/views`, written from `7_eco.odb` |
-| `make model-compare` | the timing models against flat timing at a few ports (fails today, see the integration note) |
-| `make signoff` | a clean rebuild through the ECO and views, `signoff run --record` and the own scripts below; about two and a half hours on 8 threads |
+| `make views` | the hand-off views under `build/flow/views`, written from `7_eco.odb`, with the late and early boundary models of each corner |
+| `make model-compare` | the boundary timing models against flat timing at every signal port, both corners, two slews and three loads (`scripts/model_compare.sh`) |
+| `make signoff` | a clean rebuild through the ECO, views and models, `signoff run --record`, the model comparison and the own scripts below; 3 h 19 min on 8 threads in the fourth run |
+| `make signoff-checks` | the same on the build as it stands, after rerunning every stage whose inputs changed |
 | `make scan` | the scan shift run through every chain of `7_eco.v` (`scripts/scan_shift.sh`) |
 | `make model` | the Murphi model of the depth-test loop (outside CI) |
 | `scripts/fourstate_reset.sh` | the four-state reset run in Icarus |
@@ -100,5 +103,5 @@ dd4e224 (global placement alone 1,035 s of it).
 - `doc/floorplan.rst` and `doc/flow.rst`: the floorplan, pins, power grid and flow stages.
 - `doc/verification.rst`: the testbench, its runs and the own scripts.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
-- `doc/release_notes.rst`: what release 1.0 contains, its figures and open items.
+- `doc/release_notes.rst`: what releases 1.0 and 1.1 contain, their figures and open items.
 - `runs/`: the table of runs and a record of each run that decided something.
