@@ -273,3 +273,31 @@ specification and interface were reviewed again in the same way.
      - minor
      - The specification states the bound (15 pixels at 0.5 rad/s over 30 ms).
      - specification text
+
+Finding after release 1.1
+-------------------------
+
+This fault was shown by a bench run on the frozen RTL of release 1.1. The fix is made as an ECO
+on the signed-off layout, and release 1.2 carries it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``status_drop`` is set by every pair that fails the exact frustum test. Beams above and
+       below a camera's image and returns inside its near plane make such pairs in ordinary
+       traffic, so the bit is set within the first frame (1,032 core cycles into ``full_fov``,
+       before its first depth update) and cannot show a fault.
+     - moderate
+     - A frustum miss is counted only in its band header. Dropped points and pairs of a camera
+       that is not ready still set ``status_drop``. Ports, the point counter and the band headers
+       are unchanged.
+     - ``+test=status_drop`` (``full_fov`` with the bit watched at every cycle, ``not_ready``,
+       points dropped by the decoder and by the transform), the ``exact_drop`` case of
+       ``+test=directed``

@@ -30,7 +30,7 @@ Port                    Dir    Width  Clock       Edge    Function
 ``status_busy``         out    1      clk_core    south   work is held anywhere in the block
 ``status_error``        out    1      clk_core    south   sticky: a beat or packet was dropped as malformed
 ``status_fallback``     out    1      clk_core    south   sticky: a job used the nearest sample (no bracket)
-``status_drop``         out    1      clk_core    south   sticky: a point or a pair was dropped
+``status_drop``         out    1      clk_core    south   sticky: a point, or a pair of a camera not ready, was dropped
 ``status_point_drops``  out    16     clk_core    south   points dropped since core reset, saturating
 ======================  =====  =====  ==========  ======  ==========================================
 
@@ -162,8 +162,11 @@ Status
 ``status_busy`` is high while any beat, point, job, pair, flush or bank clear is held inside the
 block. ``status_error`` is set by any dropped beat or packet listed under Errors.
 ``status_fallback`` is set when a COLUMN or FRAME job uses the nearest held sample because no
-sample pair brackets its time. ``status_drop`` is set when a point or a pair is dropped for any
-reason. The three sticky bits and the counter clear only on core reset.
+sample pair brackets its time. ``status_drop`` is set when a point is dropped for any reason, and
+when a pair is dropped because its camera is not ready. A pair that fails the exact frustum test
+is counted only in its band header. Such misses are part of ordinary traffic (beams above or below
+a camera's image, returns inside its near plane), so they would set the bit within the first frame
+and hide a real fault. The three sticky bits and the counter clear only on core reset.
 
 Resets
 ------
@@ -219,15 +222,15 @@ Errors
    * - START inside a packet
      - partial packet dropped, ``status_error``, and the new packet starts
    * - POINT before any COLUMN since a reset or since a dropped COLUMN beat
-     - point dropped and counted
+     - point dropped and counted, ``status_drop``
    * - column with fewer than two held samples
-     - its points dropped and counted
+     - its points dropped and counted, ``status_drop``
    * - no held sample newer than the job, or every held sample newer
      - nearest held sample used, ``status_fallback``
    * - pair for a camera not yet ready (note 1)
-     - pair dropped, counted in the band header
+     - pair dropped, counted in the band header, ``status_drop``
    * - pair failing the exact frustum test
-     - pair dropped, counted in the band header
+     - pair dropped, counted in the band header only
    * - FRAME for a camera with no CALIB since core reset
      - FRAME ignored
 

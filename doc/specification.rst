@@ -245,8 +245,8 @@ FLUSH entry closes all eight bands. A POINT entry is transformed:
 The pre-test selects the cameras whose sector holds the column, at most two, lowest index first.
 Each selected camera makes a pair that carries the point, the camera, the camera's band bit and
 slot bit, and its u0, v0 and k. A pair for a camera that is not ready (no FRAME job written since
-its CALIB) is dropped and counted at once. Points of a column whose job failed are dropped and
-counted.
+its CALIB) is dropped and counted at once, and sets ``status_drop``. Points of a column whose job
+failed are dropped and counted (see Status).
 
 Each camera has a band bit that toggles when its band closes. A closure is sent to the band flush
 queue, and the camera's flush is pending until the flush engine reports it done. While a flush of
@@ -282,7 +282,7 @@ cycles.
 
 Here u, v and z of step 4 are those of the second pass. The passes always run twice, with no
 convergence test. A pair that fails step 4 is dropped and reported to the dispatcher, which counts
-it in the camera's band.
+it in the camera's band. It does not set ``status_drop``.
 
 The list holds 33 multiplications, 21 additions and 3 seed look-ups. Three of its products (u
 of step 2 and x and u of the first pass) are never read, so the lane issues 30 multiplications and
@@ -346,6 +346,21 @@ The model found two faults in weaker variants of these rules, and each is a dire
 testbench. Forwarding from the previous merged word alone loses an update granted two cycles
 after another to the same word (``same_word``). Letting a new pair of a closed camera pass the
 pending flush writes its depth into the old band (``close_pending``).
+
+Status
+------
+
+``ldp_status`` holds the three sticky bits and the point counter, all cleared only by core reset.
+``status_drop`` is set when a point is dropped, by the decoder (a POINT beat with no valid COLUMN
+beat since a reset) or by the transform (a column whose job failed), and when the dispatcher drops
+a pair because its camera is not ready. ``status_point_drops`` counts the dropped points and
+saturates at 0xFFFF.
+
+A pair that fails the exact frustum test is counted in its band header and nowhere else. Such
+pairs are ordinary traffic, since a lidar's beams reach above and below a camera's image and some
+returns lie inside its near plane. Were they to set ``status_drop``, the bit would be set within
+the first frame and could no longer show a fault. The band headers give the rate of these misses
+for each camera.
 
 Resets
 ------
@@ -469,3 +484,23 @@ The CI floorplan check holds the placed design to this outline. The testbench's 
 99.6% of the RTL's lines and 98.9% of its branches (sign-off's coverage check, first sign-off
 run), with no exclusion. A later RTL change needs a reason from a report, a review finding or a
 failing test, and its commit names that reason.
+
+Change record
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.2
+     - ``status_drop`` is no longer set by a pair that fails the exact frustum test. Dropped points
+       and pairs of a camera that is not ready still set it. Ports, ``status_point_drops``, the
+       band headers and every other status bit are unchanged (see Status).
+     - The ``status_drop`` run of the testbench, on release 1.1's RTL, saw the bit set 1,032 core
+       cycles into ordinary traffic with no fault, before the first depth update was written (run
+       record "status_drop set by ordinary traffic"). The RTL is frozen, so the change is made as
+       an ECO on the signed-off layout. The RTL and test patches are applied to a copy of the
+       frozen sources, and the gate change to release 1.1's routed database.

@@ -134,6 +134,9 @@ Run                  What it does                                               
                      ``close_pending``, ``unit_cells``, ``bank_fill`` and
                      ``reset_geometry``, each after a core reset, with random
                      backpressure and source pauses
+``status_drop``      ``full_fov`` with ``status_drop`` watched, then ``not_ready``, then    F1
+                     dropped points of the decoder and of the transform, each after a
+                     core reset (release 1.2 only, see below)
 ===================  =====================================================================  ============
 
 The throughput window
@@ -301,6 +304,58 @@ in the pose history                                but takes the bracket-end val
                                                    differs, and the interpolator latches
                                                    ``same`` only from the sample search.
 =================================================  ============================================
+
+Release 1.2 and the status_drop run
+-----------------------------------
+
+Release 1.2 changes the rule of ``status_drop`` under the RTL freeze (see the specification,
+sections Status and Change record). The frozen RTL, bench, model and cases stay as release 1.1
+signed them off, and the change is carried by the patches in ``eco/status_drop/``. The test patch
+changes the model so that a frustum miss no longer sets ``status_drop``, adds the cases
+``full_fov`` and ``not_ready`` to the generator, and adds the ``status_drop`` run (seed 11) to the
+bench and to the copy's ``design.json``. Of the existing cases only ``exact_drop`` changes, and
+only in its ``status_drop`` entry, which is now 0.
+
+The ECO's bench runs on a patched copy of the frozen sources. ``make eco-source`` copies them to
+``build/eco/status_drop/src``, applies every patch there, regenerates the cases from the patched
+model, and writes ``build/eco/status_drop/design.json``, whose paths point into the copy and whose
+runs read the copy's cases through ``+cases``. The ECO's sign-off configuration
+``signoff/themisto_ldp_status_drop.toml`` reads that file, so you check the ECO's bench with:
+
+.. code-block:: text
+
+   make eco-source
+   signoff run signoff/themisto_ldp_status_drop.toml --only lock,design,bench,coverage,mutants -j 4 --out DIR
+
+The ``status_drop`` run has four parts, each after a core reset:
+
+#. ``full_fov`` with random backpressure. It is the workload with the beams spread over the
+   lidar's whole field (-25 to +15 degrees) and returns from 0.3 m, so 458 of its 1,152 pairs
+   fail the exact test, with no fault of any kind. The bench fails at the first core edge at
+   which ``status_drop`` is high, and the drop fields of the band headers must add up to the
+   model's dropped pairs, which must not be zero.
+#. ``not_ready`` up to its second COLUMN beat, with the bit watched in the same way until the
+   block is idle. This part writes three cells of camera 0 and sends three misses (above and
+   below the image, and inside the near plane). The rest of the case sends four points to
+   camera 1, which has a CALIB packet but no FRAME beat. Its pairs must set ``status_drop`` with
+   ``status_point_drops`` at 0, and the headers must count 7 dropped pairs.
+#. Three POINT beats before any COLUMN beat, which the decoder drops. ``status_drop`` must be set
+   and ``status_point_drops`` must be 3.
+#. One IMU sample, a COLUMN beat and four POINT beats, which the transform drops because the
+   column's job fails, then a FLUSH beat with eight empty bands and no dropped pair.
+   ``status_drop`` must be set and ``status_point_drops`` must be 4.
+
+On the ECO copy the run passes in 32,514 core cycles and 0.30 s, and the other ten runs take the
+same core cycles as in the results above. Coverage over the eleven runs is 99.55% of lines (1,338
+of 1,344) and 98.85% of branches (602 of 609), with no exclusion. The mutant check catches 26 of
+30 mutants and 19 of 20 in control logic, and its five survivors are the five listed above. These
+figures come from the sign-off run of the run record "status_drop set by ordinary traffic".
+
+On release 1.1's RTL, with the same bench and cases, the run fails at core cycle 1,186, 1,032
+cycles into ``full_fov`` and before its first depth update. The ``not_ready`` part fails after
+the three cells of camera 0, and the ``directed`` runs fail on ``exact_drop``. The workload run
+passes there, because every workload pair passes the exact test. The header count check was seen
+to fail on a copy of the cases whose ``full_fov`` meta file gave 457 dropped pairs in place of 458.
 
 Own scripts
 -----------

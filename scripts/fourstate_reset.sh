@@ -8,12 +8,15 @@ lib=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 mkdir -p "$build"
 cd "$root"
 
+# Sources from the repository, or from an ECO's patched copy
+src=${SOURCE_DIR:-.}
+
 # Put the packages ahead of the units that import them
-sources=(rtl/ldp_pkg.sv)
-for file in rtl/*_pkg.sv; do
-  [ "$file" = rtl/ldp_pkg.sv ] || sources+=("$file")
+sources=("$src/rtl/ldp_pkg.sv")
+for file in "$src"/rtl/*_pkg.sv; do
+  [ "$file" = "$src/rtl/ldp_pkg.sv" ] || sources+=("$file")
 done
-for file in rtl/*.sv; do
+for file in "$src"/rtl/*.sv; do
   case "$file" in
     *_pkg.sv) ;;
     *) sources+=("$file") ;;
@@ -42,8 +45,8 @@ yosys -q -l "$build/elaborate.log" -p "
 # Compile with the cell and macro models
 echo "fourstate_reset: compiling"
 iverilog -g2012 -s fourstate_tb -o "$build/fourstate.vvp" \
-  tb/ldp_bench_pkg.sv rtl/ldp_pkg.sv tb/cells/*.sv tests/fourstate/fakeram7_128x64.sv \
-  tb/models/fakeram7_64x256.sv tb/models/fakeregfile_64x64.sv \
+  "$src/tb/ldp_bench_pkg.sv" "$src/rtl/ldp_pkg.sv" "$src"/tb/cells/*.sv tests/fourstate/fakeram7_128x64.sv \
+  "$src/tb/models/fakeram7_64x256.sv" "$src/tb/models/fakeregfile_64x64.sv" \
   "$build/themisto_ldp_elaborated.v" tests/fourstate/fourstate_tb.sv \
   > "$build/compile.log" 2>&1 || { cat "$build/compile.log"; echo "FOURSTATE FAIL: compile"; exit 1; }
 

@@ -1,0 +1,341 @@
+# Gate-level ECO on the routed database
+
+source flow/scripts/setup.tcl
+set base $::env(ECO_BASE)
+set patch_file $::env(ECO_PATCH)
+file mkdir $flow_dir/reports
+
+read_db $base
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "eco_patch: base $base, patch $patch_file"
+
+# Read the patch. Any name that matches nothing stops the stage before the database changes.
+proc patch_error {line_number text message} {
+    error "eco_patch: line $line_number: $message ($text)"
+}
+
+proc find_pin {line_number text spec} {
+    set slash [string last / $spec]
+    if {$slash < 1} {
+        patch_error $line_number $text "$spec is not INSTANCE/PIN"
+    }
+    set inst [$::block findInst [string range $spec 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        patch_error $line_number $text "no instance [string range $spec 0 [expr {$slash - 1}]]"
+    }
+    set iterm [$inst findITerm [string range $spec [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        patch_error $line_number $text "no pin $spec"
+    }
+    return $iterm
+}
+
+proc net_name {net} {
+    return [expr {$net eq "NULL" ? "-" : [$net getName]}]
+}
+
+set commands {}
+set new_nets {}
+set new_insts {}
+set line_number 0
+set channel [open $patch_file]
+while {[gets $channel text] >= 0} {
+    incr line_number
+    set words [regexp -inline -all {\S+} [regsub {#.*} $text {}]]
+    if {![llength $words]} continue
+    set verb [lindex $words 0]
+    switch -- $verb {
+        net {
+            if {[llength $words] != 2} { patch_error $line_number $text "net takes one name" }
+            if {[$block findNet [lindex $words 1]] ne "NULL"} { patch_error $line_number $text "net exists" }
+            dict set new_nets [lindex $words 1] 1
+        }
+        add {
+            if {[llength $words] != 3} { patch_error $line_number $text "add takes an instance and a master" }
+            if {[$block findInst [lindex $words 1]] ne "NULL"} { patch_error $line_number $text "instance exists" }
+            if {[[ord::get_db] findMaster [lindex $words 2]] eq "NULL"} { patch_error $line_number $text "no master" }
+            dict set new_insts [lindex $words 1] [lindex $words 2]
+        }
+        remove {
+            if {[llength $words] != 2} { patch_error $line_number $text "remove takes one instance" }
+            if {[$block findInst [lindex $words 1]] eq "NULL"} { patch_error $line_number $text "no instance" }
+        }
+        resize {
+            if {[llength $words] != 3} { patch_error $line_number $text "resize takes an instance and a master" }
+            if {[$block findInst [lindex $words 1]] eq "NULL"} { patch_error $line_number $text "no instance" }
+            if {[[ord::get_db] findMaster [lindex $words 2]] eq "NULL"} { patch_error $line_number $text "no master" }
+        }
+        connect - disconnect {
+            set spec [lindex $words 1]
+            set instance [string range $spec 0 [expr {[string last / $spec] - 1}]]
+            if {![dict exists $new_insts $instance]} {
+                set iterm [find_pin $line_number $text $spec]
+                # Check the pin's present net where the patch states it
+                set was [lsearch -exact $words was]
+                if {$was >= 0 && [net_name [$iterm getNet]] ne [lindex $words [expr {$was + 1}]]} {
+                    patch_error $line_number $text "$spec is on [net_name [$iterm getNet]]"
+                }
+            }
+            if {$verb eq "connect"} {
+                set net [lindex $words 2]
+                if {$net eq "" || $net eq "was"} { patch_error $line_number $text "connect takes a net" }
+                if {![dict exists $new_nets $net] && [$block findNet $net] eq "NULL"} {
+                    patch_error $line_number $text "no net $net"
+                }
+            }
+        }
+        default {
+            patch_error $line_number $text "unknown command $verb"
+        }
+    }
+    lappend commands [list $line_number $text $words]
+}
+close $channel
+puts "eco_patch: [llength $commands] commands read"
+
+# Keep the fill aside, so that the router sees the rows as it saw them when the block was routed
+set fill {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        odb::dbInst_destroy $inst
+    }
+}
+puts "eco_patch: [llength $fill] fill cells set aside"
+
+# Record the base, for the figures at the end
+set base_cells {}
+foreach inst [$block getInsts] {
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# Apply the patch
+set touched {}
+proc touch {net} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set ::touched [$net getName] 1
+    }
+}
+foreach command $commands {
+    lassign $command line_number text words
+    set verb [lindex $words 0]
+    switch -- $verb {
+        net {
+            odb::dbNet_create $block [lindex $words 1]
+        }
+        add {
+            odb::dbInst_create $block [[ord::get_db] findMaster [lindex $words 2]] [lindex $words 1]
+        }
+        remove {
+            set inst [$block findInst [lindex $words 1]]
+            foreach iterm [$inst getITerms] {
+                touch [$iterm getNet]
+            }
+            odb::dbInst_destroy $inst
+        }
+        resize {
+            set inst [$block findInst [lindex $words 1]]
+            if {![$inst swapMaster [[ord::get_db] findMaster [lindex $words 2]]]} {
+                patch_error $line_number $text "masters differ in their pins"
+            }
+            # Stop where the larger cell runs into a neighbour, since no base cell may move
+            set box [$inst getBBox]
+            foreach other [$block getInsts] {
+                if {$other eq $inst} continue
+                set other_box [$other getBBox]
+                if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin] &&
+                    [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+                    patch_error $line_number $text "the new master overlaps [$other getName]"
+                }
+            }
+            foreach iterm [$inst getITerms] {
+                touch [$iterm getNet]
+            }
+        }
+        connect - disconnect {
+            set iterm [find_pin $line_number $text [lindex $words 1]]
+            touch [$iterm getNet]
+            $iterm disconnect
+            if {$verb eq "connect"} {
+                set net [$block findNet [lindex $words 2]]
+                $iterm connect $net
+                touch $net
+            }
+        }
+    }
+    puts "eco_patch: $text"
+}
+
+# Delete nets that the patch left with no pin
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        puts "eco_patch: net $name has no pin left, deleted"
+        dict unset touched $name
+        odb::dbNet_destroy $net
+    }
+}
+
+# Place new cells at the middle of the pins they join, and legalize only them
+set moving {}
+dict for {name master} $new_insts {
+    set inst [$block findInst $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set owner [$other getInst]
+            if {$owner ne $inst && [$owner isPlaced]} {
+                lappend xs [lindex [$owner getLocation] 0]
+                lappend ys [lindex [$owner getLocation] 1]
+            }
+        }
+    }
+    if {![llength $xs]} {
+        error "eco_patch: $name joins no placed cell"
+    }
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+    lappend moving $inst
+}
+if {[llength $moving]} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moving} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $moving {
+        puts "eco_patch: placed [$inst getName] at [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]"
+    }
+}
+global_connect
+
+# With ECO_ROUTE=0, save the patched and placed database unrouted, to check a patch's logic first
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 0} {
+    write_db $flow_dir/8_eco.odb
+    puts "saved $flow_dir/8_eco.odb unrouted"
+    exit
+}
+
+# Route again only the nets that the patch touched
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco_patch: [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco_patch.rpt
+
+detailed_route -output_drc $flow_dir/reports/eco_patch_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Put the fill back where it stood, except where a new or resized cell now stands, then fill what
+# the patch left free
+set claimed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name] || [lindex [dict get $base_cells $name] 0] ne [[$inst getMaster] getName]} {
+        set box [$inst getBBox]
+        lappend claimed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+    }
+}
+set restored 0
+set displaced {}
+foreach cell $fill {
+    lassign $cell name master x y orient
+    set master_cell [[ord::get_db] findMaster $master]
+    set x_max [expr {$x + [$master_cell getWidth]}]
+    set y_max [expr {$y + [$master_cell getHeight]}]
+    set taken ""
+    foreach box $claimed {
+        lassign $box left bottom right top owner
+        if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
+            set taken $owner
+            break
+        }
+    }
+    if {$taken ne ""} {
+        puts "eco_patch: fill $name ($master) displaced by $taken"
+        lappend displaced $name
+        continue
+    }
+    set inst [odb::dbInst_create $block $master_cell $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+
+# Legalize with every cell locked, so that the filler placement sees the restored fill
+foreach inst [$block getInsts] {
+    set status([$inst getName]) [$inst getPlacementStatus]
+    if {$status([$inst getName]) eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    $inst setPlacementStatus $status([$inst getName])
+}
+set fill_masters {}
+foreach vt $vt_list {
+    set tag [string range $vt 0 end-2]
+    lappend fill_masters FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag \
+        DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
+}
+filler_placement -prefix ECO_FILL_ $fill_masters
+global_connect
+check_placement -verbose
+puts "eco_patch: $restored fill cells restored, [llength $displaced] displaced: $displaced"
+
+# Figures against the base
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER" || [string match ECO_FILL_* $name]} {
+            incr added
+        }
+        continue
+    }
+    lassign [dict get $base_cells $name] master x y orient
+    if {$master ne [[$inst getMaster] getName]} { incr resized }
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} { incr moved }
+}
+set removed [llength [lmap name [dict keys $base_cells] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]]
+puts "eco_patch: cells added $added, removed $removed, resized $resized, moved $moved"
+
+# Save before extraction, which drops the router's patches
+write_db $flow_dir/8_eco.odb
+write_def $flow_dir/8_eco.def
+write_verilog $flow_dir/8_eco.v
+puts "saved $flow_dir/8_eco.odb"
+
+# List every net whose wiring differs from the base, the patch's own and any other
+set channel [open $flow_dir/reports/eco_patch_nets.txt w]
+puts $channel [join [lsort [dict keys $touched]] \n]
+close $channel
+exec python3 flow/scripts/def_net_changes.py [file rootname $base].def $flow_dir/8_eco.def \
+    $flow_dir/reports/eco_patch_nets.txt >@ stdout
+stream_gds 8_eco
+
+# Extract as sign-off does and keep the parasitics for the timing reports and views
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/8_eco.spef
