@@ -13,7 +13,7 @@
 #   D = NOR2(reset, AND4(transform point drop_n, transform pair drop_n, flag_n, decoder point drop_n))
 
 # Take the flag into the inner AND4 in place of lane 2's drop
-connect _172633_/C _001160_ was _001302_
+connect _172633_/C _001160_ was net9044
 
 # Feed the NOR2 from the inner AND4, and remove the outer AND4 with lanes 0 and 1
 connect _172635_/B _034146_ was _034147_

@@ -241,7 +241,31 @@ foreach name [dict keys $touched] {
 puts "eco_patch: [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco_patch.rpt
 
-detailed_route -output_drc $flow_dir/reports/eco_patch_drc.rpt -droute_end_iter 64 -verbose 1
+# Route. Should the router stop on a pin of an untouched net that lost its access point (DRT-1231),
+# that net's wires are dropped and routed too, and the net is listed as rerouted beyond the patch.
+set dropped {}
+foreach attempt {1 2 3} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $flow_dir/reports/eco_patch_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    set count 0
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set pin [string map {\\ {}} $pin]
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        lappend dropped [[$iterm getNet] getName]
+        incr count
+    }
+    puts "eco_patch: detailed route attempt $attempt stopped ($message), $count more nets dropped: $dropped"
+    if {$count == 0 || $attempt == 3} {
+        error "eco_patch: detailed route failed: $message"
+    }
+}
 
 # Put the fill back where it stood, except where a new or resized cell now stands, then fill what
 # the patch left free
@@ -318,7 +342,7 @@ foreach inst [$block getInsts] {
     if {$master ne [[$inst getMaster] getName]} { incr resized }
     if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} { incr moved }
 }
-set removed [llength [lmap name [dict keys $base_cells] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]]
+set removed [expr {[llength [lmap name [dict keys $base_cells] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]] + [llength $displaced]}]
 puts "eco_patch: cells added $added, removed $removed, resized $resized, moved $moved"
 
 # Save before extraction, which drops the router's patches
