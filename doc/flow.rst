@@ -23,8 +23,11 @@ Command             What it builds
 ``make eco``        timing ECO on the routed database, ``7_eco.odb`` (see below)
 ``make views``      from ``7_eco.odb``: GDS, LEF, Liberty and SPEF at each corner, netlist, SDC
 ``make ci-flow``    ``make place`` and the CI gate on the placed database
-``make signoff``    a clean rebuild through the ECO and views, ``signoff run --record``, and
-                    the scan shift, four-state reset and layout target scripts
+``make signoff``    a clean rebuild through the functional ECO and its views, ``signoff run
+                    --record`` on the ECO's configuration, the model comparison and the scan
+                    shift, four-state reset and layout target scripts
+``make eco-patch``  the functional ECO ``eco/$(ECO)`` on ``7_eco.odb``, ``8_eco.odb`` (see below)
+``make eco-views``  views and boundary models of ``8_eco.odb``
 ``make model``      the Murphi models in ``formal/``
 ``make test``       what CI runs (``.ci/run``)
 ==================  ===================================================================
@@ -170,6 +173,62 @@ The GDS is streamed by KLayout from a copy of the DEF without the router's zero-
 points of 9 nm or less (``flow/scripts/trim_def_ends.py``). KLayout applies such a point's
 extension of 0 to the whole path's end, so the GDS would lose the 9 nm that the database gives
 the segment before it.
+
+Functional ECO
+--------------
+
+A late functional change is made on the signed-off layout, without a new synthesis or placement.
+The frozen RTL, bench, model and cases, the flow scripts and ``make eco`` stay as they are, so
+make rebuilds release 1.1's routed database ``build/flow/7_eco.odb`` from the committed files,
+offline, in a fresh clone. Each change is a folder under ``eco/`` (make's ``ECO``, by default
+``status_drop``) with its own sign-off configuration ``signoff/themisto_ldp_<ECO>.toml``.
+
+=================  ===================================================================
+File               Contents
+=================  ===================================================================
+``rtl.patch``      the RTL change, for ``patch -p1`` from the repository's root
+``test.patch``     the model, case generator, bench and ``design.json`` changes
+``netlist.eco``    the gate-level change on the base's routed netlist
+=================  ===================================================================
+
+``make eco-source`` copies ``rtl``, ``tb``, ``model``, ``tests`` and ``design.json`` to
+``build/eco/<ECO>/src``, applies the patches there with no fuzz, regenerates the cases from the
+patched model, and writes ``build/eco/<ECO>/design.json`` with its paths in the copy.
+``make eco-synth`` synthesizes the copy with the base's settings, and sign-off's ``equiv`` check
+compares the patched layout with that netlist. ``make eco-patch`` applies ``netlist.eco`` to
+``7_eco.odb`` with ``flow/scripts/eco_patch.tcl`` and writes ``8_eco.odb``, its DEF, netlist, GDS
+and SPEF under ``build/eco/<ECO>/flow``. ``make eco-views`` writes the views and boundary models of
+that database as ``make views`` does for the base.
+
+A patch holds one command a line, and ``#`` starts a comment:
+
+======================================  ===========================================================
+Command                                 Action
+======================================  ===========================================================
+``net NAME``                            create a net
+``add INSTANCE MASTER``                 create a cell, placed by the stage
+``remove INSTANCE``                     delete a cell, and any net left with no pin
+``resize INSTANCE MASTER``              swap a cell's master in place
+``connect INSTANCE/PIN NET [was NET]``  move a pin to a net, checking its present net
+``disconnect INSTANCE/PIN [was NET]``   take a pin off its net
+======================================  ===========================================================
+
+The stage reads every command and checks every name before it changes the database, and stops
+on a name that matches nothing or a pin that is not on the net after ``was``. A resize that would
+overlap a neighbour stops it too, since no base cell may move. The stage then works as follows:
+
+#. It takes out the fill and keeps each cell's name, master, place and orientation. The block is
+   routed before it is filled, so the router then sees the rows as it saw them on the first route.
+#. It starts incremental global routing, applies the commands, and places each new cell at the
+   mean of the cells it joins. Only new cells are legalized; every other cell is locked.
+#. It drops the wires of every net that the patch touched, routes those nets globally, and runs
+   the detailed router on the database.
+#. It puts each fill cell back under its own name, except where a new cell now stands, and fills
+   the sites that the patch left free with ``ECO_FILL_`` cells.
+#. It writes the database, DEF, netlist and GDS before extraction, then the SPEF, and
+   ``flow/scripts/def_net_changes.py`` lists every net whose wiring differs from the base's DEF.
+
+The timing of ``8_eco.odb`` is read in sign-off's form by ``signoff_form.sh``, as after ``eco.tcl``.
 
 Hand-off views and boundary models
 ----------------------------------
