@@ -241,12 +241,17 @@ foreach name [dict keys $touched] {
 puts "eco_patch: [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco_patch.rpt
 
-# Route. Should the router stop on a pin of an untouched net that lost its access point (DRT-1231),
-# that net's wires are dropped and routed too, and the net is listed as rerouted beyond the patch.
+# Route in the router's first pass only. The router's wires do not come back from the database
+# exactly as it left them: read again, a clean route shows a few hundred same-net notches and
+# end-of-line markers all over the die (447 on the base), which the later passes try to repair by
+# ripping up untouched nets, until a pin of one of them is left with no access point (DRT-1231).
+# The first pass routes the dropped nets and leaves the rest as it is. Should the router still stop
+# on a pin of an untouched net (DRT-1231), that net's wires are dropped and routed too, and the net
+# is listed as rerouted beyond the patch.
 set dropped {}
 foreach attempt {1 2 3} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $flow_dir/reports/eco_patch_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $flow_dir/reports/eco_patch_drc.rpt -droute_end_iter 1 -verbose 1} message]
     set text [utl::teeStringEnd]
     if {!$failed} break
     set count 0
