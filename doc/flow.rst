@@ -222,13 +222,24 @@ overlap a neighbour stops it too, since no base cell may move. The stage then wo
 #. It starts incremental global routing, applies the commands, and places each new cell at the
    mean of the cells it joins. Only new cells are legalized; every other cell is locked.
 #. It drops the wires of every net that the patch touched, routes those nets globally, and runs
-   the detailed router on the database.
+   the detailed router's first two passes on the database.
 #. It puts each fill cell back under its own name, except where a new cell now stands, and fills
    the sites that the patch left free with ``ECO_FILL_`` cells.
 #. It writes the database, DEF, netlist and GDS before extraction, then the SPEF, and
    ``flow/scripts/def_net_changes.py`` lists every net whose wiring differs from the base's DEF.
 
 The timing of ``8_eco.odb`` is read in sign-off's form by ``signoff_form.sh``, as after ``eco.tcl``.
+
+The router runs two passes only (``-droute_end_iter 1``). Read back from the database, release
+1.1's clean route shows 447 markers over the whole die, most of them spacing between the clock
+tree's nets, which carry a non-default rule, and the M1 and M2 supply rails. With up to 64
+passes, the third pass rips up untouched nets around these markers until a pin of one of them has
+no access point left, and the route stops with DRT-1231. The first pass routes the dropped nets,
+and the second leaves the markers as they are. Sign-off's KLayout deck reads the GDS and finds no
+such error. The price is that a marker that the patch's own nets make is not mended either: the
+``status_drop`` route kept one M3 short. Should the router still stop with DRT-1231, the stage
+drops the stopped net's wires, routes again (three attempts at most) and names the net. The run
+record ``2026-12-24-status-drop-eco.rst`` gives the evidence and the next step.
 
 Hand-off views and boundary models
 ----------------------------------

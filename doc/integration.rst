@@ -6,10 +6,23 @@ what the chip integration needs beyond the ports and packets of the interface do
 views, the memory release that shaped the block, its clocks, resets, scan, power and the figures
 measured on it. Figures name the run that made them, and the run records hold the details.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes one status rule under the RTL freeze. ``status_drop`` is set when a point is
+dropped, for any reason, or when a pair is dropped because its camera is not ready. A pair that
+fails the exact frustum test no longer sets it and is counted in its band header alone, so in
+ordinary traffic the bit stays low and a set bit now points to a fault or a configuration error.
+Ports, pins, outline, ``status_point_drops``, the band headers and the other status bits are
+unchanged. The change is a gate-level patch on release 1.1's routed database, which removes one
+AND4 and moves two pins in the flag's next-state logic (see the flow guide, section Functional
+ECO). Its database is ``build/eco/status_drop/flow/8_eco.odb``, and ``make eco-views`` writes its
+views under ``build/eco/status_drop/flow/views`` with the same files as below.
+
 Views
 -----
 
-``make views`` writes the hand-off views of the signed-off database ``7_eco.odb`` under
+``make views`` writes the hand-off views of release 1.1's signed-off database ``7_eco.odb`` under
 ``build/flow/views``. Each timing view is written in a session that loads one corner and reads
 the parasitics extracted by the ECO stage (``7_eco.spef``) before the constraints, as sign-off
 does. The first lines of each text view name its corner and its source database. In the Liberty

@@ -124,3 +124,35 @@ are compared with.
      - none beyond stock in 94 of 468 windows; LVS clean; SIGNOFF PASS
      - 16,001 (115,100 cells)
      - ``2026-12-23-fourth-signoff.rst``
+   * - release 1.2, first build
+     - 04379f9
+     - ``make signoff`` on a fresh clone: base rebuilt to ``7_eco.odb``; ECO stage stopped by hand
+       after DRT-1231 in the router's third pass
+     - +6.5 (flow, sign-off form)
+     - 
+     - +21.1 (SS), +7.0 (FF)
+     - 0
+     - 447 markers in the ECO route's first pass
+     - 
+     - ``2026-12-24-status-drop-eco.rst``
+   * - release 1.2, ECO
+     - f17f191
+     - ``make signoff-checks`` on the same build: ECO stage with two router passes, views,
+       ``signoff run --record``
+     - +6.4 (flow, sign-off form)
+     - 
+     - +21.1 (SS), +7.0 (FF)
+     - 0
+     - one M3 short on ``net9263``, 414 spacing markers on clock nets in the router's view
+     - 
+     - ``2026-12-24-status-drop-eco.rst``
+   * - status_drop bench
+     - 5912515 with the ECO's patches
+     - bench, coverage and mutants of the ECO copy; new run on release 1.1's RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-24-status-drop-bench.rst``

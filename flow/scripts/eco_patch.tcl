@@ -241,11 +241,11 @@ foreach name [dict keys $touched] {
 puts "eco_patch: [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco_patch.rpt
 
-# Route in the router's first pass only. The router's wires do not come back from the database
-# exactly as it left them: read again, a clean route shows a few hundred same-net notches and
-# end-of-line markers all over the die (447 on the base), which the later passes try to repair by
-# ripping up untouched nets, until a pin of one of them is left with no access point (DRT-1231).
-# The first pass routes the dropped nets and leaves the rest as it is. Should the router still stop
+# Route in the router's first two passes only (-droute_end_iter 1 ends after the pass numbered 1).
+# Read back from the database, a clean route shows a few hundred markers all over the die (447
+# on release 1.1, mostly clock nets against the supply rails), which the third and later passes
+# try to repair by ripping up untouched nets, until a pin of one of them is left with no access
+# point (DRT-1231). Should the router still stop
 # on a pin of an untouched net (DRT-1231), that net's wires are dropped and routed too, and the net
 # is listed as rerouted beyond the patch.
 set dropped {}

@@ -21,20 +21,42 @@ edge. No lane's logic lies next to its own calibration RAM, and lane 0's lies am
 banks. `openroad -python -exit scripts/layout_picture.py DATABASE PNG` draws the picture from any
 placed or routed database and prints each unit's centroid.
 
-**Status: signed off (SIGNOFF PASS), release 1.1.** RTL is frozen with its outline (see the
-specification). One `make signoff NUM_CORES=8` on a fresh clone of commit 46867ad rebuilt the
-block from synthesis through the ECO stage, the views and the boundary timing models, and ended
-with status 0 after 3 h 19 min: `signoff run --record` gave SIGNOFF PASS (28 checks),
+**Status: release 1.1 is signed off (SIGNOFF PASS). Release 1.2, the `status_drop` ECO, is in
+progress and not signed off.** RTL is frozen with its outline (see the specification).
+
+Release 1.1: one `make signoff NUM_CORES=8` on a fresh clone of commit 46867ad rebuilt the block
+from synthesis through the ECO stage, the views and the boundary timing models, and ended with
+status 0 after 3 h 19 min: `signoff run --record` gave SIGNOFF PASS (28 checks),
 `make model-compare` passed on every signal port at both corners (4 x 4,368 arcs within 2.0 ps),
 and the scan shift, four-state reset and layout target scripts passed
-(`runs/2026-12-23-fourth-signoff.rst`, figures in `runs/signoff.csv`). `signoff run --release` on
-the same build gave SIGNOFF PASS (29 checks passed, its figures equal to the record in 20 of 20 items). `signoff/pending` is empty. Release 1.1 is described in
-`doc/release_notes.rst`.
+(`runs/2026-12-23-fourth-signoff.rst`). `signoff run --release` on the same build gave SIGNOFF
+PASS (29 checks passed, its figures equal to the record in 20 of 20 items). Release 1.1 stays
+buildable: `make eco` rebuilds its database and `make signoff-base` signs it off. The table below
+gives its figures.
 
-Open: detailed routing does not repeat from run to run (setup +5.6 ps in this run, +4.3 ps in
-release 1.0's, on the same placement). The ECO stage had nothing to repair, and an ECO that must
-route again stopped with DRT-1231 on an earlier run's database (cause not found). CI takes about
-31 minutes against its 20-minute aim.
+Release 1.2 changes one rule: a pair that fails the exact frustum test no longer sets
+`status_drop`, because on release 1.1's RTL ordinary traffic set the bit with no fault
+(`runs/2026-12-24-status-drop-bench.rst`). The RTL and test changes are patches in
+`eco/status_drop`, applied to a copy of the frozen sources, and the layout change is a gate-level
+patch on release 1.1's routed database (`make eco-patch`, `doc/flow.rst`). Closed so far, at
+commit f17f191 on a build of the base from a fresh clone:
+
+- the new bench run fails on release 1.1's RTL and passes on the ECO copy, with coverage 99.55% /
+  98.85% and mutants 26 of 30 / 19 of 20;
+- sign-off's `structure`, `frozen`, `equiv` and `rtl` checks pass on the patched global-route
+  database, with no cell moved and one removed;
+- the ECO stage routed in 45 min at 41.5 GB without DRT-1231, by ending the router after two
+  passes; the markers that set DRT-1231 off are in release 1.1's route as the router reads it
+  back from the database, not in the patch, and are only partly explained
+  (`runs/2026-12-24-status-drop-eco.rst`); the stage changed the geometry of the five patch nets
+  only;
+- the two builds' global-route databases are equal, so route differences between releases come
+  from the detailed router.
+
+Open: the ECO's route keeps one M3 short on a patch net, because the router is ended after two
+passes; the ECO stage has not been run twice; no single `make signoff` from a fresh clone has
+reached sign-off for release 1.2, so its time is not measured; CI takes about 31 minutes against
+its 20-minute aim.
 
 ## Targets and results
 
@@ -78,8 +100,12 @@ Python 3 and, for `make model` only, the Debian package `rumur`.
 | `make eco` | the timing ECO on the routed database, `build/flow/7_eco.odb` and `.gds`, the database that sign-off judges; it repairs only true violations and leaves a clean database unrouted |
 | `make views` | the hand-off views under `build/flow/views`, written from `7_eco.odb`, with the late and early boundary models of each corner |
 | `make model-compare` | the boundary timing models against flat timing at every signal port, both corners, two slews and three loads (`scripts/model_compare.sh`) |
-| `make signoff` | a clean rebuild through the ECO, views and models, `signoff run --record`, the model comparison and the own scripts below; 3 h 19 min on 8 threads in the fourth run |
+| `make eco-source`, `make eco-synth` | the frozen sources copied to `build/eco/status_drop/src` with the patches of `eco/status_drop` applied, and that copy synthesized |
+| `make eco-patch` | the gate-level patch `eco/status_drop/netlist.eco` applied to `7_eco.odb`, giving `build/eco/status_drop/flow/8_eco.odb` and `.gds` |
+| `make eco-views` | the hand-off views and boundary models of `8_eco.odb` |
+| `make signoff` | a clean rebuild through the base, the functional ECO and its views, `signoff run --record` on `signoff/themisto_ldp_status_drop.toml`, the model comparison and the own scripts below |
 | `make signoff-checks` | the same on the build as it stands, after rerunning every stage whose inputs changed |
+| `make signoff-base` | `signoff run` of release 1.1's configuration on `7_eco.odb` |
 | `make scan` | the scan shift run through every chain of `7_eco.v` (`scripts/scan_shift.sh`) |
 | `make model` | the Murphi model of the depth-test loop (outside CI) |
 | `scripts/fourstate_reset.sh` | the four-state reset run in Icarus |
