@@ -156,6 +156,31 @@ Clearing the non-default rule of the untouched nets for the ECO's route, and set
 afterwards, is the next step, so that the router's later passes can mend the short without
 ripping up the tree.
 
+Sign-off of the ECO database
+----------------------------
+
+``make signoff-checks`` went on to the views and boundary models of ``8_eco.odb`` and to
+``signoff run signoff/themisto_ldp_status_drop.toml -j 7 --record``. By the time this record was
+written, 21 checks had passed and two had failed on the short; ``rtl``, ``goals`` and ``record``
+had not finished, and neither had the model comparison and own scripts that follow in the recipe:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 346 s
+   PASS  equiv        6 of 6 items passed, 206 s
+   PASS  slack        39 of 39 items passed, 480 s
+   PASS  gatesim      22 of 22 items passed, 1559 s
+   PASS  drc          3 of 3 items passed, 1832 s
+   PASS  mutants      2 of 2 items passed, 1900 s
+   FAIL  lvs          6 of 7 items passed, 531 s
+         fail shorts: 1 shorts: _002745_ to net9263
+   FAIL  routing      4 of 6 items passed, 1784 s
+         fail rules/Short/M3: 1 in build/signoff/routing/violations.txt: _002745_ and net9263 at 112.077 30.825 um
+
+The other passing checks are placement, size, structure, grid, bench, crossings, design,
+coverage, macros, parasitics, electrical, corners, exceptions, clocks, constrained, sdc, power
+and ir. The short's three items stand in ``signoff/pending``.
+
 Repeatability
 -------------
 
