@@ -160,9 +160,12 @@ Sign-off of the ECO database
 ----------------------------
 
 ``make signoff-checks`` went on to the views and boundary models of ``8_eco.odb`` and to
-``signoff run signoff/themisto_ldp_status_drop.toml -j 7 --record``. By the time this record was
-written, 21 checks had passed and two had failed on the short; ``rtl``, ``goals`` and ``record``
-had not finished, and neither had the model comparison and own scripts that follow in the recipe:
+``signoff run signoff/themisto_ldp_status_drop.toml -j 7 --record``, which ended with SIGNOFF
+FAIL: 26 checks passed, routing and lvs failed on the short, and the record was not written. The
+recipe was stopped in the model comparison that follows, so the model comparison and the own
+scripts did not run. Sign-off's figures were ``cells_added`` 0, ``cells_removed`` 1,
+``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 101 (against the five nets whose
+geometry changed and the 132 whose ``TAPER`` flags did), setup +6.4 ps and hold +7.0 ps:
 
 .. code-block:: text
 
@@ -172,6 +175,8 @@ had not finished, and neither had the model comparison and own scripts that foll
    PASS  gatesim      22 of 22 items passed, 1559 s
    PASS  drc          3 of 3 items passed, 1832 s
    PASS  mutants      2 of 2 items passed, 1900 s
+   PASS  rtl          6 of 6 items passed, 2029 s
+   PASS  goals        6 of 6 items passed, 0 s
    FAIL  lvs          6 of 7 items passed, 531 s
          fail shorts: 1 shorts: _002745_ to net9263
    FAIL  routing      4 of 6 items passed, 1784 s

@@ -53,9 +53,10 @@ commit f17f191 on a build of the base from a fresh clone:
 - the two builds' global-route databases are equal, so route differences between releases come
   from the detailed router.
 
-Sign-off of the ECO database (`make signoff-checks` on that build) passed frozen, equiv, slack,
-gatesim, drc, mutants and 15 more checks, and failed routing and lvs on the short below, which
-stands in `signoff/pending`; rtl had not finished when this was written.
+Sign-off of the ECO database (`make signoff-checks` on that build) gave SIGNOFF FAIL: 26 checks
+passed, frozen, equiv, rtl, slack, gatesim, drc and mutants among them, and routing and lvs failed
+on the short below, which stands in `signoff/pending` (cells moved 0, removed 1, nets rerouted
+101 by sign-off's count).
 
 Open: the ECO's route keeps one M3 short on a patch net, because the router is ended after two
 passes; the ECO stage has not been run twice; no single `make signoff` from a fresh clone has
