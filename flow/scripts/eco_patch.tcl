@@ -1,6 +1,7 @@
 # Gate-level ECO on the routed database
 
 source flow/scripts/setup.tcl
+source flow/scripts/wire_codec.tcl
 set base $::env(ECO_BASE)
 set patch_file $::env(ECO_PATCH)
 file mkdir $flow_dir/reports
@@ -109,10 +110,6 @@ set base_cells {}
 foreach inst [$block getInsts] {
     dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
 
 # Apply the patch
 set touched {}
@@ -231,7 +228,12 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 0} {
     exit
 }
 
-# Route again only the nets that the patch touched
+# Route again only the nets that the patch touched. A detailed route of the whole database, even
+# with only these nets' wires taken away, repairs markers all over the die: read back from the
+# database, release 1.1's clean route showed 447 of them (mostly clock nets against the supply
+# rails), and the router ripped up untouched nets to mend them until a pin was left with no
+# access point (DRT-1231). So the nets are routed in a session of their own (eco_route.tcl), from
+# DEF, with every other net held as special wires, and only their new wires come back here.
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -239,38 +241,25 @@ foreach name [dict keys $touched] {
     }
 }
 puts "eco_patch: [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco_patch.rpt
-
-# Route in the router's first two passes only (-droute_end_iter 1 ends after the pass numbered 1).
-# Read back from the database, a clean route shows a few hundred markers all over the die (447
-# on release 1.1, mostly clock nets against the supply rails), which the third and later passes
-# try to repair by ripping up untouched nets, until a pin of one of them is left with no access
-# point (DRT-1231). Should the router still stop
-# on a pin of an untouched net (DRT-1231), that net's wires are dropped and routed too, and the net
-# is listed as rerouted beyond the patch.
-set dropped {}
-foreach attempt {1 2 3} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $flow_dir/reports/eco_patch_drc.rpt -droute_end_iter 1 -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    set count 0
-    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        set pin [string map {\\ {}} $pin]
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-        lappend dropped [[$iterm getNet] getName]
-        incr count
-    }
-    puts "eco_patch: detailed route attempt $attempt stopped ($message), $count more nets dropped: $dropped"
-    if {$count == 0 || $attempt == 3} {
-        error "eco_patch: detailed route failed: $message"
-    }
+set channel [open $flow_dir/eco_route_nets.txt w]
+puts $channel [join [lsort [dict keys $touched]] \n]
+close $channel
+write_def $flow_dir/eco_route_in.def
+exec env ECO_DEF=$flow_dir/eco_route_in.def ECO_NETS=$flow_dir/eco_route_nets.txt \
+    ECO_WIRES=$flow_dir/eco_route_wires.txt FLOW_DIR=$flow_dir NUM_CORES=$num_cores \
+    openroad -no_init -no_splash -exit flow/scripts/eco_route.tcl >@ stdout 2>@ stderr
+set channel [open $flow_dir/eco_route_wires.txt]
+set routed 0
+while {[gets $channel line] >= 0} {
+    lassign $line name steps
+    if {![dict exists $touched $name]} { error "eco_patch: the ECO route returned $name, which the patch did not touch" }
+    wire_write [$block findNet $name] $steps
+    incr routed
 }
+close $channel
+if {$routed != [dict size $touched]} { error "eco_patch: $routed of [dict size $touched] nets came back routed" }
+file delete $flow_dir/eco_route_in.def
+puts "eco_patch: $routed nets routed and put back"
 
 # Put the fill back where it stood, except where a new or resized cell now stands, then fill what
 # the patch left free
@@ -333,12 +322,15 @@ puts "eco_patch: $restored fill cells restored, [llength $displaced] displaced: 
 
 # Figures against the base
 set added 0
+set added_fill 0
 set resized 0
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $base_cells $name]} {
-        if {[[$inst getMaster] getType] ne "CORE_SPACER" || [string match ECO_FILL_* $name]} {
+        if {[string match ECO_FILL_* $name]} {
+            incr added_fill
+        } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
             incr added
         }
         continue
@@ -348,7 +340,7 @@ foreach inst [$block getInsts] {
     if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} { incr moved }
 }
 set removed [expr {[llength [lmap name [dict keys $base_cells] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]] + [llength $displaced]}]
-puts "eco_patch: cells added $added, removed $removed, resized $resized, moved $moved"
+puts "eco_patch: cells added $added, removed $removed, resized $resized, moved $moved; fill cells added $added_fill"
 
 # Save before extraction, which drops the router's patches
 write_db $flow_dir/8_eco.odb
