@@ -126,7 +126,7 @@ eco-synth: eco-source memories
 
 eco-patch: eco eco-synth
 	@FLOW_DIR=$(ECO_FLOW) $(RUN) eco_patch $(ECO_FLOW)/8_eco.gds $(FLOW_DIR)/7_eco.odb eco/$(ECO)/netlist.eco $(COMMON) \
-		flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl flow/scripts/wire_codec.tcl flow/scripts/def_net_changes.py \
+		flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl flow/scripts/wire_codec.tcl flow/scripts/def_net_changes.py \
 		flow/scripts/trim_def_ends.py $(REPORTS) -- \
 		bash -c 'mkdir -p $(ECO_FLOW)/reports && ECO_BASE=$(FLOW_DIR)/7_eco.odb ECO_PATCH=eco/$(ECO)/netlist.eco FLOW_DIR=$(ECO_FLOW) \
 		/usr/bin/time -v -o $(ECO_FLOW)/reports/eco_patch_time.txt $(OPENROAD) flow/scripts/eco_patch.tcl && \

@@ -234,32 +234,115 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 0} {
 # rails), and the router ripped up untouched nets to mend them until a pin was left with no
 # access point (DRT-1231). So the nets are routed in a session of their own (eco_route.tcl), from
 # DEF, with every other net held as special wires, and only their new wires come back here.
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+#
+# The router does not check corner spacing against special wires, so the router's checker then
+# runs on the patched database, where every net is an ordinary net again, over the patch's nets
+# and 2 um around them (eco_check.tcl).
+# Each marker that names a patch net becomes a keep-out for the next route: a ground wire, in the
+# route's session only, on the marker's layer and 40 nm larger than the marker on every side,
+# which the router must keep its wires and vias clear of. At most three routes run; a marker on a patch net after the third stops
+# the stage.
+proc patch_net_window {names} {
+    set window {}
+    foreach name $names {
+        foreach box [wire_boxes [[$::block findNet $name] getWire]] {
+            if {[lindex $box 0] in {tech_via via}} {
+                lassign $box - - x y
+                set edges [list $x $y $x $y]
+            } else {
+                set edges [lrange $box 1 4]
+            }
+            if {![llength $window]} {
+                set window $edges
+            } else {
+                set window [list [expr {min([lindex $window 0], [lindex $edges 0])}] \
+                                 [expr {min([lindex $window 1], [lindex $edges 1])}] \
+                                 [expr {max([lindex $window 2], [lindex $edges 2])}] \
+                                 [expr {max([lindex $window 3], [lindex $edges 3])}]]
+            }
+        }
+    }
+    set margin [expr {2 * $::dbu}]
+    return [list [expr {[lindex $window 0] - $margin}] [expr {[lindex $window 1] - $margin}] \
+                 [expr {[lindex $window 2] + $margin}] [expr {[lindex $window 3] + $margin}]]
+}
+
+proc patch_markers {names report} {
+    set check_db [file rootname $report].odb
+    write_db $check_db
+    file delete $report
+    exec env CHECK_DB=$check_db CHECK_BOX=[patch_net_window $names] CHECK_REPORT=$report \
+        NUM_CORES=$::num_cores FLOW_DIR=$::flow_dir \
+        openroad -no_init -no_splash -exit flow/scripts/eco_check.tcl >@ stdout 2>@ stderr
+    file delete $check_db
+    set text [read [set channel [open $report]]]
+    close $channel
+    set markers {}
+    set entries [regexp -all -inline \
+            {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text]
+    if {[llength $entries] / 8 != [regexp -all {violation type:} $text]} {
+        error "eco_patch: cannot read every marker of the checker's report $report"
+    }
+    foreach {- type sources x1 y1 x2 y2 layer} $entries {
+        set nets [lmap source $sources {expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}}]
+        set ours [lmap net $nets {expr {$net in $names ? $net : [continue]}}]
+        if {![llength $ours]} continue
+        lappend markers [list $type $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $::dbu)}}] $nets]
+    }
+    return $markers
+}
+
+set names [lsort [dict keys $touched]]
+puts "eco_patch: [llength $names] nets to route again: $names"
+set channel [open $flow_dir/eco_route_nets.txt w]
+puts $channel [join $names \n]
+close $channel
+set keepouts {}
+for {set round 1} {1} {incr round} {
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    write_def $flow_dir/eco_route_in.def
+    set channel [open $flow_dir/eco_route_keepouts.txt w]
+    puts -nonewline $channel [join $keepouts \n]
+    close $channel
+    exec env ECO_DEF=$flow_dir/eco_route_in.def ECO_NETS=$flow_dir/eco_route_nets.txt \
+        ECO_KEEPOUTS=$flow_dir/eco_route_keepouts.txt ECO_WIRES=$flow_dir/eco_route_wires.txt \
+        FLOW_DIR=$flow_dir NUM_CORES=$num_cores \
+        openroad -no_init -no_splash -exit flow/scripts/eco_route.tcl >@ stdout 2>@ stderr
+    set channel [open $flow_dir/eco_route_wires.txt]
+    set routed 0
+    while {[gets $channel line] >= 0} {
+        lassign $line name steps
+        if {$name ni $names} { error "eco_patch: the ECO route returned $name, which the patch did not touch" }
+        wire_write [$block findNet $name] $steps
+        incr routed
+    }
+    close $channel
+    if {$routed != [llength $names]} { error "eco_patch: $routed of [llength $names] nets came back routed" }
+    file delete $flow_dir/eco_route_in.def
+    set markers [patch_markers $names $flow_dir/reports/eco_route_check_$round.rpt]
+    puts "eco_patch: route $round: $routed nets routed with [llength $keepouts] keep-outs,\
+        [llength $markers] markers on them in the router's check"
+    foreach marker $markers {
+        lassign $marker type layer x1 y1 x2 y2 nets
+        puts [format "eco_patch:   %s on %s at (%.3f, %.3f) - (%.3f, %.3f) um: %s" $type $layer \
+                  [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] \
+                  [expr {$y2 / double($dbu)}] $nets]
+    }
+    if {![llength $markers]} break
+    if {$round == 3} {
+        error "eco_patch: [llength $markers] markers on the patch's nets after three routes"
+    }
+    set grow [expr {round(0.040 * $dbu)}]
+    foreach marker $markers {
+        lassign $marker type layer x1 y1 x2 y2
+        lappend keepouts [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
     }
 }
-puts "eco_patch: [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
-set channel [open $flow_dir/eco_route_nets.txt w]
-puts $channel [join [lsort [dict keys $touched]] \n]
-close $channel
-write_def $flow_dir/eco_route_in.def
-exec env ECO_DEF=$flow_dir/eco_route_in.def ECO_NETS=$flow_dir/eco_route_nets.txt \
-    ECO_WIRES=$flow_dir/eco_route_wires.txt FLOW_DIR=$flow_dir NUM_CORES=$num_cores \
-    openroad -no_init -no_splash -exit flow/scripts/eco_route.tcl >@ stdout 2>@ stderr
-set channel [open $flow_dir/eco_route_wires.txt]
-set routed 0
-while {[gets $channel line] >= 0} {
-    lassign $line name steps
-    if {![dict exists $touched $name]} { error "eco_patch: the ECO route returned $name, which the patch did not touch" }
-    wire_write [$block findNet $name] $steps
-    incr routed
-}
-close $channel
-if {$routed != [dict size $touched]} { error "eco_patch: $routed of [dict size $touched] nets came back routed" }
-file delete $flow_dir/eco_route_in.def
-puts "eco_patch: $routed nets routed and put back"
 
 # Put the fill back where it stood, except where a new or resized cell now stands, then fill what
 # the patch left free

@@ -3,9 +3,9 @@
 # Runs in a session of its own, started by eco_patch.tcl. It reads the patched design from DEF
 # (ECO_DEF), in which the nets to route (listed in ECO_NETS) have no wire. Every other net with a
 # wire becomes a special net whose shapes are special wires, so that the global and detailed
-# routers see them only as fixed shapes and can neither rip up nor move them. The routed wires of
-# the listed nets are written as steps (wire_codec.tcl) to ECO_WIRES, for eco_patch.tcl to put
-# into the database.
+# routers see them only as fixed shapes and can neither rip up nor move them. ECO_KEEPOUTS may
+# list keep-outs (LAYER X1 Y1 X2 Y2 in database units). The routed wires of the listed nets are
+# written as steps (wire_codec.tcl) to ECO_WIRES, for eco_patch.tcl to put into the database.
 
 source flow/scripts/setup.tcl
 source flow/scripts/wire_codec.tcl
@@ -55,6 +55,30 @@ foreach name $nets_to_route {
     if {[$net getWire] ne "NULL"} { error "eco_route: $name still has a wire" }
 }
 puts "eco_route: [llength $nets_to_route] nets to route"
+
+# Keep-outs that eco_patch.tcl asks for where the router's checker found a marker after an earlier
+# route, as extra special wires of the ground net in this session only, which the router must keep
+# clear of as it keeps clear of the supply rails
+set keepouts 0
+if {[info exists ::env(ECO_KEEPOUTS)]} {
+    set channel [open $::env(ECO_KEEPOUTS)]
+    set keepout_wire ""
+    while {[gets $channel line] >= 0} {
+        if {[string trim $line] eq ""} continue
+        lassign $line layer x1 y1 x2 y2
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        if {$tech_layer eq "NULL"} { error "eco_route: no layer $layer in $::env(ECO_KEEPOUTS)" }
+        if {$keepout_wire eq ""} {
+            set keepout_net [$block findNet VSS]
+            if {$keepout_net eq "NULL" || ![$keepout_net isSpecial]} { error "eco_route: no special net VSS" }
+            set keepout_wire [odb::dbSWire_create $keepout_net ROUTED]
+        }
+        odb::dbSBox_create $keepout_wire $tech_layer $x1 $y1 $x2 $y2 NONE
+        incr keepouts
+    }
+    close $channel
+}
+puts "eco_route: $keepouts keep-outs"
 
 # The same layers and global-route adjustment as the block's own routing
 set_routing_layers -signal M2-M7 -clock M4-M7
