@@ -219,10 +219,12 @@ overlap a neighbour stops it too, since no base cell may move. The stage then wo
 
 #. It takes out the fill and keeps each cell's name, master, place and orientation. The block is
    routed before it is filled, so the router then sees the rows as it saw them on the first route.
-#. It starts incremental global routing, applies the commands, and places each new cell at the
-   mean of the cells it joins. Only new cells are legalized; every other cell is locked.
-#. It drops the wires of every net that the patch touched, routes those nets globally, and runs
-   the detailed router's first two passes on the database.
+#. It applies the commands and places each new cell at the mean of the cells it joins. Only new
+   cells are legalized; every other cell is locked.
+#. It drops the wires of every net that the patch touched and writes the design as DEF.
+#. ``flow/scripts/eco_route.tcl`` routes those nets in a session of its own (below), the stage
+   writes their new wires into the database with ``flow/scripts/wire_codec.tcl``, and the
+   router's checker judges them.
 #. It puts each fill cell back under its own name, except where a new cell now stands, and fills
    the sites that the patch left free with ``ECO_FILL_`` cells.
 #. It writes the database, DEF, netlist and GDS before extraction, then the SPEF, and
@@ -230,16 +232,33 @@ overlap a neighbour stops it too, since no base cell may move. The stage then wo
 
 The timing of ``8_eco.odb`` is read in sign-off's form by ``signoff_form.sh``, as after ``eco.tcl``.
 
-The router runs two passes only (``-droute_end_iter 1``). Read back from the database, release
-1.1's clean route shows 447 markers over the whole die, most of them spacing between the clock
-tree's nets, which carry a non-default rule, and the M1 and M2 supply rails. With up to 64
-passes, the third pass rips up untouched nets around these markers until a pin of one of them has
-no access point left, and the route stops with DRT-1231. The first pass routes the dropped nets,
-and the second leaves the markers as they are. Sign-off's KLayout deck reads the GDS and finds no
-such error. The price is that a marker that the patch's own nets make is not mended either: the
-``status_drop`` route kept one M3 short. Should the router still stop with DRT-1231, the stage
-drops the stopped net's wires, routes again (three attempts at most) and names the net. The run
-record ``2026-12-24-status-drop-eco.rst`` gives the evidence and the next step.
+The patch's nets are routed with every other net held. ``eco_route.tcl`` reads the patched design
+from the DEF, not from the database, and turns every net that has a wire, except the patch's, into
+a special net whose shapes (segments, vias and the router's patches) are special wires. Global and
+detailed routing (the block's layers and adjustment, the router's default of up to 64 passes, the
+flow's thread count) then see those nets as fixed shapes and route only the patch's nets. The
+session writes their wires as a list of steps (path, point, via, patch) and ``eco_patch.tcl`` builds
+them again in the database, so that every other net keeps its wires, its non-default rule and its
+taper exactly. ``wire_codec.tcl`` writes and reads the steps. ``scripts/wire_codec_check.tcl``
+writes and reads back every wire of a routed database and compares the DEFs; on release 1.2's
+base, all 115,204 routed nets came back byte for byte.
+
+The router does not check corner spacing between its wires and special wires. After each route,
+``flow/scripts/eco_check.tcl`` runs the router's checker (``drt::check_drc``) in a fresh session on
+the patched database, where every net is an ordinary net again, over the patch's nets and 2 um
+around them. Each marker that names a patch net becomes a keep-out for the next route: a ground
+wire, in the route's session only, on the marker's layer and 40 nm larger than the marker on every
+side. The stage routes at most three times and stops on a marker left after the third. The check
+runs in a session of its own because ``drt::check_drc`` keeps the design that it read at its first
+call: called again in the same session, it reported the first route's wires.
+
+A detailed route of the whole database does not serve, even with only the patch's wires taken
+away. Read back from the database, release 1.1's clean route shows 447 router markers over the
+whole die, most of them spacing between the clock tree's nets, which carry a non-default rule, and
+the M1 and M2 supply rails, and sign-off's deck finds none of them in the GDS. The router rips up
+untouched nets around them, and its third pass stopped with DRT-1231 on a pin of an untouched net.
+Ended after two passes, it routed without the stop but kept one M3 short on a patch net. The
+records ``2026-12-24-status-drop-eco.rst`` and ``2026-12-24-eco-route-held.rst`` give the evidence.
 
 Hand-off views and boundary models
 ----------------------------------
