@@ -19,6 +19,15 @@ AND4 and moves two pins in the flag's next-state logic (see the flow guide, sect
 ECO). Its database is ``build/eco/status_drop/flow/8_eco.odb``, and ``make eco-views`` writes its
 views under ``build/eco/status_drop/flow/views`` with the same files as below.
 
+For timing, only ``status_drop`` moved. ``scripts/model_shift.py`` compared the boundary models of
+release 1.1's database with those of the ECO database, both built from the same base (run record
+``2026-12-24-eco-route-held.rst``). Of 439 arcs in each model, ``status_drop``'s clock-to-output
+arc from ``clk_core`` is later by 1.50 ps (slow, late), 1.56 ps (slow, early), 0.66 ps (fast,
+late) and 0.70 ps (fast, early). Every other arc moved by 0.025 ps or less; none was added or
+removed. The clock tree, the supply grid and every other net are the base's, so the clock, IR and
+power figures below hold for release 1.2. Sign-off of the ECO database gave the same setup
+(+6.5 ps) and hold (+21.1 / +13.6 / +7.0 ps) as release 1.1, and a power of 116.6 mW.
+
 Views
 -----
 
@@ -259,7 +268,8 @@ Clocks and port timing
 budget of the constraints counts from the mean arrival of its clock at the block's registers,
 so the block's clock ports must be driven in step with the fabric's registers at that mean. The
 routed design's mean insertion delay at the slow corner is 318 ps on ``clk_core`` and 66 ps on
-``clk_ingest`` (third run's signed-off database, ``scripts/layout_targets.tcl``). Budgets at the ports:
+``clk_ingest`` (``scripts/layout_targets.tcl`` on release 1.2's ECO database, run record
+``2026-12-24-eco-route-held.rst``; the third run's database gave the same). Budgets at the ports:
 
 =======================  ===================  =============================================
 Ports                    Clock                Budget inside the block
@@ -298,7 +308,9 @@ drop of the package and of the SoC's bumps comes on top of it, and the block's l
 is its whole share.
 
 The static drop on the workload at the slow corner is 1.60% on VDD (11.2 mV) and 1.80% on VSS
-(12.6 mV), for 116.6 mW of which 87.9 mW is in the macros (third sign-off run).
+(12.6 mV), for 116.6 mW of which 87.9 mW is in the macros (third sign-off run). Sign-off of
+release 1.2's ECO database gave the same worst drop, 1.80% (12.6 mV), and 116.6 mW, of which
+87.9 mW in the macros (run record ``2026-12-24-eco-route-held.rst``).
 
 Estimates
 ---------

@@ -1,15 +1,16 @@
 Themisto-LDP release notes
 ==========================
 
-Release 1.2 (in progress, not released)
----------------------------------------
+Release 1.2
+-----------
 
 Release 1.2 changes the rule of ``status_drop`` under the RTL freeze: a pair that fails the exact
 frustum test no longer sets it (specification, section Change record). It is built as a
 functional ECO on release 1.1's routed database, with the RTL and test changes as patches in
-``eco/status_drop`` and a gate-level patch that removes one AND4 and moves two pins. It is not
-released: its routed database has one M3 short on a patch net, and no ``make signoff`` from a
-fresh clone has reached sign-off. Release 1.1 stays buildable with ``make eco`` and
+``eco/status_drop`` and a gate-level patch that removes one AND4 and moves two pins. Its figures
+come from commit 4b29f21: ``make signoff-checks NUM_CORES=8`` on a base built from a fresh clone
+of 04379f9, then ``signoff run --release`` on the same build (run record
+``2026-12-24-eco-route-held.rst``). Release 1.1 stays buildable with ``make eco`` and
 ``make signoff-base``.
 
 Changes
@@ -19,6 +20,9 @@ Changes
   ``status_drop`` run) and ``netlist.eco``. ``make eco-source`` applies the patches to a copy of
   the frozen sources, ``make eco-synth`` synthesizes it, ``make eco-patch`` applies the gate-level
   patch with ``flow/scripts/eco_patch.tcl``, and ``make eco-views`` writes the views.
+* The ECO stage routes the patch's nets in a session of their own (``eco_route.tcl``) with every
+  other net held as special wires, checks them with the router's checker on the ordinary
+  database (``eco_check.tcl``) and routes again around any marker, at most three times.
 * ``signoff/themisto_ldp_status_drop.toml``: the ECO's sign-off configuration, with the same
   limits, a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and
   placement from ``7_eco.odb`` (the removed AND4 excepted), and goals of no moved or resized cell
@@ -26,12 +30,11 @@ Changes
   ``signoff/themisto_ldp.common.toml``.
 * CI runs the ECO's bench, coverage and mutants on the patched copy beside the base's.
 * ``make signoff`` now rebuilds the base, applies the ECO and signs off the ECO's database.
+* Record tools: ``scripts/wire_codec_check.tcl``, ``wire_totals.tcl``, ``same_build.py``,
+  ``model_shift.py`` and ``eco_picture.py``.
 
-Figures so far
-~~~~~~~~~~~~~~
-
-The bench figures come from the run record ``2026-12-24-status-drop-bench.rst`` and the layout
-figures from ``2026-12-24-status-drop-eco.rst``.
+Figures
+~~~~~~~
 
 ==================================  =====================================================
 Figure                              Value
@@ -39,27 +42,27 @@ Figure                              Value
 ``status_drop`` run                 fails on release 1.1's RTL, passes on the ECO copy
 coverage, lines / branches          99.55% / 98.85%
 mutants, all / control              26 of 30 / 19 of 20
-ECO stage                           45 min at 41.5 GB, cells added 2 (fill), removed 1,
-                                    moved 0; five nets rerouted
-setup, func, SS (flow, sign-off     +6.4 ps
-form)
-hold, SS / TT / FF (same)           +21.1 / +13.6 / +7.0 ps
+ECO stage                           8 min 5 s at 9.7 GB, two routes; cells added 0,
+                                    removed 1, resized 0, moved 0; nets rerouted 6
+wire                                767,182.6 um (+5.8), 1,198,969 vias (+44)
+setup, func, SS (sign-off)          +6.5 ps
+hold, SS / TT / FF (sign-off)       +21.1 / +13.6 / +7.0 ps
+power (sign-off)                    116.6 mW
+boundary models                     ``status_drop`` clock-to-output 0.7 to 1.6 ps later;
+                                    every other arc within 0.025 ps
 ==================================  =====================================================
 
 Open items
 ~~~~~~~~~~
 
-* The ECO's route keeps one M3 short between ``net9263`` and ``_002745_``, because the router is
-  ended after two passes. Its third pass, over some 414 spacing markers on the clock tree's nets
-  that the read-back route shows all over the die, stopped with DRT-1231. The next step is to
-  clear the untouched nets' non-default rule during the ECO's route.
-* The ECO stage has run once on its base, so two runs have not been compared. A second detailed
-  route of one global-route database was not run either. The two builds' global-route databases
-  are equal, so release to release differences in the route come from the detailed router.
+* No single ``make signoff`` on a fresh clone with no build folder has run for release 1.2, so
+  its time is not measured.
+* A second detailed route of one global-route database was not run again. The two builds' global
+  routes are equal, so release to release differences in the route come from the detailed router.
+* The router does not check corner spacing against special wires; the stage's check after each
+  route stands in for it.
 * ``remove`` and ``resize`` in a patch check no present state, so a misspelt name that is another
   cell's name passes the stage.
-* No views and boundary models of the ECO database have been compared with release 1.1's, and the
-  integration note has no arc changes yet.
 
 Release 1.1
 -----------

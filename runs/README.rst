@@ -146,6 +146,18 @@ are compared with.
      - one M3 short on ``net9263``, 414 spacing markers on clock nets in the router's view
      - 
      - ``2026-12-24-status-drop-eco.rst``
+   * - release 1.2, held-net ECO
+     - 4b29f21
+     - ``make signoff-checks`` on the release 1.2 build: ECO stage with the held-net route and two
+       routes, views, ``signoff run --record`` (SIGNOFF PASS), model compare, scan, four-state,
+       layout targets
+     - +6.5
+     - 
+     - +21.1 (SS), +7.0 (FF)
+     - 0
+     - 0 router markers; drc passed
+     - 16,001
+     - ``2026-12-24-eco-route-held.rst``
    * - status_drop bench
      - 5912515 with the ECO's patches
      - bench, coverage and mutants of the ECO copy; new run on release 1.1's RTL

@@ -17,3 +17,21 @@ themisto_ldp,setup_slack_ns,0.005565
 themisto_ldp,synth_cells,105315
 themisto_ldp,timed_endpoints,88296
 themisto_ldp,wire_length_um,767182
+themisto_ldp_status_drop,bench_cycles,28134
+themisto_ldp_status_drop,bench_depth_loop_cycles,4
+themisto_ldp_status_drop,bench_pairs_per_kcycle,46.875
+themisto_ldp_status_drop,bench_window_end_ns,18513.8
+themisto_ldp_status_drop,bench_window_start_ns,3153.75
+themisto_ldp_status_drop,cell_area_um2,16001.2
+themisto_ldp_status_drop,core_area_um2,42395.7
+themisto_ldp_status_drop,die_area_um2,44231.6
+themisto_ldp_status_drop,excepted_endpoints,76
+themisto_ldp_status_drop,exceptions,18
+themisto_ldp_status_drop,hold_slack_ns,0.007011
+themisto_ldp_status_drop,max_delays_ns,1.875
+themisto_ldp_status_drop,period_ns,1.25
+themisto_ldp_status_drop,power_mw,116.575
+themisto_ldp_status_drop,setup_slack_ns,0.006466
+themisto_ldp_status_drop,synth_cells,104698
+themisto_ldp_status_drop,timed_endpoints,88296
+themisto_ldp_status_drop,wire_length_um,767183

@@ -38,30 +38,30 @@ Release 1.2 changes one rule: a pair that fails the exact frustum test no longer
 `status_drop`, because on release 1.1's RTL ordinary traffic set the bit with no fault
 (`runs/2026-12-24-status-drop-bench.rst`). The RTL and test changes are patches in
 `eco/status_drop`, applied to a copy of the frozen sources, and the layout change is a gate-level
-patch on release 1.1's routed database (`make eco-patch`, `doc/flow.rst`). Closed so far, at
-commit f17f191 on a build of the base from a fresh clone:
+patch on release 1.1's routed database (`make eco-patch`, `doc/flow.rst`, section Functional ECO).
+Its figures come from commit 4b29f21 (`runs/2026-12-24-eco-route-held.rst`); `signoff run --release` gave SIGNOFF PASS (30 checks). Closed:
 
 - the new bench run fails on release 1.1's RTL and passes on the ECO copy, with coverage 99.55% /
   98.85% and mutants 26 of 30 / 19 of 20;
-- sign-off's `structure`, `frozen`, `equiv` and `rtl` checks pass on the patched global-route
-  database, with no cell moved and one removed;
-- the ECO stage routed in 45 min at 41.5 GB without DRT-1231, by ending the router after two
-  passes; the markers that set DRT-1231 off are in release 1.1's route as the router reads it
-  back from the database, not in the patch, and are only partly explained
-  (`runs/2026-12-24-status-drop-eco.rst`); the stage changed the geometry of the five patch nets
-  only;
-- the two builds' global-route databases are equal, so route differences between releases come
-  from the detailed router.
+- the ECO stage routes only the patch's five nets, with every other net held as special wires,
+  and checks them with the router's checker on the ordinary database; it ran in 8 min 5 s at
+  9.7 GB (against 2 h 19 min and 39.9 GB for the base's rebuild to routing), moved no cell,
+  removed one and changed no other net; two runs on one base gave byte-identical databases;
+- sign-off of the ECO database gave SIGNOFF PASS (28 checks, frozen, equiv against the new RTL
+  resynthesized, rtl, routing, drc and lvs among them; cells added 0, removed 1, moved 0, nets
+  rerouted 6), and `make model-compare`, scan shift, four-state reset and layout targets passed
+  on it; `runs/signoff.csv` holds its figures;
+- the boundary models moved only in `status_drop`'s clock-to-output arc, by 0.7 to 1.6 ps.
 
-Sign-off of the ECO database (`make signoff-checks` on that build) gave SIGNOFF FAIL: 26 checks
-passed, frozen, equiv, rtl, slack, gatesim, drc and mutants among them, and routing and lvs failed
-on the short below, which stands in `signoff/pending` (cells moved 0, removed 1, nets rerouted
-101 by sign-off's count).
+Open:
 
-Open: the ECO's route keeps one M3 short on a patch net, because the router is ended after two
-passes; the ECO stage has not been run twice; no single `make signoff` from a fresh clone has
-reached sign-off for release 1.2, so its time is not measured; CI takes about 31 minutes against
-its 20-minute aim.
+- no single `make signoff` on a fresh clone with no build folder has run for release 1.2, so its
+  time is not measured; the sign-off above ran on a base built from a fresh clone of 04379f9,
+  with `make signoff-checks` (51 min 29 s) after updating it to 4b29f21;
+- a second detailed route of one global-route database was not run this time; two builds' global
+  routes are equal and their detailed routes differ, so the difference lies in the detailed router;
+- `remove` and `resize` in a patch check no present state;
+- CI takes about 34 minutes against its 20-minute aim.
 
 ## Targets and results
 
