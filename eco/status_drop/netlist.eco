@@ -1,9 +1,10 @@
 # status_drop: frustum drops no longer set the sticky bit
 #
 # Gate-level patch on the routed database of release 1.1, applied by flow/scripts/eco_patch.tcl.
-# Commands: connect INSTANCE/PIN NET [was NET], disconnect INSTANCE/PIN [was NET], remove INSTANCE,
-# add INSTANCE MASTER, resize INSTANCE MASTER, net NAME. A name that matches nothing, or a pin that
-# is not on the net after 'was', stops the stage before the database changes.
+# Commands: connect INSTANCE/PIN NET [was NET], disconnect INSTANCE/PIN [was NET],
+# remove INSTANCE [was MASTER], add INSTANCE MASTER, resize INSTANCE MASTER [was MASTER], net NAME.
+# A name that matches nothing, or a pin or cell that is not what 'was' states, stops the stage
+# before the database changes.
 #
 # The flag's next state in the base is
 #   D = NOR2(reset, AND4(lane 1 drop_n, flag_n, lane 0 drop_n, AND4(transform point drop_n,
@@ -17,4 +18,4 @@ connect _172633_/C _001160_ was net9044
 
 # Feed the NOR2 from the inner AND4, and remove the outer AND4 with lanes 0 and 1
 connect _172635_/B _034146_ was _034147_
-remove _172634_
+remove _172634_ was AND4x1_ASAP7_75t_R

@@ -32,6 +32,14 @@ proc find_pin {line_number text spec} {
     return $iterm
 }
 
+# Check a cell's present master where the patch states it
+proc check_master {line_number text inst master} {
+    set present [[$inst getMaster] getName]
+    if {$master ne "" && $present ne $master} {
+        patch_error $line_number $text "[$inst getName] has master $present"
+    }
+}
+
 proc net_name {net} {
     return [expr {$net eq "NULL" ? "-" : [$net getName]}]
 }
@@ -59,13 +67,21 @@ while {[gets $channel text] >= 0} {
             dict set new_insts [lindex $words 1] [lindex $words 2]
         }
         remove {
-            if {[llength $words] != 2} { patch_error $line_number $text "remove takes one instance" }
-            if {[$block findInst [lindex $words 1]] eq "NULL"} { patch_error $line_number $text "no instance" }
+            if {[llength $words] ni {2 4} || ([llength $words] == 4 && [lindex $words 2] ne "was")} {
+                patch_error $line_number $text "remove takes one instance and may state its master after 'was'"
+            }
+            set inst [$block findInst [lindex $words 1]]
+            if {$inst eq "NULL"} { patch_error $line_number $text "no instance" }
+            check_master $line_number $text $inst [lindex $words 3]
         }
         resize {
-            if {[llength $words] != 3} { patch_error $line_number $text "resize takes an instance and a master" }
-            if {[$block findInst [lindex $words 1]] eq "NULL"} { patch_error $line_number $text "no instance" }
+            if {[llength $words] ni {3 5} || ([llength $words] == 5 && [lindex $words 3] ne "was")} {
+                patch_error $line_number $text "resize takes an instance and a master, and may state the present master after 'was'"
+            }
+            set inst [$block findInst [lindex $words 1]]
+            if {$inst eq "NULL"} { patch_error $line_number $text "no instance" }
             if {[[ord::get_db] findMaster [lindex $words 2]] eq "NULL"} { patch_error $line_number $text "no master" }
+            check_master $line_number $text $inst [lindex $words 4]
         }
         connect - disconnect {
             set spec [lindex $words 1]
