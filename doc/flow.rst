@@ -202,20 +202,22 @@ that database as ``make views`` does for the base.
 
 A patch holds one command a line, and ``#`` starts a comment:
 
-======================================  ===========================================================
-Command                                 Action
-======================================  ===========================================================
-``net NAME``                            create a net
-``add INSTANCE MASTER``                 create a cell, placed by the stage
-``remove INSTANCE``                     delete a cell, and any net left with no pin
-``resize INSTANCE MASTER``              swap a cell's master in place
-``connect INSTANCE/PIN NET [was NET]``  move a pin to a net, checking its present net
-``disconnect INSTANCE/PIN [was NET]``   take a pin off its net
-======================================  ===========================================================
+=========================================  ===========================================================
+Command                                    Action
+=========================================  ===========================================================
+``net NAME``                               create a net
+``add INSTANCE MASTER``                    create a cell, placed by the stage
+``remove INSTANCE [was MASTER]``           delete a cell, and any net left with no pin
+``resize INSTANCE MASTER [was MASTER]``    swap a cell's master in place
+``connect INSTANCE/PIN NET [was NET]``     move a pin to a net, checking its present net
+``disconnect INSTANCE/PIN [was NET]``      take a pin off its net
+=========================================  ===========================================================
 
 The stage reads every command and checks every name before it changes the database, and stops
-on a name that matches nothing or a pin that is not on the net after ``was``. A resize that would
-overlap a neighbour stops it too, since no base cell may move. The stage then works as follows:
+on a name that matches nothing, a pin that is not on the net after ``was``, or a cell whose
+master is not the one after ``was``. State ``was`` on every ``remove``, ``resize``, ``connect`` and
+``disconnect``, so that a misspelt name that hits another cell stops the stage. A resize that
+would overlap a neighbour stops it too, since no base cell may move. The stage then works as follows:
 
 #. It takes out the fill and keeps each cell's name, master, place and orientation. The block is
    routed before it is filled, so the router then sees the rows as it saw them on the first route.

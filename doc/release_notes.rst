@@ -30,6 +30,8 @@ Changes
   ``signoff/themisto_ldp.common.toml``.
 * CI runs the ECO's bench, coverage and mutants on the patched copy beside the base's.
 * ``make signoff`` now rebuilds the base, applies the ECO and signs off the ECO's database.
+* ``remove`` and ``resize`` in a patch can state the cell's present master after ``was``, and
+  the stage stops when it differs (run record "Patch check of a cell's present master").
 * Record tools: ``scripts/wire_codec_check.tcl``, ``wire_totals.tcl``, ``same_build.py``,
   ``model_shift.py`` and ``eco_picture.py``.
 
@@ -61,8 +63,6 @@ Open items
   routes are equal, so release to release differences in the route come from the detailed router.
 * The router does not check corner spacing against special wires; the stage's check after each
   route stands in for it.
-* ``remove`` and ``resize`` in a patch check no present state, so a misspelt name that is another
-  cell's name passes the stage.
 
 Release 1.1
 -----------

@@ -158,6 +158,17 @@ are compared with.
      - 0 router markers; drc passed
      - 16,001
      - ``2026-12-24-eco-route-held.rst``
+   * - patch master check
+     - c6e7e95
+     - three bad patches stopped; ``make eco-patch`` on the release 1.2 base with the patch that
+       states the removed cell's master
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-24-patch-master-check.rst``
    * - status_drop bench
      - 5912515 with the ECO's patches
      - bench, coverage and mutants of the ECO copy; new run on release 1.1's RTL

@@ -60,7 +60,6 @@ Open:
   with `make signoff-checks` (51 min 29 s) after updating it to 4b29f21;
 - a second detailed route of one global-route database was not run this time; two builds' global
   routes are equal and their detailed routes differ, so the difference lies in the detailed router;
-- `remove` and `resize` in a patch check no present state;
 - CI takes about 34 minutes against its 20-minute aim.
 
 ## Targets and results
