@@ -256,8 +256,10 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 0} {
 # and 2 um around them (eco_check.tcl).
 # Each marker that names a patch net becomes a keep-out for the next route: a ground wire, in the
 # route's session only, on the marker's layer and 40 nm larger than the marker on every side,
-# which the router must keep its wires and vias clear of. At most three routes run; a marker on a patch net after the third stops
-# the stage.
+# which the router must keep its wires and vias clear of. A keep-out cannot move a pin's own
+# access, so when a marker comes back between the same two nets, the other net is routed again
+# with the patch's nets, its keep-outs dropped, and the router then checks the pair itself. At
+# most four routes run; a marker on a routed net after the fourth stops the stage.
 proc patch_net_window {names} {
     set window {}
     foreach name $names {
@@ -310,11 +312,12 @@ proc patch_markers {names report} {
 
 set names [lsort [dict keys $touched]]
 puts "eco_patch: [llength $names] nets to route again: $names"
-set channel [open $flow_dir/eco_route_nets.txt w]
-puts $channel [join $names \n]
-close $channel
 set keepouts {}
+set pairs {}
 for {set round 1} {1} {incr round} {
+    set channel [open $flow_dir/eco_route_nets.txt w]
+    puts $channel [join $names \n]
+    close $channel
     foreach name $names {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
@@ -323,7 +326,7 @@ for {set round 1} {1} {incr round} {
     }
     write_def $flow_dir/eco_route_in.def
     set channel [open $flow_dir/eco_route_keepouts.txt w]
-    puts -nonewline $channel [join $keepouts \n]
+    puts -nonewline $channel [join [lmap keepout $keepouts {lrange $keepout 0 4}] \n]
     close $channel
     exec env ECO_DEF=$flow_dir/eco_route_in.def ECO_NETS=$flow_dir/eco_route_nets.txt \
         ECO_KEEPOUTS=$flow_dir/eco_route_keepouts.txt ECO_WIRES=$flow_dir/eco_route_wires.txt \
@@ -350,14 +353,33 @@ for {set round 1} {1} {incr round} {
                   [expr {$y2 / double($dbu)}] $nets]
     }
     if {![llength $markers]} break
-    if {$round == 3} {
-        error "eco_patch: [llength $markers] markers on the patch's nets after three routes"
+    if {$round == 4} {
+        error "eco_patch: [llength $markers] markers on the routed nets after four routes"
     }
+
+    # Add a keep-out for each marker, or route the other net too where its pair came back
     set grow [expr {round(0.040 * $dbu)}]
+    set added {}
     foreach marker $markers {
-        lassign $marker type layer x1 y1 x2 y2
-        lappend keepouts [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+        lassign $marker type layer x1 y1 x2 y2 nets
+        set pair [lsort -unique $nets]
+        set others [lmap net $pair {expr {$net in $names ? [continue] : $net}}]
+        if {[dict exists $pairs $pair] && [llength $others]} {
+            foreach other $others {
+                if {$other ni $added} {
+                    lappend added $other
+                    puts "eco_patch:   $other is routed again with the patch's nets, since its marker with\
+                        [join [lmap net $pair {expr {$net eq $other ? [continue] : $net}}]] came back after a keep-out"
+                }
+            }
+            set keepouts [lmap keepout $keepouts {expr {[lindex $keepout 5] eq $pair ? [continue] : $keepout}}]
+        } else {
+            lappend keepouts [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] \
+                                  [expr {$y2 + $grow}] $pair]
+        }
+        dict set pairs $pair 1
     }
+    set names [lsort [concat $names $added]]
 }
 
 # Put the fill back where it stood, except where a new or resized cell now stands, then fill what
