@@ -250,7 +250,11 @@ The router does not check corner spacing between its wires and special wires. Af
 the patched database, where every net is an ordinary net again, over the patch's nets and 2 um
 around them. Each marker that names a patch net becomes a keep-out for the next route: a ground
 wire, in the route's session only, on the marker's layer and 40 nm larger than the marker on every
-side. The stage routes at most three times and stops on a marker left after the third. The check
+side. A keep-out cannot move a pin's own access shape, so when a marker comes back between the
+same two nets, the other net is routed again with the patch's nets and its keep-outs are dropped.
+The router then sees both as ordinary nets and checks their spacing itself. The stage lists each
+such net in its log and in ``def_net_changes.py``'s lines as rewired beyond the patch. It routes
+at most four times and stops on a marker left after the fourth. The check
 runs in a session of its own because ``drt::check_drc`` keeps the design that it read at its first
 call: called again in the same session, it reported the first route's wires.
 

@@ -22,7 +22,8 @@ Changes
   patch with ``flow/scripts/eco_patch.tcl``, and ``make eco-views`` writes the views.
 * The ECO stage routes the patch's nets in a session of their own (``eco_route.tcl``) with every
   other net held as special wires, checks them with the router's checker on the ordinary
-  database (``eco_check.tcl``) and routes again around any marker, at most three times.
+  database (``eco_check.tcl``) and routes again around any marker, at most four times. A marker
+  that comes back between the same two nets puts the other net into the route.
 * ``signoff/themisto_ldp_status_drop.toml``: the ECO's sign-off configuration, with the same
   limits, a ``[frozen]`` table that keeps ports, pins, pin order, outline, clock tree and
   placement from ``7_eco.odb`` (the removed AND4 excepted), and goals of no moved or resized cell
