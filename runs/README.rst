@@ -169,6 +169,18 @@ are compared with.
      - 
      - 
      - ``2026-12-24-patch-master-check.rst``
+   * - release 1.2, fresh clone
+     - d093fd4, then ede3c2b
+     - ``make signoff`` on a fresh clone: base rebuilt, ECO stage stopped on a marker at a pin;
+       after the fix, ``make signoff-checks`` in the same clone: ECO stage, views,
+       ``signoff run --record`` (SIGNOFF PASS), own scripts, then ``signoff run --release``
+     - +4.3
+     - 
+     - +20.9 (SS), +7.0 (FF)
+     - 0
+     - 0 router markers; drc passed
+     - 16,001
+     - ``2026-12-24-release12-fresh-clone.rst``
    * - status_drop bench
      - 5912515 with the ECO's patches
      - bench, coverage and mutants of the ECO copy; new run on release 1.1's RTL

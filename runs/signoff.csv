@@ -27,11 +27,11 @@ themisto_ldp_status_drop,core_area_um2,42395.7
 themisto_ldp_status_drop,die_area_um2,44231.6
 themisto_ldp_status_drop,excepted_endpoints,76
 themisto_ldp_status_drop,exceptions,18
-themisto_ldp_status_drop,hold_slack_ns,0.007011
+themisto_ldp_status_drop,hold_slack_ns,0.007043
 themisto_ldp_status_drop,max_delays_ns,1.875
 themisto_ldp_status_drop,period_ns,1.25
-themisto_ldp_status_drop,power_mw,116.575
-themisto_ldp_status_drop,setup_slack_ns,0.006466
+themisto_ldp_status_drop,power_mw,116.573
+themisto_ldp_status_drop,setup_slack_ns,0.004328
 themisto_ldp_status_drop,synth_cells,104698
 themisto_ldp_status_drop,timed_endpoints,88296
-themisto_ldp_status_drop,wire_length_um,767183
+themisto_ldp_status_drop,wire_length_um,767186

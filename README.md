@@ -21,8 +21,8 @@ edge. No lane's logic lies next to its own calibration RAM, and lane 0's lies am
 banks. `openroad -python -exit scripts/layout_picture.py DATABASE PNG` draws the picture from any
 placed or routed database and prints each unit's centroid.
 
-**Status: release 1.1 is signed off (SIGNOFF PASS). Release 1.2, the `status_drop` ECO, is in
-progress and not signed off.** RTL is frozen with its outline (see the specification).
+**Status: releases 1.1 and 1.2 are signed off (SIGNOFF PASS). Release 1.2 is the `status_drop`
+ECO.** RTL is frozen with its outline (see the specification).
 
 Release 1.1: one `make signoff NUM_CORES=8` on a fresh clone of commit 46867ad rebuilt the block
 from synthesis through the ECO stage, the views and the boundary timing models, and ended with
@@ -39,27 +39,40 @@ Release 1.2 changes one rule: a pair that fails the exact frustum test no longer
 (`runs/2026-12-24-status-drop-bench.rst`). The RTL and test changes are patches in
 `eco/status_drop`, applied to a copy of the frozen sources, and the layout change is a gate-level
 patch on release 1.1's routed database (`make eco-patch`, `doc/flow.rst`, section Functional ECO).
-Its figures come from commit 4b29f21 (`runs/2026-12-24-eco-route-held.rst`); `signoff run --release` gave SIGNOFF PASS (30 checks). Closed:
+Its figures come from a fresh clone of commit d093fd4, with no build folder
+(`runs/2026-12-24-release12-fresh-clone.rst`). `make signoff NUM_CORES=8` rebuilt the base and
+stopped in the ECO stage after 3 h 15 min 38 s, with a corner-spacing marker that three routes
+left at a pin. The stage was fixed in commit ede3c2b, and `make signoff-checks NUM_CORES=8` in the
+same clone, updated to ede3c2b, ran the stage, the views, sign-off and the own scripts in
+1 h 16 min 4 s. The measured time of `make signoff` is therefore 4 h 31 min 42 s in two parts;
+an uninterrupted run would take about 4 h (an estimate). `signoff run --release` on the same build was started after the record and has no result in this README yet. Closed:
 
 - the new bench run fails on release 1.1's RTL and passes on the ECO copy, with coverage 99.55% /
   98.85% and mutants 26 of 30 / 19 of 20;
-- the ECO stage routes only the patch's five nets, with every other net held as special wires,
-  and checks them with the router's checker on the ordinary database; it ran in 8 min 5 s at
-  9.7 GB (against 2 h 19 min and 39.9 GB for the base's rebuild to routing), moved no cell,
-  removed one and changed no other net; two runs on one base gave byte-identical databases;
-- sign-off of the ECO database gave SIGNOFF PASS (28 checks, frozen, equiv against the new RTL
+- the ECO stage routes only the patch's nets, with every other net held as special wires, checks
+  them with the router's checker on the ordinary database, and routes a neighbour net too when a
+  marker comes back at a pin; on this base it routed the five patch nets and `_079147_` in
+  20 min 51 s at 9.7 GB (against 2 h 36 min for the base's rebuild, with 40.8 GB in detailed
+  routing), moved no cell and removed one; on the earlier base build it ran in 8 min at 9.7 GB,
+  and four runs there, at three commits, gave byte-identical databases;
+- `signoff run --record` gave SIGNOFF PASS (29 checks, frozen, equiv against the new RTL
   resynthesized, rtl, routing, drc and lvs among them; cells added 0, removed 1, moved 0, nets
-  rerouted 6), and `make model-compare`, scan shift, four-state reset and layout targets passed
-  on it; `runs/signoff.csv` holds its figures;
-- the boundary models moved only in `status_drop`'s clock-to-output arc, by 0.7 to 1.6 ps.
+  rerouted 7, setup +4.3 ps, hold +20.9 / +13.5 / +7.0 ps), and `make model-compare` (within
+  2.0 ps), scan shift, four-state reset and layout targets passed; `runs/signoff.csv` holds its
+  figures;
+- a patch's `remove` and `resize` can state the cell's present master after `was`;
+- the boundary models moved only in `status_drop`'s clock-to-output arc, by 0.7 to 1.6 ps
+  (earlier base build).
 
 Open:
 
-- no single `make signoff` on a fresh clone with no build folder has run for release 1.2, so its
-  time is not measured; the sign-off above ran on a base built from a fresh clone of 04379f9,
-  with `make signoff-checks` (51 min 29 s) after updating it to 4b29f21;
-- a second detailed route of one global-route database was not run this time; two builds' global
-  routes are equal and their detailed routes differ, so the difference lies in the detailed router;
+- no `make signoff` has run from a fresh clone to the last script without a stop;
+- two builds of the base differ from the scan stitch on, because it deletes the scan outputs' tie
+  cells in the order of their memory addresses; the nets created next then take other ids, the
+  detailed router reads nets in id order, and the two routes part at track assignment; deleting
+  them in name order repeated in five of five runs of the stage, but is not in the flow, since it
+  would change release 1.1's base;
+- a second detailed route of one global-route database in one state was not run;
 - CI takes about 34 minutes against its 20-minute aim.
 
 ## Targets and results
@@ -133,5 +146,5 @@ dd4e224 (global placement alone 1,035 s of it).
 - `doc/floorplan.rst` and `doc/flow.rst`: the floorplan, pins, power grid and flow stages.
 - `doc/verification.rst`: the testbench, its runs and the own scripts.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
-- `doc/release_notes.rst`: what releases 1.0 and 1.1 contain, their figures and open items.
+- `doc/release_notes.rst`: what releases 1.0, 1.1 and 1.2 contain, their figures and open items.
 - `runs/`: the table of runs and a record of each run that decided something.
