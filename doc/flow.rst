@@ -79,6 +79,13 @@ Note that ``SDFH`` has only the output ``QN`` and that each flop's ``QN`` drives
 out inverted if N is odd. The value held by a flop is the complement of what its ``QN`` shows.
 A shift test must apply this parity, flop by flop, from the chain record.
 
+Two builds of the base can differ from the scan stitch on. It deletes the eight tie cells that
+held ``scan_out`` low in the order of their Tcl handles, which are memory addresses, so the freed
+net ids come back in another order to the nets that ``buffer_ports`` creates next. The DEF, the
+placement and the guides stay the same, but the detailed router reads nets in id order and gives
+another route. Deleting the cells in name order gave the same database in every trial run. It is
+not in the flow, since it would change release 1.1's base.
+
 Constraints
 -----------
 
