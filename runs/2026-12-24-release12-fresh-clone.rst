@@ -2,13 +2,13 @@ Release 1.2: make signoff on a fresh clone
 ==========================================
 
 ``make signoff NUM_CORES=8`` ran on a fresh clone of commit d093fd4 with no build folder, under
-``/usr/bin/time -v``. It rebuilt release 1.1's base from synthesis through the timing ECO, applied
-the ``status_drop`` patch, wrote the views and boundary models of the ECO database, ran
+``/usr/bin/time -v``, to rebuild release 1.1's base from synthesis through the timing ECO, apply
+the ``status_drop`` patch, write the views and boundary models of the ECO database, run
 ``signoff run --record`` on ``signoff/themisto_ldp_status_drop.toml`` and then the model
-comparison and the own scripts. Nothing else ran on the machine beside it but the short
-comparisons of this record (at most two OpenROAD sessions reading a database, a few minutes each).
-The run did not reach sign-off in one go: it stopped in the ECO stage, and the rest ran in the
-same clone after a fix, as below.
+comparison and the own scripts. It stopped in the ECO stage, and the rest ran in the same clone
+after a fix, as below. Beside it ran the comparisons of this record (OpenROAD sessions that read
+a database, and the scan stitch trials, a few minutes each) and, during the views and sign-off,
+the ECO stage on the earlier base build (12 min at eight threads) and the picture below.
 
 The base
 --------
@@ -62,7 +62,9 @@ own scripts. The stage ended after three routes in 20 min 51 s at 9.7 GB:
    def_net_changes: rewired 6, of which 1 not touched by the patch
    def_net_changes: rewired beyond the patch: _079147_
 
-``_079147_`` is the one net outside the patch that was routed again, for the reason above.
+``_079147_`` is the one net outside the patch that was routed again, for the reason above. On the
+earlier base build, where no marker came back, the stage at ede3c2b gave ``8_eco.odb``, ``.def``,
+``.v``, ``.spef`` and ``.gds`` equal byte for byte to those of 4b29f21 (``scripts/same_build.py``).
 ``runs/pictures/eco_status_drop_release.png`` (``scripts/eco_picture.py`` on this clone's
 ``7_eco.odb`` and ``8_eco.odb``, window (92, 30) to (136, 68) um) shows the six nets before and
 after. Parts of them run beyond the window's south edge.
@@ -114,8 +116,14 @@ and it was already +4.3 ps on this clone's base before the ECO.
 Release run
 -----------
 
-``signoff run signoff/themisto_ldp_status_drop.toml -j 8 --release`` was started on the same
-build after the record run, and its result is not in this record yet.
+``signoff run signoff/themisto_ldp_status_drop.toml -j 8 --release`` on the same build, after the
+record run, took 29 min 51 s and ended with:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS themisto_ldp_status_drop: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Repeatability of the base
 -------------------------

@@ -45,7 +45,7 @@ stopped in the ECO stage after 3 h 15 min 38 s, with a corner-spacing marker tha
 left at a pin. The stage was fixed in commit ede3c2b, and `make signoff-checks NUM_CORES=8` in the
 same clone, updated to ede3c2b, ran the stage, the views, sign-off and the own scripts in
 1 h 16 min 4 s. The measured time of `make signoff` is therefore 4 h 31 min 42 s in two parts;
-an uninterrupted run would take about 4 h (an estimate). `signoff run --release` on the same build was started after the record and has no result in this README yet. Closed:
+an uninterrupted run would take about 4 h (an estimate). `signoff run --release` on the same build then gave SIGNOFF PASS (30 checks passed, lock among them, its figures equal to the record in 20 of 20 items). Closed:
 
 - the new bench run fails on release 1.1's RTL and passes on the ECO copy, with coverage 99.55% /
   98.85% and mutants 26 of 30 / 19 of 20;
