@@ -83,8 +83,10 @@ Two builds of the base can differ from the scan stitch on. It deletes the eight 
 held ``scan_out`` low in the order of their Tcl handles, which are memory addresses, so the freed
 net ids come back in another order to the nets that ``buffer_ports`` creates next. The DEF, the
 placement and the guides stay the same, but the detailed router reads nets in id order and gives
-another route. Deleting the cells in name order gave the same database in every trial run. It is
-not in the flow, since it would change release 1.1's base.
+another route. Given the same global-route database, the router repeats: two release 1.2 builds
+whose scan stitch took the same order had equal databases from the stitch to ``7_eco.odb``, the
+detailed route included. Deleting the cells in name order gave the same database in every trial
+run. It is not in the flow, since it would change release 1.1's base.
 
 Constraints
 -----------

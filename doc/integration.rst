@@ -20,16 +20,14 @@ ECO). Its database is ``build/eco/status_drop/flow/8_eco.odb``, and ``make eco-v
 views under ``build/eco/status_drop/flow/views`` with the same files as below.
 
 For timing, only ``status_drop`` moved. ``scripts/model_shift.py`` compared the boundary models of
-release 1.1's database with those of the ECO database, both built from the same base (run record
-``2026-12-24-eco-route-held.rst``). Of 439 arcs in each model, ``status_drop``'s clock-to-output
-arc from ``clk_core`` is later by 1.50 ps (slow, late), 1.56 ps (slow, early), 0.66 ps (fast,
-late) and 0.70 ps (fast, early). Every other arc moved by 0.025 ps or less; none was added or
-removed. The clock tree, the supply grid and every other net are the base's, so the clock, IR and
-power figures below hold for release 1.2. The release build rebuilt the base with another
-detailed route (see the release notes), and sign-off of its ECO database gave +4.3 ps of setup,
-+20.9 / +13.5 / +7.0 ps of hold and 116.6 mW (run record
-``2026-12-24-release12-fresh-clone.rst``). Its boundary models stay within 2.0 ps of flat timing
-at every signal port.
+release 1.1's database with those of the ECO database, both from the release build (run record
+``2026-12-24-release12-uninterrupted.rst``). Of 439 arcs in each model, ``status_drop``'s
+clock-to-output arc from ``clk_core`` is later by 1.21 ps (slow, late), 1.30 ps (slow, early),
+0.53 ps (fast, late) and 0.54 ps (fast, early). Every other arc moved by 0.031 ps or less; none was
+added or removed. The clock tree, the supply grid and every other net but one neighbour are the
+base's, so the clock, IR and power figures below hold for release 1.2. Sign-off of the release
+build's ECO database gave +4.3 ps of setup, +20.9 / +13.5 / +7.0 ps of hold and 116.6 mW, and its
+boundary models stay within 2.0 ps of flat timing at every signal port.
 
 Views
 -----
@@ -272,7 +270,7 @@ budget of the constraints counts from the mean arrival of its clock at the block
 so the block's clock ports must be driven in step with the fabric's registers at that mean. The
 routed design's mean insertion delay at the slow corner is 318 ps on ``clk_core`` and 66 ps on
 ``clk_ingest`` (``scripts/layout_targets.tcl`` on release 1.2's ECO database, run record
-``2026-12-24-release12-fresh-clone.rst``; the third run's database gave the same). Budgets at the ports:
+``2026-12-24-release12-uninterrupted.rst``; the third run's database gave the same). Budgets at the ports:
 
 =======================  ===================  =============================================
 Ports                    Clock                Budget inside the block
@@ -310,10 +308,10 @@ routed above M7. The block's static drop is computed with ideal supplies at the 
 drop of the package and of the SoC's bumps comes on top of it, and the block's limit of 3% per rail
 is its whole share.
 
-The static drop on the workload at the slow corner is 1.60% on VDD (11.2 mV) and 1.80% on VSS
-(12.6 mV), for 116.6 mW of which 87.9 mW is in the macros (third sign-off run). Sign-off of
+The static drop on the workload, with the power of the typical corner (sign-off's power
+corner), is 1.60% on VDD (11.2 mV) and 1.80% on VSS (12.6 mV), for 116.6 mW of which 87.9 mW is in the macros (third sign-off run). Sign-off of
 release 1.2's ECO database gave the same worst drop, 1.80% (12.6 mV), and 116.6 mW, of which
-87.9 mW in the macros (run record ``2026-12-24-release12-fresh-clone.rst``).
+87.9 mW in the macros (run record ``2026-12-24-release12-uninterrupted.rst``).
 
 Estimates
 ---------

@@ -8,12 +8,13 @@ Release 1.2 changes the rule of ``status_drop`` under the RTL freeze: a pair tha
 frustum test no longer sets it (specification, section Change record). It is built as a
 functional ECO on release 1.1's routed database, with the RTL and test changes as patches in
 ``eco/status_drop`` and a gate-level patch that removes one AND4 and moves two pins. Its figures
-come from a fresh clone of commit d093fd4 with no build folder. ``make signoff NUM_CORES=8``
-rebuilt the base there and stopped in the ECO stage, the stage was fixed in commit ede3c2b, and
-``make signoff-checks NUM_CORES=8`` in the same clone, updated to ede3c2b, completed the run,
-followed by ``signoff run --release`` on the same build (run record
-``2026-12-24-release12-fresh-clone.rst``). Release 1.1 stays buildable with ``make eco`` and
-``make signoff-base``.
+come from one ``make signoff NUM_CORES=8`` on a fresh clone of commit c76cf16 with no build
+folder, which ran from synthesis to the last script without a stop in 4 h 10 min 58 s, followed
+by ``signoff run --release`` on the same build (run record
+``2026-12-24-release12-uninterrupted.rst``). An earlier fresh clone of d093fd4 stopped in the ECO
+stage, whose fix is in commit ede3c2b (run record ``2026-12-24-release12-fresh-clone.rst``).
+Release 1.1 stays buildable with ``make eco`` and ``make signoff-base``. Commits after c76cf16
+change only records and documents.
 
 Changes
 ~~~~~~~
@@ -47,31 +48,32 @@ Figure                              Value
 ``status_drop`` run                 fails on release 1.1's RTL, passes on the ECO copy
 coverage, lines / branches          99.55% / 98.85%
 mutants, all / control              26 of 30 / 19 of 20
-ECO stage                           20 min 51 s at 9.7 GB, three routes; cells added 0,
-                                    removed 1, resized 0, moved 0; nets rerouted 7
+ECO stage                           20 min 51 s at 9.7 GB when run alone, three routes;
+                                    cells added 0, removed 1, resized 0, moved 0;
+                                    nets rerouted 7
 wire (sign-off)                     767,185.5 um, 1,199,562 vias
 setup, func, SS (sign-off)          +4.3 ps
 hold, SS / TT / FF (sign-off)       +20.9 / +13.5 / +7.0 ps
 power, IR drop (sign-off)           116.6 mW, 1.80% (12.58 mV)
 boundary models                     within 2.0 ps of flat timing at every signal port;
-                                    against release 1.1's, ``status_drop``
-                                    clock-to-output 0.7 to 1.6 ps later, every other arc
-                                    within 0.025 ps (earlier base build)
-``make signoff``                    4 h 31 min 42 s in two parts (3 h 15 min 38 s to the
-                                    ECO stage's stop, 1 h 16 min 4 s after the fix)
+                                    against the same build's base, ``status_drop``
+                                    clock-to-output 0.53 to 1.30 ps later, every other
+                                    arc within 0.031 ps
+``make signoff``                    4 h 10 min 58 s, status 0, largest process 40.3 GB
 ==================================  =====================================================
 
 Open items
 ~~~~~~~~~~
 
-* No ``make signoff`` has run from a fresh clone to the last script without a stop.
-* Two builds of the base differ from the scan stitch on. It deletes the scan outputs' tie cells
-  in the order of their memory addresses, so the nets that are created next take other ids, and
-  the detailed router, which reads nets in id order, gives another route. Deleting them in name
-  order is not in the flow, because it would change release 1.1's base.
-* A second detailed route of one global-route database in one state was not run.
+* Two builds of the base can differ from the scan stitch on. It deletes the scan outputs' tie
+  cells in the order of their memory addresses, so the nets that are created next take other ids,
+  and the detailed router, which reads nets in id order, gives another route. Deleting them in
+  name order is not in the flow, because it would change release 1.1's base. Detailed routing
+  itself repeats: two routes of one global-route database were equal byte for byte. This is the
+  cause of release 1.1's open item on detailed routing.
 * The router does not check corner spacing against special wires; the stage's check after each
   route stands in for it.
+* CI takes about 34 minutes against its 20-minute aim.
 
 Release 1.1
 -----------

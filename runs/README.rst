@@ -6,8 +6,8 @@ Each row is one run of the flow or of a deciding check. Timing is at the slow co
 clocks are ideal and parasitics are estimated from placement. After routing, the figures are
 sign-off's own, from parasitics that it extracts. The pictures in ``pictures/`` are written by
 ``scripts/layout_picture.py`` from the database named in their record. ``signoff.csv`` is written
-by ``signoff run --record`` and holds the main figures of the fourth sign-off run, which later runs
-are compared with.
+by ``signoff run --record`` and holds the main figures of release 1.2's sign-off run
+(``2026-12-24-release12-uninterrupted.rst``), which ``signoff run --release`` compares with.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +181,18 @@ are compared with.
      - 0 router markers; drc passed
      - 16,001
      - ``2026-12-24-release12-fresh-clone.rst``
+   * - release 1.2, uninterrupted
+     - c76cf16
+     - ``make signoff`` on a fresh clone, from synthesis to the last script without a stop
+       (4 h 10 min 58 s): base, ECO stage, views, ``signoff run --record`` (SIGNOFF PASS), own
+       scripts, then ``signoff run --release``
+     - +4.3
+     - 
+     - +20.9 (SS), +7.0 (FF)
+     - 0
+     - 0 router markers; drc passed
+     - 16,001
+     - ``2026-12-24-release12-uninterrupted.rst``
    * - status_drop bench
      - 5912515 with the ECO's patches
      - bench, coverage and mutants of the ECO copy; new run on release 1.1's RTL

@@ -39,40 +39,39 @@ Release 1.2 changes one rule: a pair that fails the exact frustum test no longer
 (`runs/2026-12-24-status-drop-bench.rst`). The RTL and test changes are patches in
 `eco/status_drop`, applied to a copy of the frozen sources, and the layout change is a gate-level
 patch on release 1.1's routed database (`make eco-patch`, `doc/flow.rst`, section Functional ECO).
-Its figures come from a fresh clone of commit d093fd4, with no build folder
-(`runs/2026-12-24-release12-fresh-clone.rst`). `make signoff NUM_CORES=8` rebuilt the base and
-stopped in the ECO stage after 3 h 15 min 38 s, with a corner-spacing marker that three routes
-left at a pin. The stage was fixed in commit ede3c2b, and `make signoff-checks NUM_CORES=8` in the
-same clone, updated to ede3c2b, ran the stage, the views, sign-off and the own scripts in
-1 h 16 min 4 s. The measured time of `make signoff` is therefore 4 h 31 min 42 s in two parts;
-an uninterrupted run would take about 4 h (an estimate). `signoff run --release` on the same build then gave SIGNOFF PASS (30 checks passed, lock among them, its figures equal to the record in 20 of 20 items). Closed:
+Its figures come from one `make signoff NUM_CORES=8` on a fresh clone of commit c76cf16, with no
+build folder (`runs/2026-12-24-release12-uninterrupted.rst`). It rebuilt the base, applied the
+ECO, wrote the views and boundary models, ran sign-off and the own scripts without a stop, and
+ended with status 0 after 4 h 10 min 58 s (largest process 40.3 GB). `signoff run --release` on
+the same build then gave SIGNOFF PASS (30 checks passed, lock among them, its figures equal to
+the record in 20 of 20 items). Commits after c76cf16 change only records and documents. Closed:
 
 - the new bench run fails on release 1.1's RTL and passes on the ECO copy, with coverage 99.55% /
   98.85% and mutants 26 of 30 / 19 of 20;
 - the ECO stage routes only the patch's nets, with every other net held as special wires, checks
   them with the router's checker on the ordinary database, and routes a neighbour net too when a
-  marker comes back at a pin; on this base it routed the five patch nets and `_079147_` in
-  20 min 51 s at 9.7 GB (against 2 h 36 min for the base's rebuild, with 40.8 GB in detailed
-  routing), moved no cell and removed one; on the earlier base build it ran in 8 min at 9.7 GB,
-  and four runs there, at three commits, gave byte-identical databases;
+  marker comes back at a pin; on the release base it routed the five patch nets and `_079147_`,
+  moved no cell and removed one, in 20 min 51 s at 9.7 GB when it ran alone (against 2 h 42 min
+  for the base's rebuild, with 40.3 GB in detailed routing);
+- the ECO stage repeats: on each of the two base builds its runs gave byte-identical databases;
 - `signoff run --record` gave SIGNOFF PASS (29 checks, frozen, equiv against the new RTL
   resynthesized, rtl, routing, drc and lvs among them; cells added 0, removed 1, moved 0, nets
   rerouted 7, setup +4.3 ps, hold +20.9 / +13.5 / +7.0 ps), and `make model-compare` (within
   2.0 ps), scan shift, four-state reset and layout targets passed; `runs/signoff.csv` holds its
   figures;
+- detailed routing repeats on one global-route database: this clone's route equals the earlier
+  fresh clone's byte for byte, from the same global-route database;
 - a patch's `remove` and `resize` can state the cell's present master after `was`;
-- the boundary models moved only in `status_drop`'s clock-to-output arc, by 0.7 to 1.6 ps
-  (earlier base build).
+- the boundary models moved only in `status_drop`'s clock-to-output arc, by 0.53 to 1.30 ps,
+  against the same clone's base models.
 
 Open:
 
-- no `make signoff` has run from a fresh clone to the last script without a stop;
-- two builds of the base differ from the scan stitch on, because it deletes the scan outputs' tie
-  cells in the order of their memory addresses; the nets created next then take other ids, the
-  detailed router reads nets in id order, and the two routes part at track assignment; deleting
-  them in name order repeated in five of five runs of the stage, but is not in the flow, since it
-  would change release 1.1's base;
-- a second detailed route of one global-route database in one state was not run;
+- two builds of the base can differ from the scan stitch on, because it deletes the scan outputs'
+  tie cells in the order of their memory addresses; the nets created next then take other ids,
+  and the detailed router, which reads nets in id order, gives another route; deleting them in
+  name order repeated in five of five runs of the stage, but is not in the flow, since it would
+  change release 1.1's base;
 - CI takes about 34 minutes against its 20-minute aim.
 
 ## Targets and results
@@ -101,7 +100,7 @@ Figures after routing are `signoff`'s own, on `7_eco.odb` of the fourth flow run
 | Four-state reset | no unknown control output | pass | `scripts/fourstate_reset.sh`, fourth run |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | fourth sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | fourth sign-off |
-| Power on the workload | for the IR analysis | 116.6 mW at SS, 87.9 mW of it in the macros (estimate) | fourth sign-off (power) |
+| Power on the workload | for the IR analysis | 116.6 mW at TT (sign-off's power corner), 87.9 mW of it in the macros (estimate) | fourth sign-off (power) |
 | Boundary models against flat timing | within 5 ps, every signal port, both corners | within 2.0 ps on 4 x 4,368 arcs | `make model-compare`, fourth run |
 
 ## Using the repository
