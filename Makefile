@@ -24,7 +24,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 COMMON := flow/scripts/setup.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 
 .PHONY: check-files all memories synth floorplan place cts route final eco views model-compare signoff signoff-checks scan model test ci-flow clean-flow \
-	eco-source eco-synth eco-patch eco-views eco-model-compare signoff-base
+	eco-source eco-synth eco-patch release-targets
 
 all: final
 
@@ -107,16 +107,17 @@ views: eco
 model-compare: views
 	VIEW_DB=7_eco.odb scripts/model_compare.sh
 
-# Functional ECO. The patches in eco/ECO are applied to a copy of the frozen sources, the copy is
-# synthesised again for sign-off's equivalence check, and the gate-level patch is applied to the
-# routed database. The frozen sources and the stages above stay as they are.
-ECO ?= status_drop
+# Functional ECO on the routed base. The patches in eco/ECO are applied to a copy of the sources, the
+# copy is synthesised again for sign-off's equivalence check, and the gate-level patch is applied to
+# 7_eco.odb. The base's own stages stay as they are.
+ECO ?= none
 ECO_DIR := build/eco/$(ECO)
 ECO_FLOW := $(ECO_DIR)/flow
 FROZEN_SOURCES := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv model/*.py tests/cases/*)
 ECO_PATCHES := $(wildcard eco/$(ECO)/*.patch)
 
 eco-source:
+	@test -f eco/$(ECO)/netlist.eco || { echo "eco-source: no eco/$(ECO)/netlist.eco (set ECO)"; exit 1; }
 	@FLOW_DIR=$(ECO_FLOW) $(RUN) eco_source $(ECO_DIR)/design.json $(FROZEN_SOURCES) $(ECO_PATCHES) flow/scripts/eco_source.sh -- \
 		flow/scripts/eco_source.sh $(ECO)
 
@@ -133,26 +134,6 @@ eco-patch: eco eco-synth
 		FLOW_DIR=$(ECO_FLOW) flow/scripts/signoff_form.sh 8_eco'
 	@cat $(ECO_FLOW)/reports/8_eco_signoff_form.txt
 
-# Hand-off views and boundary models of the ECO database
-ECO_VIEW_INPUTS := $(ECO_FLOW)/8_eco.odb $(ECO_FLOW)/8_eco.spef $(COMMON) flow/scripts/views.tcl
-ECO_MODEL_INPUTS := $(ECO_FLOW)/8_eco.odb $(ECO_FLOW)/8_eco.spef $(COMMON) flow/scripts/boundary_model.tcl \
-	flow/scripts/boundary_lib.py flow/scripts/boundary_models.sh
-eco-views: eco-patch
-	@export FLOW_DIR=$(ECO_FLOW) VIEW_DB=8_eco.odb; \
-	$(RUN) views_slow $(ECO_FLOW)/views/themisto_ldp_func_slow.sdc $(ECO_VIEW_INPUTS) -- \
-		env VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl && \
-	$(RUN) views_fast $(ECO_FLOW)/views/themisto_ldp_func_fast.sdc $(ECO_VIEW_INPUTS) -- \
-		env VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl && \
-	$(RUN) views_shift_slow $(ECO_FLOW)/views/themisto_ldp_shift_slow.sdc $(ECO_VIEW_INPUTS) -- \
-		env VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/scripts/views.tcl && \
-	$(RUN) views_shift_fast $(ECO_FLOW)/views/themisto_ldp_shift_fast.sdc $(ECO_VIEW_INPUTS) -- \
-		env VIEW_CORNER=fast VIEW_MODE=shift $(OPENROAD) flow/scripts/views.tcl && \
-	$(RUN) views_model $(ECO_FLOW)/views/themisto_ldp_fast_early.lib $(ECO_MODEL_INPUTS) -- \
-		flow/scripts/boundary_models.sh
-
-eco-model-compare: eco-views
-	FLOW_DIR=$(ECO_FLOW) VIEW_DB=8_eco.odb scripts/model_compare.sh
-
 # Synthesis through placement, held to the constraints, the macros and the supplies
 ci-flow: place
 	CI_STAGE=3_4_place.odb $(OPENROAD) flow/scripts/ci_checks.tcl
@@ -161,28 +142,32 @@ ci-flow: place
 scan:
 	NETLIST=$(FLOW_DIR)/7_eco.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh
 
-# Full rebuild and sign-off of the ECO database. Detailed routing peaks near 40 GB, so nothing else
-# runs beside it.
+# Full rebuild and sign-off. Detailed routing peaks near 40 GB, so nothing else runs beside it.
 SIGNOFF_OUT ?= build/signoff
 signoff:
 	rm -rf $(FLOW_DIR) build/eco $(SIGNOFF_OUT)
 	$(MAKE) signoff-checks
 
-# Sign-off of the build as it stands, after every stage whose inputs changed has run again
-signoff-checks: eco-views
+# Sign-off of the build as it stands, after every stage whose inputs changed has run again, then the
+# project's own scripts and the release targets
+signoff-checks: views
 	rm -rf $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run signoff/themisto_ldp_$(ECO).toml -j 7 --record --out $(SIGNOFF_OUT) || status=1; \
-	FLOW_DIR=$(ECO_FLOW) VIEW_DB=8_eco.odb scripts/model_compare.sh || status=1; \
-	NETLIST=$(ECO_FLOW)/8_eco.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh || status=1; \
-	SOURCE_DIR=$(ECO_DIR)/src scripts/fourstate_reset.sh || status=1; \
-	FLOW_DIR=$(ECO_FLOW) TARGET_DB=8_eco.odb $(OPENROAD) scripts/layout_targets.tcl || status=1; \
+	signoff run signoff/themisto_ldp.toml -j 7 --record --out $(SIGNOFF_OUT) || status=1; \
+	VIEW_DB=7_eco.odb scripts/model_compare.sh || status=1; \
+	NETLIST=$(FLOW_DIR)/7_eco.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh || status=1; \
+	scripts/fourstate_reset.sh || status=1; \
+	TARGET_DB=7_eco.odb $(OPENROAD) scripts/layout_targets.tcl || status=1; \
+	$(MAKE) --no-print-directory release-targets || status=1; \
 	exit $$status
 
-# Sign-off of the frozen base, release 1.1, on build/flow
-signoff-base: views
-	rm -rf build/signoff-base
-	signoff run signoff/themisto_ldp.toml -j 7 --out build/signoff-base
+# Release targets: hold-repair cells by stage and class, lane placement, and the figures of the
+# sign-off record against their targets
+release-targets:
+	$(OPENROAD) scripts/hold_report.tcl | tee $(FLOW_DIR)/reports/hold_report.txt
+	openroad -python -exit scripts/lane_report.py $(FLOW_DIR)/7_eco.odb --json $(FLOW_DIR)/reports/lanes.json
+	python3 scripts/release_targets.py $(SIGNOFF_OUT)/report.json --lanes $(FLOW_DIR)/reports/lanes.json \
+		--hold-cells-file $(FLOW_DIR)/reports/hold_cells.txt --pending tb/pending
 
 # Every RTL source must stand in design.json, packages first
 RTL_DIR ?= rtl

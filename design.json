@@ -93,7 +93,8 @@
       "+test=resets_packet +seed=7",
       "+test=flush +seed=8",
       "+test=directed +seed=9",
-      "+test=directed +seed=10"
+      "+test=directed +seed=10",
+      "+test=status_drop +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -504,3 +504,8 @@ Change record
        record "status_drop set by ordinary traffic"). The RTL is frozen, so the change is made as
        an ECO on the signed-off layout. The RTL and test patches are applied to a copy of the
        frozen sources, and the gate change to release 1.1's routed database.
+   * - 1.3
+     - Release 1.2's RTL, model, case and design changes are part of the sources. The function is
+       release 1.2's, and no other RTL change is made.
+     - The same failing testbench run as release 1.2. Release 1.3 is a new layout on the same
+       outline, so the change no longer needs to be an ECO.

@@ -201,7 +201,8 @@ def true_pose(seconds):
     return quaternion(yaw, pitch, roll), [x, y, z]
 
 
-def workload(name, start, description, columns=WORKLOAD_COLUMNS, points=POINTS_PER_COLUMN, flush=True):
+def workload(name, start, description, columns=WORKLOAD_COLUMNS, points=POINTS_PER_COLUMN, flush=True,
+             elevations=(-6.0, 5.0), distances=(6.0, 45.0), exact=True):
     stream = Stream(name, description)
     rng = random.Random(7)
     rig = workload_rig()
@@ -235,20 +236,21 @@ def workload(name, start, description, columns=WORKLOAD_COLUMNS, points=POINTS_P
         stream.column(column, time)
         azimuth = math.radians(22.5 * index)
         for beam in range(points):
-            elevation = math.radians(-6.0 + beam * 11.0 / (points - 1))
+            elevation = math.radians(elevations[0] + beam * (elevations[1] - elevations[0]) / (points - 1))
             heading = azimuth + math.radians(rng.uniform(-0.3, 0.3))
-            distance = rng.uniform(6.0, 45.0)
+            distance = rng.uniform(*distances)
             stream.point(distance * math.cos(elevation) * math.cos(heading),
                          distance * math.cos(elevation) * math.sin(heading),
                          distance * math.sin(elevation))
     if flush:
         stream.flush()
 
-    # Every pair passes the exact test and no status bit is set
+    # Every pair passes the exact test, unless the beams reach outside the images, and no status bit is set
     result = stream.model
     pairs = columns * points * 2
     require(result.counts["pairs"] == pairs, f"{name}: {result.counts['pairs']} pairs made, want {pairs}")
-    require(result.pairs_written == pairs, f"{name}: {pairs - result.pairs_written} pairs fail the exact test")
+    if exact:
+        require(result.pairs_written == pairs, f"{name}: {pairs - result.pairs_written} pairs fail the exact test")
     require(not any(result.status().values()), f"{name}: status {result.status()}")
     return stream
 
@@ -679,6 +681,39 @@ def case_exact_drop():
     return stream
 
 
+def case_full_fov():
+    # The lidar's whole vertical field and returns from 0.3 m, so beams above and below the images
+    # and points inside the near plane fail the exact test in ordinary traffic
+    stream = workload("full_fov", 3_000_000, "the workload over the lidar's whole field, with frustum misses",
+                      elevations=(-25.0, 15.0), distances=(0.3, 45.0), exact=False)
+    pairs = stream.model.trace["pairs"]
+    near = [pair for pair in pairs if not fp.gt(pair["z"], pair["calibration"]["near"])]
+    outside = [pair for pair in pairs if not pair["keep"] and fp.gt(pair["z"], pair["calibration"]["near"])]
+    require(near and outside, f"full_fov: {len(near)} pairs inside the near plane, {len(outside)} outside the image")
+    return stream
+
+
+def case_not_ready():
+    stream = simple_start("not_ready", "frustum misses of a ready camera, then pairs of a camera with no FRAME",
+                          frames=(0,))
+
+    # Camera 0: cells, then pairs above, below and inside the near plane
+    stream.column(10, 1000)
+    for cell in (100, 300, 700):
+        stream.cell_centre(0, cell, 6.0)
+    for u, v, z in [(200.5, -20.5, 6.0), (200.5, 140.5, 6.0), (200.5, 60.5, 0.3)]:
+        stream.target(0, u, v, z)
+    require(stream.model.cameras[0].drops == 3 and not stream.model.status_drop, "not_ready: frustum misses")
+
+    # Camera 1 has its CALIB but no FRAME
+    stream.column(110, 2000)
+    for index in range(4):
+        stream.point(5.0, 4.0 + 0.5 * index, 0.0)
+    require(stream.model.cameras[1].drops == 4 and stream.model.status_drop, "not_ready: pairs of camera 1")
+    stream.column(1000, 3000)
+    return stream
+
+
 def case_reset_geometry():
     stream = Stream("reset_geometry", "cameras with no CALIB since core reset, then one late CALIB")
 
@@ -745,7 +780,7 @@ def case_bank_fill():
 CASE_BUILDERS = [case_short, case_band_time, case_flush_mid_sector, case_flush_sweep_end, case_same_word,
                  case_both_banks, case_no_imu, case_imu_late, case_calib_busy, case_malformed, case_close_pending,
                  case_yaw_flip, case_exact_drop, case_reset_geometry,
-                 case_unit_cells, case_bank_fill]
+                 case_unit_cells, case_bank_fill, case_full_fov, case_not_ready]
 
 
 def main():

@@ -319,8 +319,10 @@ class Model:
         self.status_drop = True
         self.status_point_drops = min(SATURATE, self.status_point_drops + 1)
 
-    def pair_drop_event(self, camera):
-        self.status_drop = True
+    def pair_drop_event(self, camera, frustum=False):
+        # A pair outside the frustum is ordinary traffic, so only the band header counts it
+        if not frustum:
+            self.status_drop = True
         camera.drops = min(SATURATE, camera.drops + 1)
         self.counts["pairs_dropped"] += 1
 
@@ -486,7 +488,7 @@ class Model:
                                             "world": world, "u0": camera.u0, "v0": camera.v0,
                                             "k": camera.k, "calibration": camera.calibration, **result})
             if not result["keep"]:
-                self.pair_drop_event(camera)
+                self.pair_drop_event(camera, frustum=True)
                 continue
             cell = result["cell"]
             camera.cells[cell] = min(camera.cells[cell], result["value"])

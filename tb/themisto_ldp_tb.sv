@@ -448,6 +448,7 @@ module themisto_ldp_tb;
   int           sink_beats = 0;
   int           band_beat = 0;
   int           bands_received = 0;
+  int           header_drops = 0;
   longint       band_header_cycle = 0;
   bit           band_ready_held = 1'b1;
   int           mismatches = 0;
@@ -485,6 +486,7 @@ module themisto_ldp_tb;
     // Band structure, from the interface alone
     if (band_beat == 0) begin
       band_header_cycle = core_cycle;
+      header_drops += int'(beat[47:32]);
       if (beat[127:48] != '0) fail($sformatf("%s: band header with bits [127:48] set: %h", sink_label, beat[127:0]));
     end
     if (beat[128] != (band_beat == BAND_BEATS - 1))
@@ -834,6 +836,7 @@ module themisto_ldp_tb;
     sink_label = label;
     sink_beats = 0;
     bands_received = 0;
+    header_drops = 0;
     mismatches = 0;
   endfunction
 
@@ -902,6 +905,83 @@ module themisto_ldp_tb;
       if (ldp_bench_pkg::zbuf_max_loop_span != LOOP_CYCLES)
         fail($sformatf("depth loop spans %0d cycles from read to write, not %0d", ldp_bench_pkg::zbuf_max_loop_span, LOOP_CYCLES));
     end
+  endtask
+
+  // status_drop must stay low while only frustum misses are sent
+  bit drop_watch = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (drop_watch && rst_core_n && status_drop === 1'b1) begin
+      fail($sformatf("%s: status_drop set by frustum misses alone, after %0d depth updates and %0d bands", sink_label,
+                     ldp_bench_pkg::zbuf_update_writes - case_writes_base, bands_received));
+      drop_watch = 1'b0;
+    end
+  end
+
+  task automatic check_header_drops(bench_case source, string what);
+    if (header_drops == 0 || header_drops != meta_value(source, "pairs_dropped"))
+      fail($sformatf("%s: %0d dropped pairs counted in the band headers, the model drops %0d", what, header_drops,
+                     meta_value(source, "pairs_dropped")));
+    $display("themisto_ldp_tb: %s: %0d dropped pairs counted in %0d band headers, status_drop %0b", what, header_drops,
+             bands_received, status_drop);
+  endtask
+
+  // Frustum misses leave status_drop low, a pair of a camera that is not ready or a dropped point sets it
+  task automatic run_status_drop();
+    bench_case traffic;
+    bench_case staged;
+    int split;
+    string what;
+
+    // Ordinary traffic whose frustum misses only the band headers count
+    traffic = load_case("full_fov");
+    ready_mode = READY_RANDOM;
+    drop_watch = 1'b1;
+    play_case(traffic, "full_fov");
+    drop_watch = 1'b0;
+    check_header_drops(traffic, "full_fov");
+
+    // Misses of camera 0 with the bit watched, then pairs of camera 1, which has no FRAME
+    staged = load_case("not_ready");
+    split = find_packet(staged, TYPE_COLUMN, 1);
+    fresh_start("not_ready");
+    start_label("not_ready");
+    foreach (staged.outs[i]) expect_queue.push_back(staged.outs[i]);
+    drop_watch = 1'b1;
+    push_case_beats(staged, 0, split);
+    wait_source_empty("not_ready, camera 0");
+    wait_quiet("not_ready, camera 0");
+    drop_watch = 1'b0;
+    $display("themisto_ldp_tb: not_ready: status_drop %0b after the misses of camera 0, core cycle %0d", status_drop,
+             core_cycle);
+    push_case_beats(staged, split);
+    finish_case(staged, "not_ready");
+    check_header_drops(staged, "not_ready");
+
+    // POINT beats before any COLUMN, dropped by the decoder
+    what = "points before any COLUMN";
+    fresh_start(what);
+    start_label(what);
+    for (int i = 0; i < 3; i++) push_beat(point_beat(i));
+    wait_source_empty(what);
+    wait_quiet(what);
+    check_status(what, 0, 0, 1, 3);
+    $display("themisto_ldp_tb: %s: status_drop %0b, %0d points counted", what, status_drop, status_point_drops);
+
+    // A column with one held sample, whose points the transform drops before any pair is made
+    what = "points of a column with one held sample";
+    fresh_start(what);
+    start_label(what);
+    for (int index = 0; index < 3; index++) push_beat(imu_beat(index, 32'd1000));
+    push_beat(column_beat(5, 32'd2000));
+    for (int i = 0; i < 4; i++) push_beat(point_beat(i));
+    push_beat(flush_beat());
+    expect_empty_bands();
+    wait_source_empty(what);
+    wait_outputs(what);
+    wait_quiet(what);
+    check_status(what, 0, 0, 1, 4);
+    $display("themisto_ldp_tb: %s: status_drop %0b, %0d points counted", what, status_drop, status_point_drops);
   endtask
 
   // Time stamps across 2^32, bands as the workload's
@@ -1290,6 +1370,7 @@ module themisto_ldp_tb;
       "workload": run_workload("workload", 1'b0);
       "workload_gap": run_workload("workload", 1'b1);
       "wrap": run_wrap();
+      "status_drop": run_status_drop();
       "resets_crossing": begin
         for (int kind = 0; kind < 3; kind++)
           for (int offset = 0; offset < 20; offset++)
