@@ -64,7 +64,7 @@ place: floorplan
 
 # Clock tree
 cts: place
-	@$(RUN) cts $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/3_4_place.odb $(COMMON) flow/scripts/cts.tcl -- \
+	@$(RUN) cts $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/3_4_place.odb $(COMMON) flow/scripts/cts.tcl flow/scripts/scan_order.tcl -- \
 		$(OPENROAD) flow/scripts/cts.tcl
 
 # Routing
@@ -164,10 +164,13 @@ signoff-checks: views
 # Release targets: hold-repair cells by stage and class, lane placement, and the figures of the
 # sign-off record against their targets
 release-targets:
-	$(OPENROAD) scripts/hold_report.tcl | tee $(FLOW_DIR)/reports/hold_report.txt
-	openroad -python -exit scripts/lane_report.py $(FLOW_DIR)/7_eco.odb --json $(FLOW_DIR)/reports/lanes.json
+	@mkdir -p $(FLOW_DIR)/reports; status=0; \
+	HOLD_GAP=1 $(OPENROAD) scripts/hold_report.tcl > $(FLOW_DIR)/reports/hold_report.txt 2>&1 || status=1; \
+	cat $(FLOW_DIR)/reports/hold_report.txt; \
+	openroad -python -exit scripts/lane_report.py $(FLOW_DIR)/7_eco.odb --json $(FLOW_DIR)/reports/lanes.json || status=1; \
 	python3 scripts/release_targets.py $(SIGNOFF_OUT)/report.json --lanes $(FLOW_DIR)/reports/lanes.json \
-		--hold-cells-file $(FLOW_DIR)/reports/hold_cells.txt --pending tb/pending
+		--hold-cells-file $(FLOW_DIR)/reports/hold_cells.txt --pending tb/pending || status=1; \
+	exit $$status
 
 # Every RTL source must stand in design.json, packages first
 RTL_DIR ?= rtl

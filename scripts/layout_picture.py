@@ -8,33 +8,9 @@ import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from png_canvas import draw_text, png_bytes  # noqa: E402
+from units import OTHER, UNITS, assign_units, unit_spots, unit_spread  # noqa: E402
 
-UNITS = [
-    ("u_ingest", (245, 130, 30)),
-    ("u_decoder", (215, 175, 0)),
-    ("u_pose_history", (150, 100, 190)),
-    ("u_pose_interp", (230, 120, 195)),
-    ("u_transform", (210, 40, 40)),
-    ("g_lane[0]", (40, 150, 40)),
-    ("g_lane[1]", (130, 200, 80)),
-    ("g_lane[2]", (0, 105, 80)),
-    ("u_xbar", (140, 85, 70)),
-    ("u_band_flush", (125, 125, 0)),
-    ("g_depth[0]", (25, 60, 150)),
-    ("g_depth[1]", (120, 175, 230)),
-    ("g_depth[2]", (75, 45, 150)),
-    ("g_depth[3]", (90, 200, 220)),
-    ("g_depth[4]", (165, 155, 230)),
-    ("g_depth[5]", (20, 110, 160)),
-    ("g_depth[6]", (160, 215, 245)),
-    ("g_depth[7]", (50, 50, 205)),
-    ("u_status", (20, 20, 20)),
-]
-OTHER = len(UNITS)
 OTHER_COLOUR = (195, 195, 195)
-UNIT_INDEX = {name: index for index, (name, _) in enumerate(UNITS)}
-
-REPAIR = re.compile(r"(hold|place|load_slew|wire|rebuffer|input|output|split)\d+$")
 
 database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
@@ -46,99 +22,21 @@ width = int(die.xMax() / units * scale) + 1
 height = int(die.yMax() / units * scale) + 1
 print(f"layout_picture: {width} x {height} pixels at {scale} pixels per um")
 
-# Collect cells and their signal nets
-names = []
-boxes = []
-label = []
-assignable = []
-is_macro = []
-inputs = []
-outputs = []
-drivers = {}
-sinks = {}
-for inst in block.getInsts():
-    master = inst.getMaster()
-    if master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or master.isFiller():
-        continue
-    index = len(names)
-    name = inst.getName().replace("\\", "")
-    head = name.split(".")[0]
-    names.append(name)
-    boxes.append(inst.getBBox())
-    is_macro.append(master.isBlock())
-    label.append(UNIT_INDEX.get(head))
-    assignable.append(head.startswith("_") or REPAIR.match(head) is not None or head.startswith("clone"))
-    pins_in = []
-    pins_out = []
-    for iterm in inst.getITerms():
-        net = iterm.getNet()
-        if net is None or net.getSigType() != "SIGNAL":
-            continue
-
-        # Skip scan pins, because the scan chain runs across units
-        if iterm.getMTerm().getName() in ("SI", "SE"):
-            continue
-
-        if iterm.isOutputSignal():
-            pins_out.append(net.getId())
-            drivers[net.getId()] = index
-        elif iterm.isInputSignal():
-            pins_in.append(net.getId())
-            sinks.setdefault(net.getId(), []).append(index)
-    inputs.append(pins_in)
-    outputs.append(pins_out)
-named = sum(1 for value in label if value is not None)
-print(f"layout_picture: {len(names)} cells and macros, {named} named after a unit")
-
-# Spread unit labels over unnamed logic
-# Synthesis keeps hierarchical names on flops and macros only, so every other cell takes the
-# unit that most of its nearest named sinks belong to, or failing that its nearest sources.
-def spread(frontier, neighbours):
-    reached = 0
-    while frontier:
-        votes = {}
-        for cell in frontier:
-            for other in neighbours(cell):
-                if label[other] is None and assignable[other]:
-                    tally = votes.setdefault(other, {})
-                    tally[label[cell]] = tally.get(label[cell], 0) + 1
-        for cell, tally in votes.items():
-            label[cell] = max(tally, key=tally.get)
-        reached += len(votes)
-        frontier = list(votes)
-    return reached
-
-def fanin(cell):
-    return [drivers[net] for net in inputs[cell] if net in drivers]
-
-def fanout(cell):
-    return [sink for net in outputs[cell] for sink in sinks.get(net, ())]
-
-seeds = [cell for cell, value in enumerate(label) if value is not None]
-print(f"layout_picture: {spread(seeds, fanin)} cells labelled through their fanout")
-seeds = [cell for cell, value in enumerate(label) if value is not None]
-print(f"layout_picture: {spread(seeds, fanout)} cells labelled through their fanin")
-
-# Draw clock tree and repair cells grey
-for cell, name in enumerate(names):
-    head = name.split(".")[0]
-    if label[cell] is None or REPAIR.match(head):
-        label[cell] = OTHER
+cells = assign_units(block, "layout_picture")
+names = cells.names
+boxes = cells.boxes
+is_macro = cells.is_macro
+label = cells.label
 
 # Sum cell area per unit and pixel
+spots = unit_spots(cells, units)
 layers = [[0.0] * (width * height) for _ in range(OTHER + 1)]
-spots = [[] for _ in range(OTHER + 1)]
-for cell, box in enumerate(boxes):
-    if is_macro[cell]:
-        continue
-    centre_x = (box.xMin() + box.xMax()) / 2 / units
-    centre_y = (box.yMin() + box.yMax()) / 2 / units
-    area = box.getDX() * box.getDY() / units / units
-    spots[label[cell]].append((centre_x, centre_y, area))
-    x = int(centre_x * scale)
-    y = height - 1 - int(centre_y * scale)
-    if 0 <= x < width and 0 <= y < height:
-        layers[label[cell]][y * width + x] += area * scale * scale
+for unit, found in enumerate(spots):
+    for centre_x, centre_y, area in found:
+        x = int(centre_x * scale)
+        y = height - 1 - int(centre_y * scale)
+        if 0 <= x < width and 0 <= y < height:
+            layers[unit][y * width + x] += area * scale * scale
 
 # Report where each unit lies
 print("layout_picture: unit, cells, centroid and 10-90 % box in um")
@@ -146,16 +44,10 @@ for unit, found in enumerate(spots):
     if not found:
         print(f"  {UNITS[unit][0]:15s} no cells found")
         continue
-    total = sum(area for _, _, area in found)
-    mean_x = sum(x * area for x, _, area in found) / total
-    mean_y = sum(y * area for _, y, area in found) / total
-    along_x = sorted(x for x, _, _ in found)
-    along_y = sorted(y for _, y, _ in found)
-    low = len(found) // 10
-    high = len(found) * 9 // 10
+    mean_x, mean_y, (x_low, y_low, x_high, y_high) = unit_spread(found)
     title = UNITS[unit][0] if unit < OTHER else "clock, repair"
     print(f"  {title:15s} {len(found):6d}  ({mean_x:6.1f}, {mean_y:6.1f})  "
-          f"x {along_x[low]:6.1f}..{along_x[high]:6.1f}  y {along_y[low]:6.1f}..{along_y[high]:6.1f}")
+          f"x {x_low:6.1f}..{x_high:6.1f}  y {y_low:6.1f}..{y_high:6.1f}")
 
 # Smooth each layer with a box filter
 radius = max(1, int(1.2 * scale))

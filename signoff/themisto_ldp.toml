@@ -8,3 +8,17 @@ patience = 3
 synth = "build/flow/1_synth.v"
 odb = "build/flow/7_eco.odb"
 gds = "build/flow/7_eco.gds"
+
+# Release 1.3's own figures, recorded without bounds. scripts/release_targets.py holds them to
+# their targets against release 1.2's row in runs/signoff.csv.
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "cell_area_um2"
+
+[[goal]]
+figure = "wire_length_um"
+
+[[goal]]
+figure = "setup_slack_ns"

@@ -244,6 +244,10 @@ foreach entry $hung {
 }
 puts [format "SRAM clock pins lie within %.1f ps of their 40 ps lead" $worst]
 
+# Order each scan chain along the tree's leaves, so that a shift hop sees the skew of one leaf
+# net rather than that between two branches
+source flow/scripts/scan_order.tcl
+
 # Time the built tree: the SDC is read again, now with reference pins for the port budgets
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -32,27 +32,30 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + $area}]
 }
 
-# Size the core for the starting utilization, and the die at 1.5 times as wide as high
+# Derive the outline from the starting utilization and aspect, as a check only
 set utilization 0.56
 set aspect 1.5
 set margin 2.16
 set core_area [expr {($scan_area + $macro_area) / $utilization}]
-set die_height [expr {(5.0 * $margin + sqrt($margin * $margin + 6.0 * $core_area)) / 3.0}]
+set derived_height [expr {(5.0 * $margin + sqrt($margin * $margin + 6.0 * $core_area)) / 3.0}]
+set derived_height [expr {ceil($derived_height / 0.54) * 0.54}]
 
-# Round the height up to whole row pairs, so that the width stays on the site grid
-set die_height [expr {ceil($die_height / 0.54) * 0.54}]
-set die_width [expr {$aspect * $die_height}]
+# Use the outline frozen with the RTL. A new synthesis can derive a height one row pair off, so the
+# derivation above is printed beside it and never used.
+set die_width 257.58
+set die_height 171.72
 set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 set real_utilization [expr {($scan_area + $macro_area) / ($core_width * $core_height)}]
 
-puts "Outline derivation"
+puts "Outline"
 puts [format "  standard cells          %9.1f um2 (%d instances, %d flops)" $cell_area [expr {[llength [$block getInsts]]}] $flops]
 puts [format "  at scan flop size       %9.1f um2 (+%.1f for the scan swap)" $scan_area [expr {$scan_area - $cell_area}]]
 puts [format "  macros                  %9.1f um2" $macro_area]
 puts [format "  core at %.0f%%           %9.1f um2" [expr {100 * $utilization}] $core_area]
-puts [format "  die                     %.3f x %.3f um (aspect %.3f)" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "  derived die             %.3f x %.3f um (not used)" [expr {$aspect * $derived_height}] $derived_height]
+puts [format "  frozen die              %.3f x %.3f um (aspect %.3f)" $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "  core                    %.3f x %.3f um, margin %.2f um" $core_width $core_height $margin]
 puts [format "  utilization with scan   %.2f%%" [expr {100 * $real_utilization}]]
 

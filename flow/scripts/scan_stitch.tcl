@@ -127,8 +127,10 @@ puts $listing "}"
 close $listing
 close $report
 
-# Remove tie cells left without a load
-foreach tie [lsort -unique $ties] {
+# Remove tie cells left without a load, in name order. Deleting them in handle order made the
+# freed net ids, and so the detailed router's net order, differ from one run to the next.
+foreach tie_name [lsort -unique [lmap tie $ties {$tie getName}]] {
+    set tie [$block findInst $tie_name]
     set loads 0
     foreach iterm [$tie getITerms] {
         set net [$iterm getNet]

@@ -23,8 +23,9 @@ foreach inst [$block getInsts] {
         error "no scan twin for $master_name"
     }
 
-    # Keep the name and the connections, then join SE to scan_en
+    # Keep the name, the placement group and the connections, then join SE to scan_en
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -37,6 +38,9 @@ foreach inst [$block getInsts] {
         }
     }
     [$scan findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} {
+        $group addInst $scan
+    }
     incr swapped
 }
 global_connect
