@@ -23,11 +23,10 @@ Command             What it builds
 ``make eco``        timing ECO on the routed database, ``7_eco.odb`` (see below)
 ``make views``      from ``7_eco.odb``: GDS, LEF, Liberty and SPEF at each corner, netlist, SDC
 ``make ci-flow``    ``make place`` and the CI gate on the placed database
-``make signoff``    a clean rebuild through the functional ECO and its views, ``signoff run
-                    --record`` on the ECO's configuration, the model comparison and the scan
-                    shift, four-state reset and layout target scripts
-``make eco-patch``  the functional ECO ``eco/$(ECO)`` on ``7_eco.odb``, ``8_eco.odb`` (see below)
-``make eco-views``  views and boundary models of ``8_eco.odb``
+``make signoff``    a clean rebuild through the views, ``signoff run --record``, the model
+                    comparison, the scan shift, four-state reset and layout target scripts,
+                    and ``make release-targets``
+``make eco-patch``  a functional ECO ``eco/$(ECO)`` on ``7_eco.odb``, ``8_eco.odb`` (see below)
 ``make model``      the Murphi models in ``formal/``
 ``make test``       what CI runs (``.ci/run``)
 ==================  ===================================================================
@@ -79,14 +78,22 @@ Note that ``SDFH`` has only the output ``QN`` and that each flop's ``QN`` drives
 out inverted if N is odd. The value held by a flop is the complement of what its ``QN`` shows.
 A shift test must apply this parity, flop by flop, from the chain record.
 
-Two builds of the base can differ from the scan stitch on. It deletes the eight tie cells that
-held ``scan_out`` low in the order of their Tcl handles, which are memory addresses, so the freed
-net ids come back in another order to the nets that ``buffer_ports`` creates next. The DEF, the
-placement and the guides stay the same, but the detailed router reads nets in id order and gives
-another route. Given the same global-route database, the router repeats: two release 1.2 builds
-whose scan stitch took the same order had equal databases from the stitch to ``7_eco.odb``, the
-detailed route included. Deleting the cells in name order gave the same database in every trial
-run. It is not in the flow, since it would change release 1.1's base.
+The stitch deletes the eight tie cells that held ``scan_out`` low in name order. Until release
+1.2 it deleted them in the order of their Tcl handles, which are memory addresses, so the freed
+net ids came back in another order to the nets that ``buffer_ports`` creates next, and the
+detailed router, which reads nets in id order, gave another route. Given the same global-route
+database the router repeats, and name order gave the same stitch database in five of five trial
+runs.
+
+The stitch order is only a first order. After the clock trees, ``scan_order.tcl`` orders every
+chain again along the tree's leaves: it keeps each chain's flops, groups them by the net on their
+clock pin, and orders the groups so that each hop is short and, where there is a choice, goes
+from a later to an earlier clocked leaf (1 um of hop counts as much as 1 ps of later capture
+clock). A hop inside one leaf net sees almost no skew once clock reconvergence pessimism is
+removed, against a median of 9.9 ps across leaves on release 1.2's routed base. The script
+rewires only ``SI`` pins, traces every chain again through the netlist, and writes
+``build/flow/scan_chains.tcl`` anew. On release 1.2's placed base it cut the tree stage's hold
+buffers from 4,875 to 1,781 and lengthened the chains' hops from 28.7 mm to 43.4 mm.
 
 Constraints
 -----------
@@ -127,6 +134,7 @@ corner. Two rounds move a buffer to another net where the measured arrival misse
 more than 5 ps. Clock wires are estimated on M5. After the trees, the SDC is read again with
 ``::clock_tree_built`` set, so that every port budget counts from the mean clock arrival at the
 registers, and setup and hold are repaired at the slow and fast corners with a 10 ps hold margin.
+The scan chains are ordered along the leaves (see Scan) before that repair.
 
 Three steps keep the clock slew under sign-off's 60 ps at the typical corner. Before the trees,
 the ingest reset synchronizer is moved to the centre of the FIFO's write-side flops, since the
@@ -186,11 +194,13 @@ the segment before it.
 Functional ECO
 --------------
 
-A late functional change is made on the signed-off layout, without a new synthesis or placement.
-The frozen RTL, bench, model and cases, the flow scripts and ``make eco`` stay as they are, so
-make rebuilds release 1.1's routed database ``build/flow/7_eco.odb`` from the committed files,
-offline, in a fresh clone. Each change is a folder under ``eco/`` (make's ``ECO``, by default
-``status_drop``) with its own sign-off configuration ``signoff/themisto_ldp_<ECO>.toml``.
+A late functional change is made on a signed-off layout, without a new synthesis or placement.
+The base's RTL, bench, model and cases, the flow scripts and ``make eco`` stay as they are, so
+make rebuilds the base's routed database ``build/flow/7_eco.odb`` from the committed files,
+offline, in a fresh clone. Each change is a folder under ``eco/``, named by make's ``ECO``, with
+its own sign-off configuration ``signoff/themisto_ldp_<ECO>.toml`` that has the same limits, a
+``[frozen]`` table and the change's own goals. Release 1.3 carries no functional ECO: release
+1.2's ``status_drop`` change is part of its sources, and its patches no longer apply to them.
 
 =================  ===================================================================
 File               Contents
@@ -206,8 +216,8 @@ patched model, and writes ``build/eco/<ECO>/design.json`` with its paths in the 
 ``make eco-synth`` synthesizes the copy with the base's settings, and sign-off's ``equiv`` check
 compares the patched layout with that netlist. ``make eco-patch`` applies ``netlist.eco`` to
 ``7_eco.odb`` with ``flow/scripts/eco_patch.tcl`` and writes ``8_eco.odb``, its DEF, netlist, GDS
-and SPEF under ``build/eco/<ECO>/flow``. ``make eco-views`` writes the views and boundary models of
-that database as ``make views`` does for the base.
+and SPEF under ``build/eco/<ECO>/flow``. A folder with only ``netlist.eco`` changes the layout
+and no source.
 
 A patch holds one command a line, and ``#`` starts a comment:
 
@@ -274,6 +284,16 @@ the M1 and M2 supply rails, and sign-off's deck finds none of them in the GDS. T
 untouched nets around them, and its third pass stopped with DRT-1231 on a pin of an untouched net.
 Ended after two passes, it routed without the stop but kept one M3 short on a patch net. The
 records ``2026-12-24-status-drop-eco.rst`` and ``2026-12-24-eco-route-held.rst`` give the evidence.
+
+Earlier releases
+----------------
+
+Releases 1.1 and 1.2 are built from their own commits, offline, in a clone of this repository:
+``git worktree add ../themisto-1.2 ad119ab``, then ``make eco-views`` there for release 1.2 (or
+``make views`` at 46867ad for release 1.1). Compare the rebuilt databases with the release's
+record, for example with ``scripts/same_build.py``, and its figures with the release's rows in
+``runs/signoff.csv``. Such a rebuild is not signed off again, because those commits' testbench
+differs from the one that sign-off now locks.
 
 Hand-off views and boundary models
 ----------------------------------

@@ -155,8 +155,25 @@ for lane in lane_names:
         if net is not None and net.getSigType() == "SIGNAL":
             nets[net.getId()] = net
     ram_nets[lane] = list(nets.values())
-wired = sum(1 for nets in ram_nets.values() for net in nets if net.getWire() is not None)
-total = sum(len(nets) for nets in ram_nets.values())
+
+# The write data pins carry the pose interpolator's calibration words (calib_wr_data), which pass
+# through the lane to the RAM untouched, so they are counted apart from the lane's own nets
+WRITE_DATA_PIN = "wd_in"
+shared = {}
+for lane in lane_names:
+    kept = []
+    for iterm in rams[lane][1].getITerms():
+        net = iterm.getNet()
+        if net is None or net.getId() not in {other.getId() for other in ram_nets[lane]}:
+            continue
+        if iterm.getMTerm().getName().startswith(WRITE_DATA_PIN):
+            shared[net.getId()] = net
+        elif net not in kept:
+            kept.append(net)
+    ram_nets[lane] = kept
+every_net = [net for nets in ram_nets.values() for net in nets] + list(shared.values())
+wired = sum(1 for net in every_net if net.getWire() is not None)
+total = len(every_net)
 if wired == total:
     method = "routed"
 elif wired == 0:
@@ -194,7 +211,8 @@ for lane in lane_names:
           + ", ".join(f"to {other} RAM {distance:.1f} um" for other, distance in others.items()))
     print(f"  10-90 % box x {x_low:.1f}..{x_high:.1f} y {y_low:.1f}..{y_high:.1f} um, "
           f"{'overlaps' if overlaps else 'clear of'} the z-buffer array")
-    print(f"  {len(ram_nets[lane])} RAM signal nets (clock and supply excluded), {method} length {length:.1f} um")
+    print(f"  {len(ram_nets[lane])} nets between the RAM and its lane (read data, address and enables), "
+          f"{method} length {length:.1f} um")
 
     near = own <= OWN_RAM_LIMIT_UM
     nearest = all(own < distance for distance in others.values())
@@ -209,7 +227,15 @@ for lane in lane_names:
 if result["errors"]:
     finish(False)
 result["calib_net_length_um"] = calib_total
-print(f"lane_report: calibration RAM nets of all lanes, {method} length {calib_total:.1f} um")
+if method == "routed":
+    shared_length = sum(routed_length(net.getWire()) for net in shared.values()) / units
+else:
+    shared_length = sum(pin_spread(net) for net in shared.values()) / units
+result["shared_write_nets"] = len(shared)
+result["shared_write_length_um"] = shared_length
+print(f"lane_report: nets between each lane and its calibration RAM, all lanes, {method} length {calib_total:.1f} um")
+print(f"lane_report: {len(shared)} write data nets of the calibration RAMs, {method} length {shared_length:.1f} um "
+      f"(not counted above)")
 
 # Judge each lane
 print(f"lane_report: {'lane':10s} {'own RAM <= 30 um':18s} {'nearest own RAM':17s} box clear of z-buffer")

@@ -9,10 +9,11 @@ import sys
 
 RELEASE_12_NAME = "themisto_ldp_status_drop"
 
-# Routed length of the lanes' calibration RAM nets in release 1.2, from
+# Routed length of the nets between each lane and its calibration RAM (read data, address and
+# enables) in release 1.2, from
 # openroad -python -exit scripts/lane_report.py build/flow/7_eco.odb on the build of a fresh clone
 # of c76cf16 (release 1.2's release run). The sign-off record does not carry this figure.
-RELEASE_12_CALIB_NET_UM = 21469.9
+RELEASE_12_CALIB_NET_UM = 13726.6
 
 POWER_MW_MAX = 115.5
 CELL_AREA_UM2_MAX = 15720.0

@@ -136,11 +136,10 @@ set array_x0 [expr {$array_x1 - $array_w}]
 set array_y0 [snap_y [expr {$core_y0 + ($core_height - $array_h) / 2}]]
 set array_y1 [expr {$array_y0 + $array_h}]
 
-# Lane regions on the array's north, west and south faces, each sized for its lane's cells at the
-# placement density with its RAM inside. The banks and their channels leave most of the east's rows
-# free, and the lanes fill them rather than crowding the transform out of the west.
+# Lane column between the transform and the z-buffer array, lanes 0 to 2 from north to south, each
+# band sized for its lane's cells at the placement density with its RAM inside
 if {$lanes != 3} {
-    error "the lane regions are drawn for 3 lanes, found $lanes"
+    error "the lane column is drawn for 3 lanes, found $lanes"
 }
 set lane_density 0.6
 set lane_gap 4.0
@@ -149,29 +148,26 @@ set areas [lane_areas $owner $lanes]
 set ram_footprint [expr {($bank_w + 2 * $halo) * ($bank_h + 2 * $halo)}]
 set need [lmap area $areas {expr {$area / $lane_density + $ram_footprint}}]
 
-set west_face_x1 [expr {$array_x0 - $lane_gap}]
-set west_face_x0 [snap_x [expr {$west_face_x1 - [lindex $need 1] / $array_h}]]
-set north_face_y0 [expr {$array_y1 + $lane_gap}]
-set south_face_y1 [expr {$array_y0 - $lane_gap}]
-set lane_boxes [list \
-    [list $array_x0 $north_face_y0 [expr {$array_x0 + [lindex $need 0] / ($core_y1 - $north_face_y0)}] $core_y1] \
-    [list $west_face_x0 $array_y0 $west_face_x1 $array_y1] \
-    [list $array_x0 $core_y0 [expr {$array_x0 + [lindex $need 2] / ($south_face_y1 - $core_y0)}] $south_face_y1]]
-foreach box $lane_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x1 > $core_x1 - $east_strip || $y1 - $y0 < $bank_h + 2 * $halo} {
-        error [format "lane region %.1f %.1f to %.1f %.1f um does not fit beside the array" $x0 $y0 $x1 $y1]
-    }
+set column_x1 [expr {$array_x0 - $lane_gap}]
+set column_x0 [snap_x [expr {$column_x1 - [tcl::mathop::+ {*}$need] / $core_height}]]
+set lane_boxes {}
+set y1 $core_y1
+foreach lane {0 1 2} {
+    set height [expr {[lindex $need $lane] / ($column_x1 - $column_x0)}]
+    lappend lane_boxes [list $column_x0 [expr {$y1 - $height}] $column_x1 $y1]
+    set y1 [expr {$y1 - $height}]
 }
 set middle_x0 $west_x1
-set middle_x1 $west_face_x0
+set middle_x1 $column_x0
+if {$middle_x1 - $middle_x0 < 10.0} {
+    error [format "the lane column (%.1f to %.1f um) leaves no room for the transform" $column_x0 $column_x1]
+}
 
 puts "Regions"
 puts [format "  west    %6.2f to %6.2f um: ingest FIFO, decoder, pose history" $core_x0 $west_x1]
 puts [format "  middle  %6.2f to %6.2f um: transform and dispatcher" $middle_x0 $middle_x1]
-foreach box $lane_boxes area $areas face {north west south} lane {0 1 2} {
-    puts [format "  lane %d  %6.2f %6.2f to %6.2f %6.2f um on the array's %s face, %.0f um2 of cells" \
-        $lane {*}$box $face $area]
+foreach box $lane_boxes area $areas lane {0 1 2} {
+    puts [format "  lane %d  %6.2f %6.2f to %6.2f %6.2f um, %.0f um2 of cells" $lane {*}$box $area]
 }
 puts [format "  east    %6.2f to %6.2f um: z-buffer array %.2f x %.2f um at y %.2f to %.2f" \
     $array_x0 $core_x1 $array_w $array_h $array_y0 $array_y1]
