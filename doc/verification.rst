@@ -136,7 +136,7 @@ Run                  What it does                                               
                      backpressure and source pauses
 ``status_drop``      ``full_fov`` with ``status_drop`` watched, then ``not_ready``, then    F1
                      dropped points of the decoder and of the transform, each after a
-                     core reset (release 1.2 only, see below)
+                     core reset (see below)
 ===================  =====================================================================  ============
 
 The throughput window
@@ -305,27 +305,17 @@ in the pose history                                but takes the bracket-end val
                                                    ``same`` only from the sample search.
 =================================================  ============================================
 
-Release 1.2 and the status_drop run
------------------------------------
+The status_drop run
+-------------------
 
-Release 1.2 changes the rule of ``status_drop`` under the RTL freeze (see the specification,
-sections Status and Change record). The frozen RTL, bench, model and cases stay as release 1.1
-signed them off, and the change is carried by the patches in ``eco/status_drop/``. The test patch
-changes the model so that a frustum miss no longer sets ``status_drop``, adds the cases
-``full_fov`` and ``not_ready`` to the generator, and adds the ``status_drop`` run (seed 11) to the
-bench and to the copy's ``design.json``. Of the existing cases only ``exact_drop`` changes, and
-only in its ``status_drop`` entry, which is now 0.
-
-The ECO's bench runs on a patched copy of the frozen sources. ``make eco-source`` copies them to
-``build/eco/status_drop/src``, applies every patch there, regenerates the cases from the patched
-model, and writes ``build/eco/status_drop/design.json``, whose paths point into the copy and whose
-runs read the copy's cases through ``+cases``. The ECO's sign-off configuration
-``signoff/themisto_ldp_status_drop.toml`` reads that file, so you check the ECO's bench with:
-
-.. code-block:: text
-
-   make eco-source
-   signoff run signoff/themisto_ldp_status_drop.toml --only lock,design,bench,coverage,mutants -j 4 --out DIR
+Release 1.2 changed the rule of ``status_drop`` (see the specification, sections Status and
+Change record). It was first carried as patches on the frozen sources, and release 1.3 has them in
+the sources: the model no longer sets ``status_drop`` on a frustum miss, the generator writes the
+cases ``full_fov`` and ``not_ready``, and the bench and ``design.json`` have the ``status_drop``
+run (seed 11). Of the earlier cases only ``exact_drop`` changed, and only in its ``status_drop``
+entry, which is 0. The bench with the patches applied is the one that sign-off locks. On the
+sources of release 1.3, ``signoff run --only lock,design,bench`` passed all 15 bench items, with
+46.875 pairs per 1,000 core cycles and a depth-test loop of 4 cycles.
 
 The ``status_drop`` run has four parts, each after a core reset:
 
@@ -345,8 +335,8 @@ The ``status_drop`` run has four parts, each after a core reset:
    column's job fails, then a FLUSH beat with eight empty bands and no dropped pair.
    ``status_drop`` must be set and ``status_point_drops`` must be 4.
 
-On the ECO copy the run passes in 32,514 core cycles and 0.30 s, and the other ten runs take the
-same core cycles as in the results above. Coverage over the eleven runs is 99.55% of lines (1,338
+On the patched sources of release 1.2 the run passed in 32,514 core cycles and 0.30 s, and the
+other ten runs took the same core cycles as in the results above. Coverage over the eleven runs is 99.55% of lines (1,338
 of 1,344) and 98.85% of branches (602 of 609), with no exclusion. The mutant check catches 26 of
 30 mutants and 19 of 20 in control logic, and its five survivors are the five listed above. These
 figures come from the sign-off run of the run record "status_drop set by ordinary traffic".

@@ -116,12 +116,11 @@ Python 3 and, for `make model` only, the Debian package `rumur`.
 | `make eco` | the timing ECO on the routed database, `build/flow/7_eco.odb` and `.gds`, the database that sign-off judges; it repairs only true violations and leaves a clean database unrouted |
 | `make views` | the hand-off views under `build/flow/views`, written from `7_eco.odb`, with the late and early boundary models of each corner |
 | `make model-compare` | the boundary timing models against flat timing at every signal port, both corners, two slews and three loads (`scripts/model_compare.sh`) |
-| `make eco-source`, `make eco-synth` | the frozen sources copied to `build/eco/status_drop/src` with the patches of `eco/status_drop` applied, and that copy synthesized |
-| `make eco-patch` | the gate-level patch `eco/status_drop/netlist.eco` applied to `7_eco.odb`, giving `build/eco/status_drop/flow/8_eco.odb` and `.gds` |
-| `make eco-views` | the hand-off views and boundary models of `8_eco.odb` |
-| `make signoff` | a clean rebuild through the base, the functional ECO and its views, `signoff run --record` on `signoff/themisto_ldp_status_drop.toml`, the model comparison and the own scripts below |
+| `make eco-source ECO=NAME`, `make eco-synth ECO=NAME` | a functional ECO's source patches in `eco/NAME` applied to a copy of the sources, and that copy synthesized |
+| `make eco-patch ECO=NAME` | the gate-level patch `eco/NAME/netlist.eco` applied to `7_eco.odb`, giving `build/eco/NAME/flow/8_eco.odb` and `.gds` |
+| `make signoff` | a clean rebuild through the views, `signoff run --record` on `signoff/themisto_ldp.toml`, the model comparison, the own scripts below and `make release-targets` |
 | `make signoff-checks` | the same on the build as it stands, after rerunning every stage whose inputs changed |
-| `make signoff-base` | `signoff run` of release 1.1's configuration on `7_eco.odb` |
+| `make release-targets` | hold-repair cells by stage and class with the flow-against-sign-off gap (`scripts/hold_report.tcl`), the lane placement checks (`scripts/lane_report.py`) and release 1.3's targets against release 1.2 (`scripts/release_targets.py`) |
 | `make scan` | the scan shift run through every chain of `7_eco.v` (`scripts/scan_shift.sh`) |
 | `make model` | the Murphi model of the depth-test loop (outside CI) |
 | `scripts/fourstate_reset.sh` | the four-state reset run in Icarus |
