@@ -301,3 +301,45 @@ on the signed-off layout, and release 1.2 carries it.
      - ``+test=status_drop`` (``full_fov`` with the bit watched at every cycle, ``not_ready``,
        points dropped by the decoder and by the transform), the ``exact_drop`` case of
        ``+test=directed``
+
+Findings on the layout of releases 1.1 and 1.2
+----------------------------------------------
+
+These findings come from reading the signed-off layout of release 1.2 as a hand-off. Release 1.3
+is a new base on the same outline that fixes each one at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Row
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - No lane lies beside its calibration RAM. Lanes 1 and 2 are spread along the south edge,
+       lane 0 lies among the depth banks, and 6 of the 9 lane placement checks fail.
+     - moderate
+     - The lanes are held in a column between the transform and the z-buffer array during
+       global placement, each in a band with its RAM at the centre (floorplan guide, section
+       Regions and macros).
+     - ``scripts/lane_report.py`` in ``make signoff``, run record "Lane floorplan for release
+       1.3"
+   * - L2
+     - 7,825 hold-repair buffers, 6.8% of the placed cells. 6,493 of them sit on scan shift hops,
+       because the chains were stitched by location before the clock tree, so 4,574 of 4,579
+       hops cross between leaves of the tree.
+     - moderate
+     - The tree stage orders each chain along the tree's leaves before its hold repair (flow
+       guide, section Scan). The margins stay, since the measured gap between the flow's timing
+       and sign-off's leaves no room for the two largest classes.
+     - ``scripts/hold_report.tcl`` in ``make signoff``, run record "Hold repair by class on
+       release 1.2's base"
+   * - L3
+     - Two builds of the base can differ from the scan stitch on, because it deletes its tie
+       cells in the order of their memory addresses.
+     - minor
+     - The stitch deletes them in name order.
+     - two builds of release 1.3 from an empty build folder, run record of release 1.3
+

@@ -46,7 +46,8 @@ Setup after global route      +7.2 ps        +1.7 ps       +2.3 ps       stage l
 Hold after global route       +15.0 ps       +15.0 ps      +15.0 ps      stage log
 ============================  =============  ============  ============  ============
 
-The hold columns of attempts 2 and 3 include the scan chains' leaf order (run record "Hold repair
+``scripts/layout_picture.py`` drew both pictures in ``runs/pictures``. The hold columns of attempts
+2 and 3 include the scan chains' leaf order (run record "Hold repair
 by class on release 1.2's base"). Attempt 3 is release 1.3's floorplan.
 
 What the lanes cost

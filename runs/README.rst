@@ -203,3 +203,34 @@ by ``signoff run --record`` and holds the main figures of release 1.2's sign-off
      - 
      - 
      - ``2026-12-24-status-drop-bench.rst``
+   * - hold classes, release 1.2
+     - c76cf16's build, c49f262's script
+     - ``scripts/hold_report.tcl`` with ``HOLD_GAP=1`` on release 1.2's stage databases; the tree
+       stage with the leaf-ordered scan chains on release 1.2's placed base
+     - 
+     - 
+     - +9.7 (tree stage, both orders)
+     - 
+     - 
+     - 
+     - ``2026-12-25-hold-classes.rst``
+   * - lane floorplan, faces
+     - c49f262
+     - global route, lanes on the array's north, west and south faces
+     - +1.7 (global route)
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 
+     - ``2026-12-25-lane-floorplan.rst``
+   * - lane floorplan, column
+     - 5c97321
+     - global route, lanes in a column between the transform and the array
+     - +2.3 (global route)
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 
+     - ``2026-12-25-lane-floorplan.rst``
