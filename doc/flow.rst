@@ -201,6 +201,8 @@ offline, in a fresh clone. Each change is a folder under ``eco/``, named by make
 its own sign-off configuration ``signoff/themisto_ldp_<ECO>.toml`` that has the same limits, a
 ``[frozen]`` table and the change's own goals. Release 1.3 carries no functional ECO: release
 1.2's ``status_drop`` change is part of its sources, and its patches no longer apply to them.
+``eco/resize_example`` holds a one-line patch that swaps one cell's threshold voltage, to show
+the stage on release 1.3's base; it is not released.
 
 =================  ===================================================================
 File               Contents

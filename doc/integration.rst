@@ -6,6 +6,18 @@ what the chip integration needs beyond the ports and packets of the interface do
 views, the memory release that shaped the block, its clocks, resets, scan, power and the figures
 measured on it. Figures name the run that made them, and the run records hold the details.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 has release 1.2's function, ports, pins, outline, clocks and constraints on a new
+layout. The lanes lie in a column between the transform and the z-buffer array, the scan chains
+are ordered along the clock tree's leaves, and the block has fewer hold-repair buffers. The scan
+chains keep their ports, clocks and lengths, but the flops in each chain and their order are new,
+so take ``build/flow/scan_chains.tcl`` of this release for the top's scan shift.
+
+Release 1.3 is not signed off yet, so its views, boundary models, power, IR and clock figures
+are not given here. The figures below are release 1.2's.
+
 Changes in release 1.2
 ----------------------
 

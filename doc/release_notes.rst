@@ -1,6 +1,66 @@
 Themisto-LDP release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 is a new base on release 1.2's outline, clocks, constraints and locked limits, with
+release 1.2's function. Its RTL is release 1.2's, with the ``status_drop`` patches now part of the
+sources, and its layout is built anew to fix three weaknesses of the earlier layout: no lane lay
+beside its calibration RAM, 7,825 hold-repair buffers made up 6.8% of the placed cells, and two
+builds of the base could differ from the scan stitch on. It is not released yet. Its
+release build, one ``make signoff NUM_CORES=8`` on a fresh clone of commit 5c97321 with no build
+folder, had not finished detailed routing when this landed (run record
+``2026-12-25-release13.rst``).
+
+Changes
+~~~~~~~
+
+* The ``status_drop`` RTL, model, case and design patches are part of the sources (specification,
+  section Change record). The bench is the one that sign-off locks. The ``status_drop`` ECO, its
+  sign-off configuration and its CI step are gone, since its patches no longer apply. Releases
+  1.1 and 1.2 are rebuilt from their commits (flow guide, section Earlier releases).
+* ``macro_place.tcl`` puts the lanes in a column between the transform and the z-buffer array,
+  each calibration RAM at the centre of its lane's band, and holds each lane's cells to its band
+  with an inclusive region during global placement only (run record
+  ``2026-12-25-lane-floorplan.rst``). ``scan_swap.tcl`` keeps each flop's region.
+* ``scan_order.tcl`` orders every scan chain along the clock tree's leaves after the tree, before
+  the hold repair (run record ``2026-12-25-hold-classes.rst``).
+* ``scan_stitch.tcl`` deletes its tie cells in name order.
+* ``floorplan.tcl`` builds the frozen outline and prints the derivation as a check.
+* ``make signoff`` signs off ``7_eco.odb`` with ``signoff/themisto_ldp.toml``, which records
+  ``power_mw``, ``cell_area_um2``, ``wire_length_um`` and ``setup_slack_ns`` as goals without
+  bounds, and then runs ``make release-targets``: ``scripts/hold_report.tcl`` (hold cells by
+  stage and class, and the gap between the flow's hold timing and sign-off's),
+  ``scripts/lane_report.py`` and ``scripts/release_targets.py``.
+* The locked ``tb/pending`` is the one list of open items, since sign-off takes one list.
+
+Figures
+~~~~~~~
+
+=================================  =====================  ======================================
+Figure                             Release 1.2            Release 1.3 so far
+=================================  =====================  ======================================
+hold-repair cells                  7,825 (4,875 + 2,950)  3,349 after global route (2,472 + 877)
+lane checks of ``lane_report.py``  3 of 9                 9 of 9 after placement
+lane-to-RAM nets                   13.7 mm routed         4.2 mm half-perimeter after placement
+placement half-perimeter           610.6 mm               640.8 mm
+global-route wire                  962.2 mm               1,016.6 mm
+detailed-route wire                767.2 mm               818.1 mm after pass 9, not finished
+setup after global route (flow)    +7.2 ps                +2.3 ps
+=================================  =====================  ======================================
+
+Open items
+~~~~~~~~~~
+
+* The release build's detailed route, the stages after it, sign-off, the own scripts and
+  ``signoff run --release``. Its route converged more slowly than release 1.2's.
+* The wire-length target is missed (``tb/pending``): holding the lanes in bands costs wire against
+  the free placement of release 1.2.
+* The functional ECO stage has not run on the new base.
+* Two builds were equal up to ``5_1_global_route.odb``; no second detailed route was made.
+* CI takes about 38 minutes against its 20-minute aim.
+
 Release 1.2
 -----------
 

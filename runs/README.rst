@@ -234,3 +234,25 @@ by ``signoff run --record`` and holds the main figures of release 1.2's sign-off
      - 
      - 
      - ``2026-12-25-lane-floorplan.rst``
+   * - release 1.3 build
+     - 5c97321
+     - ``make signoff`` on a fresh clone: through global route, detailed route not finished at
+       the landing (see the record)
+     - +2.3 (global route)
+     - 0
+     - +15.0
+     - 0
+     - router violations left (see the record)
+     - 
+     - ``2026-12-25-release13.rst``
+   * - CI, clean clone
+     - c9c5d34
+     - ``.ci/run`` with an empty ``HOME``, beside the release 1.3 build: 5 of 5 steps passed in
+       2,300 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

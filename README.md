@@ -10,69 +10,73 @@ withdrew the 256x64 shape: each camera's z-buffer is two 128x64 banks.
 
 ![Units of the routed block](runs/pictures/units.png)
 
-The picture shows the third run's signed-off database, whose placement the fourth run repeats cell for cell, with each standard cell coloured by its unit and each
-SRAM macro drawn darker in the same colour, with the lane or depth index on it. Only registers and
-macros keep their unit's name after synthesis, so every other cell is given the unit of the
-registers it feeds. Clock tree and repair buffers are grey. Ingest and the decoder lie west by
-the ingest port, the transform in the centre-west, the pose history and interpolator along the
-north edge, the eight depth units with their sixteen z-buffer banks in the east beside the band
-port, the crossbar between the lanes and the banks, and two of the three lanes along the south
-edge. No lane's logic lies next to its own calibration RAM, and lane 0's lies among the depth
-banks. `openroad -python -exit scripts/layout_picture.py DATABASE PNG` draws the picture from any
-placed or routed database and prints each unit's centroid.
+The picture shows release 1.2's signed-off database, with each standard cell coloured by its unit
+and each SRAM macro drawn darker in the same colour, with the lane or depth index on it. Only
+registers and macros keep their unit's name after synthesis, so every other cell is given the unit
+of the registers it feeds. Clock tree and repair buffers are grey. Ingest and the decoder lie west
+by the ingest port, the transform in the centre-west, the pose history and interpolator along the
+north edge, and the eight depth units with their sixteen z-buffer banks in the east beside the
+band port. No lane lies next to its own calibration RAM. Release 1.3 puts the lanes in a column
+between the transform and the array, each around its own RAM
+(`runs/pictures/lanes_column_placed.png`, after placement). `openroad -python -exit scripts/layout_picture.py DATABASE PNG` draws the picture
+from any placed or routed database and prints each unit's centroid.
 
-**Status: releases 1.1 and 1.2 are signed off (SIGNOFF PASS). Release 1.2 is the `status_drop`
-ECO.** RTL is frozen with its outline (see the specification).
+**Status: release 1.3 is not signed off. Its release build was still in detailed routing when
+this landed.** Releases 1.1 and 1.2 were signed off before it (SIGNOFF PASS,
+`doc/release_notes.rst`). The RTL is frozen with its outline, and release 1.3 changes no RTL beyond
+release 1.2's `status_drop` rule, which is now part of the sources (see the specification, section
+Change record).
 
-Release 1.1: one `make signoff NUM_CORES=8` on a fresh clone of commit 46867ad rebuilt the block
-from synthesis through the ECO stage, the views and the boundary timing models, and ended with
-status 0 after 3 h 19 min: `signoff run --record` gave SIGNOFF PASS (28 checks),
-`make model-compare` passed on every signal port at both corners (4 x 4,368 arcs within 2.0 ps),
-and the scan shift, four-state reset and layout target scripts passed
-(`runs/2026-12-23-fourth-signoff.rst`). `signoff run --release` on the same build gave SIGNOFF
-PASS (29 checks passed, its figures equal to the record in 20 of 20 items). Release 1.1 stays
-buildable: `make eco` rebuilds its database and `make signoff-base` signs it off. The table below
-gives its figures.
+Release 1.3 is a new base on the same outline, clocks, constraints and locked limits, built to
+draw less power and use less cell area and wire. Its release build is one
+`make signoff NUM_CORES=8` on a fresh clone of commit 5c97321 with no build folder
+(`runs/2026-12-25-release13.rst`). It passed synthesis, placement, the clock trees and global
+route (no overflow, setup +2.3 ps and hold +15.0 ps in the flow's timing), and its detailed route
+converged more slowly than release 1.2's: 937 violations were left after pass 11, where
+release 1.2's route was clean after pass 6. Commits after 5c97321 change only records,
+documents and the list of open items.
 
-Release 1.2 changes one rule: a pair that fails the exact frustum test no longer sets
-`status_drop`, because on release 1.1's RTL ordinary traffic set the bit with no fault
-(`runs/2026-12-24-status-drop-bench.rst`). The RTL and test changes are patches in
-`eco/status_drop`, applied to a copy of the frozen sources, and the layout change is a gate-level
-patch on release 1.1's routed database (`make eco-patch`, `doc/flow.rst`, section Functional ECO).
-Its figures come from one `make signoff NUM_CORES=8` on a fresh clone of commit c76cf16, with no
-build folder (`runs/2026-12-24-release12-uninterrupted.rst`). It rebuilt the base, applied the
-ECO, wrote the views and boundary models, ran sign-off and the own scripts without a stop, and
-ended with status 0 after 4 h 10 min 58 s (largest process 40.3 GB). `signoff run --release` on
-the same build then gave SIGNOFF PASS (30 checks passed, lock among them, its figures equal to
-the record in 20 of 20 items). Commits after c76cf16 change only records and documents. Closed:
+Closed:
 
-- the new bench run fails on release 1.1's RTL and passes on the ECO copy, with coverage 99.55% /
-  98.85% and mutants 26 of 30 / 19 of 20;
-- the ECO stage routes only the patch's nets, with every other net held as special wires, checks
-  them with the router's checker on the ordinary database, and routes a neighbour net too when a
-  marker comes back at a pin; on the release base it routed the five patch nets and `_079147_`,
-  moved no cell and removed one, in 20 min 51 s at 9.7 GB when it ran alone (against 2 h 42 min
-  for the base's rebuild, with 40.3 GB in detailed routing);
-- the ECO stage repeats: on each of the two base builds its runs gave byte-identical databases;
-- `signoff run --record` gave SIGNOFF PASS (29 checks, frozen, equiv against the new RTL
-  resynthesized, rtl, routing, drc and lvs among them; cells added 0, removed 1, moved 0, nets
-  rerouted 7, setup +4.3 ps, hold +20.9 / +13.5 / +7.0 ps), and `make model-compare` (within
-  2.0 ps), scan shift, four-state reset and layout targets passed; `runs/signoff.csv` holds its
-  figures;
-- detailed routing repeats on one global-route database: this clone's route equals the earlier
-  fresh clone's byte for byte, from the same global-route database;
-- a patch's `remove` and `resize` can state the cell's present master after `was`;
-- the boundary models moved only in `status_drop`'s clock-to-output arc, by 0.53 to 1.30 ps,
-  against the same clone's base models.
+- the lanes are held in a column between the transform and the z-buffer array during global
+  placement, each around its own calibration RAM, and all nine lane checks of
+  `scripts/lane_report.py` pass on the placed database, and the nets between each lane and its
+  RAM (read data, address and enables) fell from 13.7 mm routed to 4.2 mm of half-perimeter;
+- the scan chains are ordered along the clock tree's leaves after the tree is built, and the
+  hold-repair cells after global route fell from 7,825 to 3,349 (2,472 at the tree stage and 877
+  at global route, against 4,875 and 2,950; `runs/2026-12-25-hold-classes.rst`);
+- the scan stitch deletes its tie cells in name order, and two builds gave equal databases from
+  synthesis to `5_1_global_route.odb`;
+- the outline is fixed at its frozen size in `floorplan.tcl`, which prints the derivation as a
+  check only;
+- the `status_drop` ECO has left `make signoff` and CI, its changes are part of the sources, and
+  the bench passes on them (15 of 15 items, 46.875 pairs per 1,000 cycles, loop 4 cycles); CI
+  passed 5 of 5 steps on a clean clone of c9c5d34 in 2,300 s.
+
+Release 1.3's own targets are held by `scripts/release_targets.py` against release 1.2's row in
+`runs/signoff.csv`, after sign-off. It has not run on release 1.3 yet. What the build has shown:
+
+| Target of release 1.3 | Release 1.2 | Release 1.3 so far |
+|---|---|---|
+| `power_mw` at most 115.5 | 116.573 (28.674 in standard cells) | not measured |
+| `cell_area_um2` at most 15,720 | 16,001.2 | not measured |
+| `wire_length_um` at most release 1.2's | 767,186 | 818,126 in the unfinished detailed route, listed in `tb/pending` |
+| lane-to-RAM nets at most half of release 1.2's | 13,726.6 um routed | 4,180 um of half-perimeter after placement |
+| `setup_slack_ns` (func, SS) at least +4.3 ps | +4.3 ps | +2.3 ps in the flow's timing after global route |
+| hold-repair cells at most 3,800 | 7,825 | 3,349 after global route |
+| lane checks | 3 of 9 pass | 9 of 9 pass after placement |
 
 Open:
 
-- two builds of the base can differ from the scan stitch on, because it deletes the scan outputs'
-  tie cells in the order of their memory addresses; the nets created next then take other ids,
-  and the detailed router, which reads nets in id order, gives another route; deleting them in
-  name order repeated in five of five runs of the stage, but is not in the flow, since it would
-  change release 1.1's base;
-- CI takes about 34 minutes against its 20-minute aim.
+- release 1.3's detailed route, the timing ECO, the views and boundary models, sign-off, the own
+  scripts, `make release-targets` and `signoff run --release`;
+- the functional ECO stage on the new base (`eco/resize_example`, and a patch whose name matches
+  nothing) has not run;
+- the second build's databases from `5_2_route.odb` to `7_eco.odb`;
+- the wire-length target is missed in every floorplan tried (`tb/pending`,
+  `runs/2026-12-25-lane-floorplan.rst`), and setup after global route is below its target;
+- the integration note's comparison of release 1.3's boundary models with release 1.2's;
+- CI takes about 38 minutes against its 20-minute aim (2,300 s beside the release build).
 
 ## Targets and results
 
@@ -130,8 +134,8 @@ Python 3 and, for `make model` only, the Debian package `rumur`.
 `build/` holds every generated file and is never committed. Detailed routing needs about 40 GB
 of memory. The scan shift run is zero-delay and two-state and drives both clocks from one tester
 clock, and the DRC check samples 94 of the die's 468 windows. CI (`.ci/run`) runs the bench,
-coverage and mutants beside the flow through placement and took 1,838 s on a clean clone of
-dd4e224 (global placement alone 1,035 s of it).
+coverage and mutants beside the flow through placement and took 2,300 s on a clean clone of
+c9c5d34, with global placement 1,323 s of it, while the release build ran beside it.
 
 ## Documents
 
