@@ -34,7 +34,7 @@ draw less power and use less cell area and wire. Its release build is one
 route (no overflow, setup +2.3 ps and hold +15.0 ps in the flow's timing), and its detailed route
 converged more slowly than release 1.2's: 937 violations were left after pass 11, where
 release 1.2's route was clean after pass 6. Commits after 5c97321 change only records,
-documents and the list of open items.
+documents, the list of open items and an example ECO patch.
 
 Closed:
 
