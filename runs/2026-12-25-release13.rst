@@ -20,7 +20,7 @@ detail
 cts                 589         2,472 hold buffers; setup +4.5 ps, hold +9.6 ps
 route_global        693         877 hold buffers; 1,016.6 mm, no overflow; setup +2.3 ps,
                                 hold +15.0 ps
-route_detail        running     937 violations after pass 11 at 08:06 (see below)
+route_detail        running     641 violations after pass 15 at 08:32 (see below)
 ==================  ==========  ==========================================================
 
 CI ran on a clean clone of c9c5d34 beside this build, with an empty ``HOME``: 5 of 5 steps
@@ -64,6 +64,11 @@ Pass        Release 1.2       Release 1.3
 8                             1,101
 9                             1,014
 10                            979
+11                            937
+12                            721
+13                            691
+14                            660
+15                            641
 ==========  ================  ================
 
 After its tenth pass the router counted 818,126 um of wire and 1,227,638 vias, against 767,186 um

@@ -32,7 +32,7 @@ draw less power and use less cell area and wire. Its release build is one
 `make signoff NUM_CORES=8` on a fresh clone of commit 5c97321 with no build folder
 (`runs/2026-12-25-release13.rst`). It passed synthesis, placement, the clock trees and global
 route (no overflow, setup +2.3 ps and hold +15.0 ps in the flow's timing), and its detailed route
-converged more slowly than release 1.2's: 937 violations were left after pass 11, where
+converged more slowly than release 1.2's: 641 violations were left after pass 15, where
 release 1.2's route was clean after pass 6. Commits after 5c97321 change only records,
 documents, the list of open items and an example ECO patch.
 
