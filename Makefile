@@ -24,7 +24,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 COMMON := flow/scripts/setup.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 
 .PHONY: check-files all memories synth floorplan place cts route final eco views model-compare signoff signoff-checks scan model test ci-flow clean-flow \
-	eco-source eco-synth eco-patch release-targets
+	eco-source eco-synth eco-patch hold-report release-targets
 
 all: final
 
@@ -158,15 +158,20 @@ signoff-checks: views
 	NETLIST=$(FLOW_DIR)/7_eco.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh || status=1; \
 	scripts/fourstate_reset.sh || status=1; \
 	TARGET_DB=7_eco.odb $(OPENROAD) scripts/layout_targets.tcl || status=1; \
-	$(MAKE) --no-print-directory release-targets || status=1; \
+	$(MAKE) --no-print-directory hold-report || status=1; \
 	exit $$status
 
-# Release targets: hold-repair cells by stage and class, lane placement, and the figures of the
-# sign-off record against their targets
-release-targets:
+# Hold-repair cells by stage and endpoint class, with the flow-against-sign-off gap of each class
+hold-report:
 	@mkdir -p $(FLOW_DIR)/reports; status=0; \
 	HOLD_GAP=1 $(OPENROAD) scripts/hold_report.tcl > $(FLOW_DIR)/reports/hold_report.txt 2>&1 || status=1; \
 	cat $(FLOW_DIR)/reports/hold_report.txt; \
+	exit $$status
+
+# Release 1.3's floorplan targets (lane placement, hold cells, power, area, wire) against a sign-off
+# record. They were set for the lane-column floorplan, which the flow no longer draws; run at 5c97321.
+release-targets: hold-report
+	@status=0; \
 	openroad -python -exit scripts/lane_report.py $(FLOW_DIR)/7_eco.odb --json $(FLOW_DIR)/reports/lanes.json || status=1; \
 	python3 scripts/release_targets.py $(SIGNOFF_OUT)/report.json --lanes $(FLOW_DIR)/reports/lanes.json \
 		--hold-cells-file $(FLOW_DIR)/reports/hold_cells.txt --pending tb/pending || status=1; \

@@ -46,11 +46,16 @@ module ldp_ingest_write (
     );
   end
 
-  // Accept a beat
+  // Accept a beat. in_ready falls as soon as either reset synchronizer asserts, with its pin, so no
+  // transfer completes at an ingest edge after a reset pin falls. The write side's own registers see
+  // the core reset only through its synchronized copy: a beat written in the cycles before that copy
+  // rises was not transferred and is cleared with the FIFO.
   logic ready;
+  logic write_open;
 
-  assign in_ready = ready & ~rst & ~core_reset_seen;
-  assign write_enable = in_valid & in_ready;
+  assign write_open = ready & ~rst & ~core_reset_seen;
+  assign in_ready = write_open & ~core_reset;
+  assign write_enable = in_valid & write_open;
 
   // Advance the pointer
   logic [6:0] write_pointer;

@@ -53,9 +53,11 @@ module ldp_transform
   output logic               busy
 );
 
-  // Points start at least this many cycles apart, so neither unit is claimed twice
+  // Points start at least the adder span apart, so neither unit is claimed twice. Up to three lanes a
+  // start every 16 cycles keeps the lanes fed with one pair a point, COLUMN entries included. Four
+  // lanes take a pair every 16 cycles, so they start points at the adder span.
   localparam int ADD_SPAN = 2 * FP_ADD_LATENCY + 5;
-  localparam int START_INTERVAL = (ADD_SPAN > 16) ? ADD_SPAN : 16;
+  localparam int START_INTERVAL = (LANES > 3 || ADD_SPAN > 16) ? ADD_SPAN : 16;
   localparam int GAP_W = $clog2(START_INTERVAL);
   localparam logic [GAP_W-1:0] GAP_DONE = GAP_W'(START_INTERVAL - 1);
 

@@ -80,22 +80,34 @@ if {[info exists ::scan_free] && $::scan_free} {
 }
 
 # Reset pins
+# Time the paths through the reset synchronizers' preset and clear pins, which OpenSTA skips by
+# default. Each pin reaches in_ready through its synchronizer's second stage, between clock edges.
+set ::sta_preset_clear_arcs_enabled 1
+
 # Bound the reset pins to one core period and drop their hold checks, because they are asynchronous
-# to both clocks and reach the logic only through the reset synchronizers
+# to both clocks. Each reaches its synchronizer and, through the second stage's preset, the logic that
+# the synchronizer resets and in_ready. At in_ready the bound leaves 150 ps inside the block after the
+# port's 1100 ps output delay, so a pin that falls 1.25 ns before an ingest edge has closed the port.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_ingest_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ingest_n}]
 
 # Clock crossings
 # Bound the paths into the ingest FIFO's synchronizers to one core period and drop their hold checks,
-# because the two clocks are unrelated. They carry the Gray pointers, the other side's reset and the
-# clear handshake.
+# because the two clocks are unrelated. They carry the Gray pointers, the other side's reset, the
+# clear handshake and the end of the bank clear.
 set core_side [get_pins -hierarchical *u_read*u_first_stage/D]
-set ingest_side [get_pins -hierarchical {*u_write*u_core_reset_sync*u_first_stage/D *u_write*u_clear_sync*u_first_stage/D}]
+set ingest_side [get_pins -hierarchical {*u_write*u_core_reset_sync*u_first_stage/D *u_write*u_clear_sync*u_first_stage/D *u_write*u_core_ready_sync*u_first_stage/D}]
 set read_gray [get_pins -hierarchical *u_write*g_read_gray_sync*u_first_stage/D]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ingest] -to $core_side
 set_false_path -hold -from [get_clocks clk_ingest] -to $core_side
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to $ingest_side
 set_false_path -hold -from [get_clocks clk_core] -to $ingest_side
+
+# Bound the core reset's path to in_ready like the other crossings and drop its hold check. The core
+# reset synchronizer gates in_ready directly, and its release at a core edge never reaches the port,
+# since the write side's synchronized copy of the core reset still holds in_ready low then.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_ports in_ready]
+set_false_path -hold -from [get_clocks clk_core] -to [get_ports in_ready]
 
 # Bound the read pointer's Gray bits to half a core period and drop their hold checks. The pointer
 # can step on every core cycle, so its bits must reach the write side within less than one core

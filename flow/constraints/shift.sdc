@@ -14,8 +14,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# Bypass the reset synchronizers and hold the clock gates' test enable path in use, because every
-# scan mode runs with test_mode high
+# Bypass the reset synchronizers, because every scan mode runs with test_mode high. The clock gates'
+# test enable is scan_en, timed below.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
@@ -68,9 +68,10 @@ set_case_analysis 1 [get_ports {rst_core_n rst_ingest_n}]
 
 # Clock crossings
 # Bound the paths into the ingest FIFO's synchronizers to one core period and drop their hold checks,
-# because the two clocks are unrelated in every mode
+# because the two clocks are unrelated in every mode. They carry the Gray pointers, the other side's
+# reset, the clear handshake and the end of the bank clear.
 set core_side [get_pins -hierarchical *u_read*u_first_stage/D]
-set ingest_side [get_pins -hierarchical {*u_write*u_core_reset_sync*u_first_stage/D *u_write*u_clear_sync*u_first_stage/D}]
+set ingest_side [get_pins -hierarchical {*u_write*u_core_reset_sync*u_first_stage/D *u_write*u_clear_sync*u_first_stage/D *u_write*u_core_ready_sync*u_first_stage/D}]
 set read_gray [get_pins -hierarchical *u_write*g_read_gray_sync*u_first_stage/D]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ingest] -to $core_side
 set_false_path -hold -from [get_clocks clk_ingest] -to $core_side

@@ -48,12 +48,4 @@ foreach clock {clk_core clk_ingest} {
     report_checks -path_delay max -group_path_count 1 -format end -to [all_registers -clock $clock -edge_triggered] -corner slow
 }
 
-# Drop the lane regions, so that legalization, the clock trees and repair place every cell freely
-foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-}
-
 save_stage 3_1_global_place.odb

@@ -66,63 +66,11 @@ proc put {inst x y orient} {
         [um [$box xMax]] [um [$box yMax]] [$inst getName]]
 }
 
-# Sort the cells of each lane: its registers by name, then the combinational cells that feed them
-proc is_register {master} {
-    return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]
-}
-
-proc lane_members {lanes} {
-    set owner [dict create]
-    set frontier {}
-    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$::block getInsts]] {
-        if {[[$inst getMaster] isBlock]} continue
-        if {[regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane] && $lane < $lanes} {
-            dict set owner [$inst getName] $lane
-            lappend frontier $inst
-        }
-    }
-
-    # Walk back through combinational cells, one level at a time, so that no lane takes the lead
-    while {[llength $frontier]} {
-        set next {}
-        foreach inst $frontier {
-            set lane [dict get $owner [$inst getName]]
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
-                foreach driver [$net getITerms] {
-                    if {![$driver isOutputSignal]} continue
-                    set source [$driver getInst]
-                    set master [$source getMaster]
-                    if {[$master isBlock] || [is_register $master] || [dict exists $owner [$source getName]]} continue
-                    dict set owner [$source getName] $lane
-                    lappend next $source
-                }
-            }
-        }
-        set frontier $next
-    }
-    return $owner
-}
-
-# Area of each lane at scan flop size, since the scan swap comes later
-proc lane_areas {owner lanes} {
-    set areas [lrepeat $lanes 0.0]
-    dict for {name lane} $owner {
-        set master [[$::block findInst $name] getMaster]
-        if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-            set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
-        }
-        lset areas $lane [expr {[lindex $areas $lane] + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
-    return $areas
-}
-
 # Region bounds, from the macro sizes
 set halo 2.0
 set fifo_inset 10.0
 set decoder_width 12.0
+set escape_width 12.0
 set east_strip 8.0
 set channel 16.0
 set back_gap 1.08
@@ -135,40 +83,15 @@ set array_x1 [expr {$core_x1 - $east_strip}]
 set array_x0 [expr {$array_x1 - $array_w}]
 set array_y0 [snap_y [expr {$core_y0 + ($core_height - $array_h) / 2}]]
 set array_y1 [expr {$array_y0 + $array_h}]
-
-# Lane column between the transform and the z-buffer array, lanes 0 to 2 from north to south, each
-# band sized for its lane's cells at the placement density with its RAM inside
-if {$lanes != 3} {
-    error "the lane column is drawn for 3 lanes, found $lanes"
-}
-set lane_density 0.6
-set lane_gap 4.0
-set owner [lane_members $lanes]
-set areas [lane_areas $owner $lanes]
-set ram_footprint [expr {($bank_w + 2 * $halo) * ($bank_h + 2 * $halo)}]
-set need [lmap area $areas {expr {$area / $lane_density + $ram_footprint}}]
-
-set column_x1 [expr {$array_x0 - $lane_gap}]
-set column_x0 [snap_x [expr {$column_x1 - [tcl::mathop::+ {*}$need] / $core_height}]]
-set lane_boxes {}
-set y1 $core_y1
-foreach lane {0 1 2} {
-    set height [expr {[lindex $need $lane] / ($column_x1 - $column_x0)}]
-    lappend lane_boxes [list $column_x0 [expr {$y1 - $height}] $column_x1 $y1]
-    set y1 [expr {$y1 - $height}]
-}
 set middle_x0 $west_x1
-set middle_x1 $column_x0
-if {$middle_x1 - $middle_x0 < 10.0} {
-    error [format "the lane column (%.1f to %.1f um) leaves no room for the transform" $column_x0 $column_x1]
+set middle_x1 $array_x0
+if {$middle_x1 - $middle_x0 < $escape_width + $bank_w + 2 * $halo} {
+    error [format "the middle region (%.1f to %.1f um) cannot hold the lanes' RAMs" $middle_x0 $middle_x1]
 }
 
 puts "Regions"
 puts [format "  west    %6.2f to %6.2f um: ingest FIFO, decoder, pose history" $core_x0 $west_x1]
-puts [format "  middle  %6.2f to %6.2f um: transform and dispatcher" $middle_x0 $middle_x1]
-foreach box $lane_boxes area $areas lane {0 1 2} {
-    puts [format "  lane %d  %6.2f %6.2f to %6.2f %6.2f um, %.0f um2 of cells" $lane {*}$box $area]
-}
+puts [format "  middle  %6.2f to %6.2f um: transform, %d lanes" $middle_x0 $middle_x1 $lanes]
 puts [format "  east    %6.2f to %6.2f um: z-buffer array %.2f x %.2f um at y %.2f to %.2f" \
     $array_x0 $core_x1 $array_w $array_h $array_y0 $array_y1]
 
@@ -187,29 +110,12 @@ foreach inst $fifos {
 # Pose history RAM in the north half of the west region, pins facing east
 put [lindex $poses 0] [expr {$west_x1 - $pose_w}] [expr {$core_y1 - $pose_h}] MY
 
-# Calibration RAMs at the centre of their lanes' regions, pins facing east
+# Calibration RAMs on the west side of their lanes, stacked north to south, pins facing the lane
+set band [expr {$core_height / $lanes}]
 foreach inst $calibs {
-    lassign [lindex $lane_boxes [index_of $inst lane]] x0 y0 x1 y1
-    put $inst [expr {($x0 + $x1 - $bank_w) / 2}] [expr {($y0 + $y1 - $bank_h) / 2}] MY
-}
-
-# Hold each lane's cells to its region during global placement. The regions are inclusive, so the
-# later tree and repair buffers may still be placed inside.
-foreach lane {0 1 2} {
-    lassign [lindex $lane_boxes $lane] x0 y0 x1 y1
-    set region [odb::dbRegion_create $block lane_$lane]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    set group [odb::dbGroup_create $region lane_$lane]
-    set members 0
-    dict for {name member} $owner {
-        if {$member == $lane} {
-            $group addInst [$block findInst $name]
-            incr members
-        }
-    }
-    puts "  lane $lane region holds $members cells"
+    set lane [index_of $inst lane]
+    set y [expr {$core_y1 - ($lane + 0.5) * $band - $bank_h / 2}]
+    put $inst [expr {$middle_x0 + $escape_width}] $y MY
 }
 
 # Z-buffer array: four columns of four banks. Columns 1 and 3 are mirrored so that each camera's
@@ -249,9 +155,6 @@ set handle [open $flow_dir/regions.tcl w]
 puts $handle "set regions {"
 puts $handle "    west {$core_x0 $core_y0 $west_x1 $core_y1}"
 puts $handle "    middle {$middle_x0 $core_y0 $middle_x1 $core_y1}"
-foreach lane {0 1 2} {
-    puts $handle "    lane_$lane {[lindex $lane_boxes $lane]}"
-}
 puts $handle "    east_north {$array_x0 $array_y1 $core_x1 $core_y1}"
 puts $handle "    east_south {$array_x0 $core_y0 $core_x1 $array_y0}"
 foreach pair {0 1} {
