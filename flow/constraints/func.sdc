@@ -85,11 +85,15 @@ if {[info exists ::scan_free] && $::scan_free} {
 set ::sta_preset_clear_arcs_enabled 1
 
 # Bound the reset pins to one core period and drop their hold checks, because they are asynchronous
-# to both clocks. Each reaches its synchronizer and, through the second stage's preset, the logic that
-# the synchronizer resets and in_ready. At in_ready the bound leaves 150 ps inside the block after the
-# port's 1100 ps output delay, so a pin that falls 1.25 ns before an ingest edge has closed the port.
+# to both clocks. Each reaches its synchronizer and, through the second stage's preset, the logic
+# that the synchronizer resets.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_ingest_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ingest_n}]
+
+# Bound each reset pin's path to in_ready at 2000 ps with the port's 1100 ps output delay, so 900 ps
+# inside the block. The reset controller asserts a pin just after a clk_ingest edge, and this leaves
+# it 500 ps to do so while in_ready still closes before the next edge.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ingest_n}] -to [get_ports in_ready]
 
 # Clock crossings
 # Bound the paths into the ingest FIFO's synchronizers to one core period and drop their hold checks,
@@ -103,10 +107,10 @@ set_false_path -hold -from [get_clocks clk_ingest] -to $core_side
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to $ingest_side
 set_false_path -hold -from [get_clocks clk_core] -to $ingest_side
 
-# Bound the core reset's path to in_ready like the other crossings and drop its hold check. The core
-# reset synchronizer gates in_ready directly, and its release at a core edge never reaches the port,
-# since the write side's synchronized copy of the core reset still holds in_ready low then.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_ports in_ready]
+# Bound the core reset's clocked path to in_ready like the pin's own and drop its hold check. The
+# core reset synchronizer gates in_ready directly, and its release at a core edge never reaches the
+# port, since the write side's synchronized copy of the core reset still holds in_ready low then.
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_ports in_ready]
 set_false_path -hold -from [get_clocks clk_core] -to [get_ports in_ready]
 
 # Bound the read pointer's Gray bits to half a core period and drop their hold checks. The pointer
