@@ -83,8 +83,8 @@ First review
      - The band flush was planned at one beat per cycle, but every address needs a read and a
        write on one port.
      - moderate
-     - One beat per two cycles, so a band takes at least 257 cycles and a FLUSH beat's eight
-       bands at least 2,056.
+     - One beat per two cycles, so a band takes 257 cycles from header to ``out_last``, and a
+       FLUSH beat's eight bands 2,077.
      - ``+test=flush`` (header to ``out_last`` counted with ``out_ready`` high)
    * - R10
      - In a time-ordered stream every column took the fallback pose, because its newer IMU sample

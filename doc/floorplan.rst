@@ -54,10 +54,11 @@ West          core edge to the east edge of the pose      ingest FIFO register f
                                                           side between them and the pins,
                                                           decoder, pose history RAM (MY) in
                                                           the north half
-Middle        from the west region to the lane column     transform and dispatcher
-Lanes         a column 4 um west of the z-buffer array,   lanes 0, 1 and 2 from north to
-              in three bands                              south, each with its calibration
-                                                          RAM (MY) at the centre of its band
+Middle        from the west region to the z-buffer        transform and dispatcher, then the
+              array                                       lanes from north to south, each
+                                                          with its calibration RAM (MY) 12 um
+                                                          into the region, centred on its
+                                                          third of the height
 East          z-buffer array and an 8 um strip for the    four columns of four banks, the
               band stream's port buffers                  crossbar and flush engine above and
                                                           below
@@ -71,16 +72,11 @@ in column 1 (cameras 0 to 3) or 3 (cameras 4 to 7) and bank 1 beside it across t
 in row c mod 4 from the north, so that each channel holds the depth units of four cameras next to
 their banks' pins.
 
-The lane column follows the data flow from the transform's dispatcher to the crossbar. Each band
-is sized for its lane's cell area (flops at scan size) at 60% density plus its RAM with the halo.
-On the first synthesis of release 1.3 each lane has about 1,550 um2 of cells, which gives a column
-55.8 um wide with bands about 56 um high. ``macro_place.tcl`` gives each lane its registers by name
-and every combinational cell that feeds them, level by level back from the registers, and puts
-them in an inclusive region over the lane's band. Global placement keeps each lane inside its
-band and the other cells outside the column. ``global_place.tcl`` then deletes the regions, so
-legalization, the clock trees and repair place every cell freely and no tree or repair buffer is
-held to a lane. The transform and the pose interpolator, which the column keeps from the middle,
-take part of the rows north and south of the array as well.
+The lanes are not held to their calibration RAMs, and placement puts most of each lane away from
+its own RAM. A lane column between the transform and the array, each lane held around its RAM
+during global placement, shortened the lane-to-RAM nets but lengthened the wire in all, and its
+detailed route did not converge (run records of 2026-12-25 on the lane floorplans and the release
+1.3 build). ``macro_place.tcl`` at commit 5c97321 draws it.
 
 The crossbar enters each channel from its north and south mouths. A soft placement blockage
 covers each mouth, 3 um either side of the array's edge, to keep the placer from filling the

@@ -25,7 +25,7 @@ Command             What it builds
 ``make ci-flow``    ``make place`` and the CI gate on the placed database
 ``make signoff``    a clean rebuild through the views, ``signoff run --record``, the model
                     comparison, the scan shift, four-state reset and layout target scripts,
-                    and ``make release-targets``
+                    and the hold report (``make hold-report``)
 ``make eco-patch``  a functional ECO ``eco/$(ECO)`` on ``7_eco.odb``, ``8_eco.odb`` (see below)
 ``make model``      the Murphi models in ``formal/``
 ``make test``       what CI runs (``.ci/run``)
@@ -202,7 +202,8 @@ its own sign-off configuration ``signoff/themisto_ldp_<ECO>.toml`` that has the 
 ``[frozen]`` table and the change's own goals. Release 1.3 carries no functional ECO: release
 1.2's ``status_drop`` change is part of its sources, and its patches no longer apply to them.
 ``eco/resize_example`` holds a one-line patch that swaps one cell's threshold voltage, to show
-the stage on release 1.3's base; it is not released.
+the stage on a new base; it is not released, and its cell name belongs to the netlist of commit
+5c97321.
 
 =================  ===================================================================
 File               Contents

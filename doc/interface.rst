@@ -103,7 +103,10 @@ Beat   Body
 
 A sector holds the columns from first to last inclusive. When first is greater than last the
 sector wraps through column 0. After core reset every camera's sector holds every column, its
-band geometry is zero and it has no calibration.
+band geometry is zero and it has no calibration. Send a CALIB packet for every camera, and give a
+camera that is not used a sector on a column index that the lidar never sends. A camera without
+a CALIB packet holds every column, so it can take one of the two cameras of a point, and its pairs
+are then dropped.
 
 Band output
 -----------
@@ -118,15 +121,19 @@ grid. A depth is the camera-frame depth in units of 1/256 m, and 0xFFFF marks an
 Bits        Header field
 ==========  ==============================================================
 [2:0]       camera
-[15:8]      band number of this camera since core reset, modulo 256
-[31:16]     depth updates written into this band, saturating at 0xFFFF
+[7:3]       zero
+[15:8]      band number of this camera since core reset, modulo 256, 0 for the first band after
+            core reset
+[31:16]     pairs of this band written to its z-buffer, nearer or not, saturating at 0xFFFF
 [47:32]     pairs of this band that were dropped, saturating at 0xFFFF
 [127:48]    zero
 ==========  ==============================================================
 
 Bands leave in the order in which they were closed. A FLUSH beat closes the eight bands in
-camera order. A band takes at least 257 core cycles with ``out_ready`` held high, and the eight
-bands of a FLUSH beat at least 2,056.
+camera order, and a COLUMN beat that closes several bands closes them in camera order. With
+``out_ready`` held high, a band takes 257 core cycles from its header to ``out_last``, and the
+bands of one FLUSH beat start 260 cycles apart once their cameras have no pair in flight (2,077
+cycles for the eight).
 
 Normal operation
 ----------------
@@ -134,7 +141,9 @@ Normal operation
 The source sends, in this order for each firing column: any IMU samples due, any FRAME beats due,
 the COLUMN beat, then the column's POINT beats. The source must send an IMU sample whose time is
 newer than a column's firing time before that column's COLUMN beat, and IMU samples in time
-order. Any two live times must lie less than 2^31 ticks apart. The tick counter may wrap.
+order (two may share a time). Any two live times must lie less than 2^31 ticks apart, and every
+sample held in the pose history (the 48 newest since core reset) is live. The tick counter may
+wrap.
 
 Each POINT belongs to the last COLUMN beat before it. The point is deskewed with the pose
 interpolated at the column's time, and is sent to the cameras whose sector holds the column, at
@@ -142,8 +151,9 @@ most two and lowest camera index first. Each point-camera pair is projected with
 pose-combined calibration of its latest FRAME beat, corrected for the rolling shutter, and its
 depth updates the camera's z-buffer cell if it is nearer.
 
-A camera's band closes when a COLUMN beat leaves its sector (the previous column was in it and
-the new one is not), and on a FLUSH beat. The band is then streamed out and its z-buffer cleared.
+A camera's band closes when a COLUMN beat leaves its sector (the previous column was in the
+sector in force when that column was processed, and the new column is not in the present one),
+and on a FLUSH beat. The band is then streamed out and its z-buffer cleared.
 
 Sustained rate
 --------------
@@ -172,12 +182,14 @@ Resets
 ------
 
 Each reset pin may be asserted alone or together with the other at any time, with no relation to
-either clock. Both clocks must run while a reset pin is low.
+either clock. Both clocks must run while a reset pin is low. Either clock may stop while both reset
+pins are high.
 
 =================  =========================================================================
 Reset              What it clears
 =================  =========================================================================
-``rst_ingest_n``   the ingest FIFO (both sides) and the decoder's packet state
+``rst_ingest_n``   the ingest FIFO (both sides) with the beats still in it, and the decoder's
+                   partial packet. Packets that the decoder has completed are kept.
 ``rst_core_n``     every core register, the ingest FIFO (both sides), the z-buffers (by a
                    clear of 128 cycles after release), pose history, calibrations and status
 =================  =========================================================================
@@ -186,23 +198,29 @@ A reset pin must stay low for at least 16 core cycles and 8 ingest cycles, which
 (20 ns at the functional clocks). That covers the two-stage synchronizers of both domains and the
 handshake that clears the FIFO.
 
-``in_ready`` falls within the ingest cycle in which ``rst_ingest_n`` falls, since it is gated
-directly by the ingest reset synchronizer, so no transfer completes at any ingest edge after the
-pin falls. That path is asynchronous, so a pin that falls less than 0.3 ns before an ingest edge
-leaves the transfer at that edge undefined for the source. The SoC's reset controller should
-therefore assert ``rst_ingest_n`` just after a rising edge of ``clk_ingest``, as it does for the
-source's own reset. When ``rst_core_n`` falls alone, ``in_ready`` falls on an ingest clock edge at most 3
-ingest cycles later, so it never changes inside the source's setup window. A beat accepted in
-those cycles is discarded with the FIFO. After either reset, ``in_ready`` stays low until both
-sides of the FIFO have left reset and been cleared, and after core reset until the bank clear
-has finished (at most 200 core cycles after ``rst_core_n`` rises). The first beat offered after
-``in_ready`` rises is accepted.
+``in_ready`` is gated directly by the reset synchronizers of both domains, so it falls as soon as
+either pin falls, between ingest edges. It is then low at every rising edge of ``clk_ingest``, and
+no beat is transferred, until it rises again. The path from each pin to ``in_ready`` is
+asynchronous. The constraints bound it at 2.0 ns, of which the port's output delay takes 1.1 ns
+and the block 0.9 ns. A pin that falls at least 2.0 ns before a rising edge of ``clk_ingest`` has
+closed the port at that edge. A fall closer to the edge leaves the transfer at that edge undefined
+for the source, so the SoC's reset controller should assert either pin within 0.5 ns after a
+rising edge of ``clk_ingest``. The block's part of the path measured |reset-to-in_ready| at the
+slow corner.
+
+After either reset, ``in_ready`` stays low until both sides of the FIFO have left reset and been
+cleared, and after core reset until the bank clear has finished (at most 200 core cycles after
+``rst_core_n`` rises). After an ingest reset alone, ``in_ready`` rises at most 5 ingest cycles and
+3 core cycles after ``rst_ingest_n`` rises. The first beat offered after ``in_ready`` rises is
+accepted.
 
 ``out_valid`` is low from the core cycle after ``rst_core_n`` falls until the bank clear has
 finished. A reset of the ingest domain alone leaves the core running: the pose history,
-calibrations, z-buffers and bands in progress are kept. The decoder drops any partial packet
-and sets ``status_error``, and drops every POINT beat (counting it) until the next COLUMN beat,
-so points never attach to a column whose COLUMN beat was lost.
+calibrations, z-buffers and bands in progress are kept. If the decoder holds a partial packet, it
+drops it and sets ``status_error``. It also drops every POINT beat (counting it) until the next
+COLUMN beat, so points never attach to a column whose COLUMN beat was lost.
+
+.. |reset-to-in_ready| replace:: (not yet measured)
 
 Errors
 ------
@@ -221,6 +239,8 @@ Errors
      - partial packet dropped, ``status_error``, and the beat is taken as a new packet if it has START
    * - START inside a packet
      - partial packet dropped, ``status_error``, and the new packet starts
+   * - START beat whose INDEX is not 0
+     - the beat and any partial packet dropped, ``status_error``
    * - POINT before any COLUMN since a reset or since a dropped COLUMN beat
      - point dropped and counted, ``status_drop``
    * - column with fewer than two held samples
@@ -234,8 +254,8 @@ Errors
    * - FRAME for a camera with no CALIB since core reset
      - FRAME ignored
 
-Note 1: a camera is ready once a FRAME beat for it has been processed after its first CALIB
-packet since core reset. A later CALIB packet leaves it ready, and its new P, tau and near take
+Note 1: a camera is ready once a FRAME job for it has been written after its first CALIB packet
+since core reset. A later CALIB packet leaves it ready, and its new P, tau and near take
 effect at the camera's next FRAME beat.
 
 A beat of TYPE COLUMN that is dropped as malformed has lost a column, so the POINT beats after

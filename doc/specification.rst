@@ -52,7 +52,10 @@ Data flow
      - one column job in under 256 cycles
    * - ``ldp_transform``
      - p_w = R p_s + T, sector pre-test, band closing, pair dispatch, in-flight counts
-     - one point every 16 cycles
+     - one point every 16 cycles, or 13 with four lanes. A COLUMN entry waits until the points
+       in flight have made their pairs, so with its pose ready and room in the pair FIFO the
+       points on either side of it start 33 cycles apart, plus one cycle for each pair of the
+       earlier point and each band that the entry closes
    * - ``ldp_lane``
      - projection, two rolling-shutter passes, exact frustum test, cell address and depth
      - one pair every 64 cycles
@@ -367,19 +370,23 @@ Resets
 
 Each reset pin drives a synchronizer in its own domain that asserts asynchronously and releases
 on the second clock edge. The logic behind it is reset synchronously. Each domain's reset also
-reaches the other domain through a two-stage synchronizer that is synchronous on both edges, so a
-domain that is not reset never sees a reset edge between its clock edges.
+reaches the other domain's registers through a two-stage synchronizer that is synchronous on both
+edges, so the registers of a domain that is not reset never see a reset edge between their clock
+edges.
 
 The ingest FIFO is cleared by a handshake. While either reset is seen on the ingest side, the
-write side accepts nothing. The core side clears its read pointer and the decoder's packet state
+write side accepts nothing. The core side clears its read pointer and the decoder's partial packet
 while its own reset or the ingest reset is seen, and signals that it is clearing. The write side
 clears its pointer only when it sees that signal, and the core side keeps signalling until its
 synchronized copy of the write pointer reads zero. ``in_ready`` rises only after this has ended.
 Both pointers therefore always agree.
 
-``in_ready`` is also gated directly by the ingest synchronizer's output, so it falls as soon as
-``rst_ingest_n`` falls. When ``rst_core_n`` falls alone, ``in_ready`` falls on an ingest clock
-edge, through the synchronized copy.
+``in_ready`` is also gated directly by the outputs of both reset synchronizers, so it falls as soon
+as either pin falls, between ingest edges. The write side's registers see the core reset only
+through their synchronized copy, so in the ingest cycles before that copy rises they may still
+write a beat that the source offers. That beat has not been transferred, because ``in_ready`` is
+already low, and it is cleared with the FIFO. When the core synchronizer releases at a core edge,
+the synchronized copy still holds ``in_ready`` low.
 
 The minimum reset length of 16 core cycles and 8 ingest cycles covers two synchronizer stages of
 each domain, one more cycle of the other domain, and the FIFO handshake.
@@ -425,6 +432,10 @@ must reach the ingest side less than one step apart:
   ``in_ready``), through two-stage synchronizers,
 * the FIFO words, written on ``clk_ingest`` and read on ``clk_core`` from the register file
   only after the write pointer that covers them has passed its synchronizer.
+
+The core reset synchronizer's output also holds ``in_ready`` low directly. That path, like each
+reset pin's own path to ``in_ready``, is bounded at 2.0 ns including the port's 1.1 ns output
+delay (see the interface, section Resets).
 
 ``clk_core`` is one tree from the south centre, balanced to the flops' mean arrival. The SRAM
 clock pins are taken off before the tree is built and hung on it afterwards, about 40 ps (at the
@@ -505,7 +516,17 @@ Change record
        an ECO on the signed-off layout. The RTL and test patches are applied to a copy of the
        frozen sources, and the gate change to release 1.1's routed database.
    * - 1.3
-     - Release 1.2's RTL, model, case and design changes are part of the sources. The function is
-       release 1.2's, and no other RTL change is made.
+     - Release 1.2's RTL, model, case and design changes are part of the sources.
      - The same failing testbench run as release 1.2. Release 1.3 is a new layout on the same
        outline, so the change no longer needs to be an ECO.
+   * - 1.3
+     - ``in_ready`` is gated directly by the core reset synchronizer too, so it is low at every
+       ingest edge after either reset pin falls (see Resets).
+     - With ``rst_core_n`` falling alone, ``in_ready`` stayed high for up to two ingest edges, and
+       the beats taken there were cleared with the FIFO, against the rule that no port accepts a
+       transfer while the logic behind it is in reset.
+   * - 1.3
+     - With four lanes the transform starts a point every 13 cycles in place of 16 (see the unit
+       table). Two and three lanes are unchanged.
+     - At four lanes with one pair a point the block retired 58.39 pairs per 1,000 cycles with 16
+       points a column, against 62.5.

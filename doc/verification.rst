@@ -87,7 +87,7 @@ core reset, core side                            from the second core edge after
 progress                                         with beats to send or band beats due, some beat is
                                                  taken or sent, or some depth update written, at least
                                                  every 6,000 core cycles
-watchdog                                         each run ends within 400,000 core cycles
+watchdog                                         each run ends within 1,000,000 core cycles
 ===============================================  ===================================================
 
 The 273-cycle bound on a band allows 16 cycles for the start of the flush pipeline over the
@@ -181,9 +181,9 @@ behind them stay in the FIFO. A reset must then lose those POINT beats. Had they
 decoder would drop and count them, since no COLUMN follows the reset.
 
 The last part of ``resets_phase`` stalls the transform in the same way, then sends a COLUMN beat
-that has no pose (no sample is held), 12 to 16 POINT beats and a second COLUMN beat. With the
-point queue full, the decoder can have passed the second COLUMN's job to the interpolator while
-its queue entry still waits. The ingest reset then drops that entry. Two IMU samples, a third
+that has no pose (no sample is held), 12 to 16 POINT beats and a second COLUMN beat. When the
+point queue is full, the second COLUMN beat still waits in the FIFO and the ingest reset loses it.
+Otherwise the decoder has completed that packet, and the reset keeps it. Two IMU samples, a third
 COLUMN beat that they bracket, 20 POINT beats and a FLUSH follow. The third column must get its
 own pose, so its 20 points make pairs for cameras 0 and 1, which are dropped because no FRAME
 has made those cameras ready, and both band headers must count 20 dropped pairs. A pose left
