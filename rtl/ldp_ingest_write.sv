@@ -4,6 +4,7 @@ module ldp_ingest_write (
   input  logic       clk,
   input  logic       rst,
   input  logic       core_reset,
+  input  logic       core_reset_ingest,
   input  logic       core_clear,
   input  logic       core_ready,
   input  logic [6:0] read_gray,
@@ -46,15 +47,15 @@ module ldp_ingest_write (
     );
   end
 
-  // Accept a beat. in_ready falls as soon as either reset synchronizer asserts, with its pin, so no
-  // transfer completes at an ingest edge after a reset pin falls. The write side's own registers see
-  // the core reset only through its synchronized copy: a beat written in the cycles before that copy
-  // rises was not transferred and is cleared with the FIFO.
+  // Accept a beat. in_ready falls with either reset pin, through the ingest-clock synchronizers
+  // that assert with their pins, so no transfer completes at an ingest edge after a pin falls. The
+  // write side's own registers see the core reset only through its synchronized copy: a beat
+  // written in the cycles before that copy rises was not transferred and is cleared with the FIFO.
   logic ready;
   logic write_open;
 
   assign write_open = ready & ~rst & ~core_reset_seen;
-  assign in_ready = write_open & ~core_reset;
+  assign in_ready = write_open & ~core_reset_ingest;
   assign write_enable = in_valid & write_open;
 
   // Advance the pointer

@@ -34,6 +34,7 @@ module themisto_ldp
   // Domain resets
   logic rst_core;
   logic rst_ingest;
+  logic rst_core_ingest;
 
   ldp_reset_sync u_core_reset (
     .clk       (clk_core),
@@ -47,6 +48,14 @@ module themisto_ldp
     .rst_n_pin (rst_ingest_n),
     .test_mode (test_mode),
     .rst       (rst_ingest)
+  );
+
+  // Close in_ready as soon as the core reset pin falls
+  ldp_reset_sync u_core_reset_ingest (
+    .clk       (clk_ingest),
+    .rst_n_pin (rst_core_n),
+    .test_mode (test_mode),
+    .rst       (rst_core_ingest)
   );
 
   // Scan chains are stitched in the flow
@@ -65,6 +74,7 @@ module themisto_ldp
     .clk_core     (clk_core),
     .rst_ingest   (rst_ingest),
     .rst_core     (rst_core),
+    .rst_core_ingest (rst_core_ingest),
     .core_ready   (bank_clear_done),
     .in_valid     (in_valid),
     .in_data      (in_data),

@@ -80,20 +80,20 @@ if {[info exists ::scan_free] && $::scan_free} {
 }
 
 # Reset pins
-# Time the paths through the reset synchronizers' preset and clear pins, which OpenSTA skips by
-# default. Each pin reaches in_ready through its synchronizer's second stage, between clock edges.
-set ::sta_preset_clear_arcs_enabled 1
-
 # Bound the reset pins to one core period and drop their hold checks, because they are asynchronous
-# to both clocks. Each reaches its synchronizer and, through the second stage's preset, the logic
-# that the synchronizer resets.
+# to both clocks and reach the logic only through the reset synchronizers
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_ingest_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ingest_n}]
 
-# Bound each reset pin's path to in_ready at 2000 ps with the port's 1100 ps output delay, so 900 ps
-# inside the block. The reset controller asserts a pin just after a clk_ingest edge, and this leaves
-# it 500 ps to do so while in_ready still closes before the next edge.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ingest_n}] -to [get_ports in_ready]
+# Time each reset pin's path to in_ready in the flow, which sets ::reset_arcs. The path runs through
+# a synchronizer's preset pin, which OpenSTA skips by default. The port's 1100 ps output delay
+# leaves only 150 ps of the one-period bound above, less than the route from the south edge to the
+# west edge takes, so the path gets 2000 ps, 900 ps inside the block. The reset controller asserts
+# a pin just after a clk_ingest edge, and this leaves it 500 ps to do so.
+if {[info exists ::reset_arcs] && $::reset_arcs} {
+    set ::sta_preset_clear_arcs_enabled 1
+    set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ingest_n}] -to [get_ports in_ready]
+}
 
 # Clock crossings
 # Bound the paths into the ingest FIFO's synchronizers to one core period and drop their hold checks,
@@ -106,12 +106,6 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ingest] -to $core
 set_false_path -hold -from [get_clocks clk_ingest] -to $core_side
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to $ingest_side
 set_false_path -hold -from [get_clocks clk_core] -to $ingest_side
-
-# Bound the core reset's clocked path to in_ready like the pin's own and drop its hold check. The
-# core reset synchronizer gates in_ready directly, and its release at a core edge never reaches the
-# port, since the write side's synchronized copy of the core reset still holds in_ready low then.
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_ports in_ready]
-set_false_path -hold -from [get_clocks clk_core] -to [get_ports in_ready]
 
 # Bound the read pointer's Gray bits to half a core period and drop their hold checks. The pointer
 # can step on every core cycle, so its bits must reach the write side within less than one core

@@ -96,6 +96,9 @@ proc save_stage {odb} {
 # Leave scan_en free in the flow, so that the shift paths are timed and repaired at the
 # functional periods together with the functional paths
 set ::scan_free 1
+
+# Time the reset pins' paths to in_ready, which sign-off leaves untimed
+set ::reset_arcs 1
 set sdc_file flow/constraints/func.sdc
 
 # Stream the GDS from the DEF. The technology file names its LEFs relative to the DEF's folder.

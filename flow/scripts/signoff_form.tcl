@@ -9,6 +9,7 @@ read_spef $flow_dir/$stem.spef
 # Read one mode's constraints as sign-off reads them, with scan_en held at 0 in the functional mode
 set ::clock_tree_built 1
 set ::scan_free 0
+set ::reset_arcs 0
 read_sdc flow/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
