@@ -6,6 +6,12 @@ module themisto_ldp_tb;
 
   import ldp_pkg::*;
 
+`ifdef LDP_BENCH_LANES
+  localparam int LANES = `LDP_BENCH_LANES;
+`else
+  localparam int LANES = 3;
+`endif
+
   localparam real INGEST_PERIOD_NS = 2.5;
   localparam int RESET_CORE_CYCLES = 16;
   localparam int RESET_INGEST_CYCLES = 8;
@@ -26,6 +32,8 @@ module themisto_ldp_tb;
   localparam int STALL_START = 64;
   localparam int DRY_CYCLES = 256;
   localparam int WINDOW_COLUMNS_MIN = 8;
+  localparam int RATE_WINDOW_CYCLES = 150000;
+  localparam int RATE_MARGIN_CYCLES = 8192;
 
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_BURSTS, READY_NEVER} ready_mode_t;
   typedef enum int {RESET_CORE, RESET_INGEST, RESET_BOTH} reset_kind_t;
@@ -72,7 +80,15 @@ module themisto_ldp_tb;
   logic         status_drop;
   logic [15:0]  status_point_drops;
 
+  // Sign-off builds the block as it is taped out, with no parameter set, so another lane count
+  // is built only when LDP_BENCH_LANES is defined
+`ifdef LDP_BENCH_LANES
+  themisto_ldp #(
+    .LANES (LANES)
+  ) dut (
+`else
   themisto_ldp dut (
+`endif
     .clk_core           (clk_core),
     .clk_ingest         (clk_ingest),
     .rst_core_n         (rst_core_n),
@@ -388,7 +404,7 @@ module themisto_ldp_tb;
   int     ingest_fall_seen = 0;
   int     core_fall_seen_ingest = 0;
   int     ingest_edges_after_release = 3;
-  int     ingest_edges_after_core_fall = 0;
+  int     core_reset_transfers = 0;
   bit     late_ready_reported = 1'b0;
 
   always @(negedge rst_ingest_n) ingest_fall_count++;
@@ -415,16 +431,20 @@ module themisto_ldp_tb;
     end
 
     if (!rst_core_n || core_fall_count != core_fall_seen_ingest) begin
-      int edge_number;
-      edge_number = core_fall_count != core_fall_seen_ingest ? 1 : ingest_edges_after_core_fall + 1;
-      if (edge_number >= 4 && in_ready) fail("in_ready still high 3 ingest cycles after rst_core_n fell");
+      if (in_ready && in_valid) begin
+        fail("in_ready high at an ingest edge after rst_core_n fell, beat taken");
+        core_reset_transfers++;
+      end else if (in_ready) begin
+        fail("in_ready high at an ingest edge after rst_core_n fell");
+      end
       core_fall_seen_ingest <= core_fall_count;
-      ingest_edges_after_core_fall <= edge_number;
     end else if (core_clear_pending) begin
       if (in_ready) begin
-        if ($realtime < core_release_ns + CLEAR_CYCLES * core_period)
+        if ($realtime < core_release_ns + CLEAR_CYCLES * core_period) begin
           fail($sformatf("in_ready rose %0.2f ns after rst_core_n rose, before a bank clear of %0d cycles could end",
                          $realtime - core_release_ns, CLEAR_CYCLES));
+          if (in_valid) core_reset_transfers++;
+        end
         core_clear_pending = 1'b0;
       end else if (rst_ingest_n && !late_ready_reported &&
                    $realtime > core_release_ns + CLEAR_LIMIT_CYCLES * core_period + 4 * INGEST_PERIOD_NS) begin
@@ -434,9 +454,9 @@ module themisto_ldp_tb;
     end
   end
 
-  // in_ready may change only on an ingest edge, or fall with rst_ingest_n
+  // in_ready may change only on an ingest edge, or fall while a reset pin is low
   always @(in_ready) begin
-    if (ingest_rise_ns >= 0.0 && $realtime != ingest_rise_ns && !(in_ready == 1'b0 && rst_ingest_n == 1'b0))
+    if (ingest_rise_ns >= 0.0 && $realtime != ingest_rise_ns && !(in_ready == 1'b0 && (rst_ingest_n == 1'b0 || rst_core_n == 1'b0)))
       fail($sformatf("in_ready changed to %0b at %0.3f ns, between ingest edges", in_ready, $realtime));
   end
 
@@ -600,6 +620,7 @@ module themisto_ldp_tb;
   bit             stall_test = 1'b0;
   longint         measure_anchor = 0;
   longint         window_start = 0;
+  longint         window_cycles = WINDOW_CYCLES;
   real            window_start_ns = 0.0;
   real            window_end_ns = 0.0;
   int unsigned    window_writes_start = 0;
@@ -675,7 +696,7 @@ module themisto_ldp_tb;
           source_pause <= 1'b0;
           stall_end <= core_cycle;
         end
-        if (core_cycle == window_start + WINDOW_CYCLES) begin
+        if (core_cycle == window_start + window_cycles) begin
           window_end_ns <= $realtime;
           window_writes <= writes_now - window_writes_start;
           window_columns <= columns_accepted - window_columns_start;
@@ -907,6 +928,120 @@ module themisto_ldp_tb;
     end
   endtask
 
+  // Binary32 of a positive integer below 2^24
+  function automatic logic [31:0] float_bits(int value);
+    int exponent;
+    exponent = $clog2(value + 1) - 1;
+    return {1'b0, 8'(127 + exponent), 23'(value << (23 - exponent))};
+  endfunction
+
+  // CALIB packet with P = [I | 0], so that a point (x, y, z) lands at pixel (x / z, y / z)
+  task automatic push_unit_calib(int camera, int first, int last);
+    logic [119:0] body;
+    for (int index = 0; index < 6; index++) begin
+      body = '0;
+      case (index)
+        0: begin
+          body[2:0] = camera;
+          body[31:16] = first;
+          body[47:32] = last;
+        end
+        1: body[31:0] = float_bits(1);
+        2: body[95:64] = float_bits(1);
+        4: body[63:32] = float_bits(1);
+        5: body[63:32] = 32'h3F00_0000;
+        default: ;
+      endcase
+      push_beat(make_beat(index == 0, TYPE_CALIB, index[3:0], body));
+    end
+  endtask
+
+  // Point at 2 m in front of camera 0, inside cell n of its grid
+  function automatic logic [127:0] cell_point(int number);
+    logic [119:0] body;
+    body = '0;
+    body[31:0] = float_bits(2 * (number % 64) + 1);
+    body[63:32] = float_bits(2 * ((number / 64) % 16) + 1);
+    body[95:64] = float_bits(2);
+    return make_beat(1'b1, TYPE_POINT, 4'd0, body);
+  endfunction
+
+  // Sustained rate with one pair a point: camera 0 holds every column, cameras 1 to 7 only column
+  // 0xFFFF, which no COLUMN beat names, so no band closes before the final FLUSH
+  task automatic run_lane_rate(int column_points);
+    logic [119:0] body;
+    int points;
+    int written;
+    real goal;
+    real pairs;
+    ready_mode = READY_ALWAYS;
+    start_label("lane_rate");
+    $display("themisto_ldp_tb: lane_rate: %0d lanes, %0d points a column, window of %0d cycles", LANES, column_points,
+             RATE_WINDOW_CYCLES);
+
+    // Samples, calibrations and frames
+    for (int sample = 0; sample < 4; sample++)
+      for (int index = 0; index < 3; index++) push_beat(imu_beat(index, 32'(sample * 100000)));
+    push_unit_calib(0, 0, 16'hFFFF);
+    for (int camera = 1; camera < 8; camera++) push_unit_calib(camera, 16'hFFFF, 16'hFFFF);
+    for (int camera = 0; camera < 8; camera++) begin
+      body = '0;
+      body[2:0] = camera;
+      body[63:32] = 32'd1000;
+      push_beat(make_beat(1'b1, TYPE_FRAME, 4'd0, body));
+    end
+
+    // Columns 50 ticks apart, enough for the window and the fill before it
+    points = (FILL_CYCLES + OBSERVE_CYCLES + 64 + RATE_WINDOW_CYCLES + RATE_MARGIN_CYCLES) * LANES / 64;
+    for (int point = 0; point < points; point++) begin
+      if (point % column_points == 0) push_beat(column_beat(point / column_points, 32'(2000 + 50 * (point / column_points))));
+      push_beat(cell_point(point));
+    end
+
+    // Measure over the window, with the FIFO kept full by the source
+    window_cycles = RATE_WINDOW_CYCLES;
+    measure_base = ldp_bench_pkg::zbuf_update_writes;
+    measure_state = MEASURE_WAIT;
+    wait (measure_state == MEASURE_DONE);
+    @(posedge clk_core);
+    goal = LANES * 1000.0 / ISSUE_INTERVAL;
+    pairs = window_writes * 1000.0 / RATE_WINDOW_CYCLES;
+    $display("themisto_ldp_tb: lane_rate: window from core cycle %0d (phase %0d), %0d depth writes, %0d COLUMN beats taken, %0d beats left to send",
+             window_start, window_phase, window_writes, window_columns, window_sources_left);
+    $display("RATE lanes %0d, %0d points a column: %0.3f pairs per 1,000 core cycles, goal %0.3f", LANES, column_points,
+             pairs, goal);
+    if (window_sources_left == 0) fail("lane_rate: the input ran out before the window ended");
+    if (window_writes + 1.0 < goal * RATE_WINDOW_CYCLES / 1000.0)
+      fail($sformatf("lane_rate: %0d pairs in %0d cycles, below %0.3f per 1,000 by more than one pair", window_writes,
+                     RATE_WINDOW_CYCLES, goal));
+
+    // Stop the source, then close the bands: camera 0 holds 2 m in every cell that a point reached
+    clear_source();
+    wait_quiet("lane_rate");
+    check_status("lane_rate", 0, 0, 0, 0);
+    written = ldp_bench_pkg::zbuf_update_writes - case_writes_base;
+    push_beat(flush_beat());
+    for (int camera = 0; camera < 8; camera++) begin
+      logic [127:0] header;
+      header = '0;
+      header[2:0] = camera;
+      if (camera == 0) header[31:16] = written > 16'hFFFF ? 16'hFFFF : 16'(written);
+      expect_queue.push_back({1'b0, header});
+      for (int address = 0; address < 128; address++) begin
+        logic [127:0] data;
+        for (int lane = 0; lane < 8; lane++)
+          data[16 * lane +: 16] = camera == 0 && 8 * address + lane < written ? 16'h0200 : 16'hFFFF;
+        expect_queue.push_back({address == 127, data});
+      end
+    end
+    wait_source_empty("lane_rate");
+    wait_outputs("lane_rate");
+    wait_quiet("lane_rate");
+    check_status("lane_rate", 0, 0, 0, 0);
+    $display("themisto_ldp_tb: lane_rate: %0d depth updates in %0d bands, core cycle %0d", written, bands_received,
+             core_cycle);
+  endtask
+
   // status_drop must stay low while only frustum misses are sent
   bit drop_watch = 1'b0;
 
@@ -1078,6 +1213,49 @@ module themisto_ldp_tb;
       check_point_drops(what, points_after, points_after);
     check_status(what, 0, 0, -1, -1);
     $display("themisto_ldp_tb: %s: %0d points counted, core cycle %0d", what, status_point_drops, core_cycle);
+  endtask
+
+  // rst_core_n alone, falling at an exact time after an ingest edge while POINT beats are offered
+  task automatic core_phase_reset(real delay_ns, output int taken);
+    string what;
+    int transfers_before;
+    int points_before;
+    int points_after;
+    real half_core;
+    real core_offset;
+    start_label("core reset sweep");
+    wait_quiet("core reset sweep");
+    points_before = points_accepted;
+
+    for (int i = 0; i < 40; i++) push_beat(point_beat(i));
+    wait (points_accepted >= points_before + 8);
+    @(posedge clk_ingest);
+    #(delay_ns);
+
+    // Step off a core edge, since the pin would race it
+    half_core = core_period / 2.0;
+    core_offset = $realtime - half_core * $floor($realtime / half_core);
+    if (core_offset < 0.01 || core_offset > half_core - 0.01) #0.02;
+    what = $sformatf("core reset %0.3f ns after an ingest edge", $realtime - ingest_rise_ns);
+    if (in_valid !== 1'b1 || in_ready !== 1'b1)
+      fail($sformatf("%s: no beat offered to a ready port at the fall (in_valid %0b, in_ready %0b)", what, in_valid, in_ready));
+
+    transfers_before = core_reset_transfers;
+    rst_core_n = 1'b0;
+    for (int camera = 0; camera < 8; camera++) band_number[camera] = 0;
+    #(reset_minimum_ns());
+    release_reset();
+    wait_in_ready(what);
+    taken = core_reset_transfers - transfers_before;
+    if (taken != 0) fail($sformatf("%s: %0d beats taken after the fall", what, taken));
+
+    wait_source_empty(what);
+    wait_quiet(what);
+    points_after = points_accepted - points_at_ready_rise;
+    check_point_drops(what, points_after, points_after);
+    check_status(what, 0, 0, -1, -1);
+    $display("themisto_ldp_tb: %s: %0d beats taken after the fall, %0d points counted, core cycle %0d", what, taken,
+             status_point_drops, core_cycle);
   endtask
 
   // A reset while a FLUSH streams its empty bands: a core reset cuts them, an ingest reset leaves them whole
@@ -1371,6 +1549,12 @@ module themisto_ldp_tb;
       "workload_gap": run_workload("workload", 1'b1);
       "wrap": run_wrap();
       "status_drop": run_status_drop();
+      "lane_rate": begin
+        int column_points;
+        column_points = 16;
+        if ($value$plusargs("column_points=%d", column_points)) ;
+        run_lane_rate(column_points);
+      end
       "resets_crossing": begin
         for (int kind = 0; kind < 3; kind++)
           for (int offset = 0; offset < 20; offset++)
@@ -1384,6 +1568,16 @@ module themisto_ldp_tb;
         for (int kind = 0; kind < 3; kind++) band_reset(reset_kind_t'(kind));
         for (int kind = 0; kind < 3; kind++) fifo_reset(reset_kind_t'(kind));
         for (int queued = 12; queued <= 16; queued++) column_reset(queued);
+      end
+      "resets_core_sweep": begin
+        int taken;
+        int total;
+        total = 0;
+        for (int step = 0; step < 48; step++) begin
+          core_phase_reset(INGEST_PERIOD_NS * (step + 0.5) / 48.0, taken);
+          total += taken;
+        end
+        $display("themisto_ldp_tb: core reset sweep: 48 phases, %0d beats taken after the fall", total);
       end
       "resets_traffic": begin
         bench_case traffic;

@@ -27,6 +27,7 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=core_reset +seed=5" "+test=core_reset +seed=6"
     "+test=both_resets +seed=7" "+test=mixed_resets +seed=8" "+test=mixed_resets +seed=9"
     "+test=sweep +seed=10" "+test=sweep +seed=11"
+    "+test=core_phase +seed=13" "+test=core_phase +seed=14"
   )
 fi
 
@@ -36,7 +37,8 @@ for run in "${runs[@]}"; do
   echo "ingest_run: $run"
   # shellcheck disable=SC2086
   "$build/obj/Vingest_tb" $run > "$build/$name.log" 2>&1 || true
-  grep -E "^(ERROR|sweep:|rate:)" "$build/$name.log" | head -12 || true
+  grep -E "^ERROR" "$build/$name.log" | head -12 || true
+  grep -E "^(sweep:|rate:|core_phase: [0-9]+ phases)" "$build/$name.log" || true
   result=$(grep -E "^INGEST (PASS|FAIL)" "$build/$name.log" | tail -1 || true)
   echo "  ${result:-INGEST FAIL no result line}"
   case "$result" in

@@ -28,6 +28,7 @@ module ingest_tb;
   logic         rst_ingest_n = 1'b0;
   logic         rst_core;
   logic         rst_ingest;
+  logic         rst_core_ingest;
   logic         core_ready;
   logic         in_valid = 1'b0;
   logic [127:0] in_data = '0;
@@ -52,11 +53,19 @@ module ingest_tb;
     .rst       (rst_ingest)
   );
 
+  ldp_reset_sync u_core_reset_ingest (
+    .clk       (clk_ingest),
+    .rst_n_pin (rst_core_n),
+    .test_mode (1'b0),
+    .rst       (rst_core_ingest)
+  );
+
   ldp_ingest dut (
     .clk_ingest (clk_ingest),
     .clk_core   (clk_core),
     .rst_ingest (rst_ingest),
     .rst_core   (rst_core),
+    .rst_core_ingest (rst_core_ingest),
     .core_ready (core_ready),
     .in_valid   (in_valid),
     .in_data    (in_data),
@@ -103,6 +112,9 @@ module ingest_tb;
   int          edges_since_reset;
   longint      last_ingest_edge;
   longint      last_ingest_pin_fall = -1;
+  bit          core_closed = 1'b0;
+  longint      core_fall_time = -1;
+  int unsigned core_reset_transfers;
   longint      last_release;
   int          reopen_wait_ps;
 
@@ -125,14 +137,16 @@ module ingest_tb;
   always @(posedge clk_ingest) begin
     last_ingest_edge = $time;
 
-    // A core reset may leave in_ready high for up to 3 edges, so count the close after them
+    // Count the close from the third edge, once the reset has reached both sides, and the reopen
+    // only once both pins are high
     edges_since_reset++;
     if (reopen_pending && !in_ready && edges_since_reset >= 3) begin
       seen_closed = 1'b1;
     end
 
-    if (reopen_pending && seen_closed && in_ready) begin
+    if (reopen_pending && seen_closed && in_ready && rst_core_n && rst_ingest_n) begin
       reopen_pending = 1'b0;
+      core_closed = 1'b0;
       epoch++;
       if (dut.u_write.write_pointer != 7'd0 || dut.u_read.read_pointer != 7'd0 ||
           dut.u_read.count != 2'd0 || dut.u_read.inflight || dut.u_read.fifo_clear) begin
@@ -145,6 +159,15 @@ module ingest_tb;
     // A pin that falls on the edge itself races the edge, so judge only later edges
     if (!rst_ingest_n && in_ready && $time != last_ingest_pin_fall) begin
       fail("in_ready high at an ingest edge while rst_ingest_n is low");
+    end
+
+    if (core_closed && in_ready && $time != core_fall_time) begin
+      if (in_valid) begin
+        fail($sformatf("in_ready high at an ingest edge %0d ps after rst_core_n fell, beat taken", $time - core_fall_time));
+        core_reset_transfers++;
+      end else begin
+        fail($sformatf("in_ready high at an ingest edge %0d ps after rst_core_n fell", $time - core_fall_time));
+      end
     end
 
     if (in_valid && in_ready) begin
@@ -160,9 +183,10 @@ module ingest_tb;
     in_data <= beat_for(next_sequence);
   end
 
-  // Allow in_ready to move only at an ingest edge or with the ingest reset pin
+  // Allow in_ready to move only at an ingest edge, or to fall while a reset pin is low
   always @(in_ready) begin
-    if ($time != last_ingest_edge && $time != last_ingest_pin_fall && $time > 0) begin
+    if ($time != last_ingest_edge && $time != last_ingest_pin_fall && $time > 0 &&
+        !(!in_ready && (!rst_core_n || !rst_ingest_n))) begin
       fail("in_ready changed between ingest edges");
     end
   end
@@ -223,8 +247,6 @@ module ingest_tb;
   endtask
 
   // Reset pins
-  longint core_fall_time;
-
   task automatic pulse_reset(bit core, bit ingest, int length_ps);
     reset_count++;
     reopen_pending = 1'b1;
@@ -237,27 +259,12 @@ module ingest_tb;
     if (core) begin
       rst_core_n = 1'b0;
       core_fall_time = $time;
-      if (!ingest) begin
-        fork
-          watch_core_reset();
-        join_none
-      end
+      core_closed = 1'b1;
     end
     #(length_ps);
     rst_core_n = 1'b1;
     rst_ingest_n = 1'b1;
     last_release = $time;
-  endtask
-
-  // After rst_core_n falls alone, in_ready must be low after the third ingest edge
-  task automatic watch_core_reset();
-    longint fall_time;
-    fall_time = core_fall_time;
-    repeat (3) @(posedge clk_ingest);
-    #1;
-    if (in_ready && rst_ingest_n) begin
-      fail($sformatf("in_ready still high 3 ingest edges after rst_core_n fell at %0t", fall_time));
-    end
   endtask
 
   // Wait until the FIFO opens again
@@ -464,6 +471,39 @@ module ingest_tb;
     end
   endtask
 
+  // Drop rst_core_n alone at each phase of the ingest clock, with a beat offered at every edge
+  task automatic test_core_phase();
+    int          phases;
+    int          period_ps;
+    int          offset_ps;
+    int unsigned transfers_before;
+    int unsigned taken;
+    int unsigned total;
+    phases = 48;
+    period_ps = 2 * ingest_half_ps;
+    total = 0;
+    for (int phase = 0; phase < phases; phase++) begin
+      source_percent = 100;
+      sink_percent = 100;
+      repeat ($urandom_range(20, 40)) @(posedge clk_ingest);
+      #1;
+      offset_ps = phase * period_ps / phases + $urandom_range(1, period_ps / phases - 1);
+      wait_ps(int'(last_ingest_edge + offset_ps - $time));
+      if (!in_ready || !in_valid) begin
+        fail($sformatf("core_phase: no beat offered to a ready port %0d ps after an ingest edge", offset_ps));
+      end
+      transfers_before = core_reset_transfers;
+      pulse_reset(1'b1, 1'b0, reset_ps);
+      wait_reopen();
+      taken = core_reset_transfers - transfers_before;
+      total += taken;
+      $display("core_phase: fall %0d ps after an ingest edge, %0d beats taken after it", offset_ps, taken);
+      drain();
+    end
+    $display("core_phase: %0d phases over %0d ps, %0d beats taken after the fall, %0d errors", phases, period_ps,
+             total, errors);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "traffic";
@@ -504,6 +544,7 @@ module ingest_tb;
       "both_resets": test_resets(1'b1, 1'b1, 1'b0);
       "mixed_resets": test_resets(1'b1, 1'b1, 1'b1);
       "sweep": test_sweep();
+      "core_phase": test_core_phase();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

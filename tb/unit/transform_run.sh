@@ -12,13 +12,15 @@ sources="$root/rtl/ldp_pkg.sv $root/rtl/ldp_fp_pkg.sv $root/rtl/ldp_fp_lzc.sv $r
 # Generate the cases from the reference model
 generate() {
   echo "transform_run: vectors $1 seed $2"
-  python3 "$root/tb/unit/transform_vectors.py" "$1" "$work/vectors/$1_$2" --seed "$2" --count "$3"
+  python3 "$root/tb/unit/transform_vectors.py" "$1" "$work/vectors/$1_$2" --seed "$2" --count "$3" ${4:+--column "$4"}
 }
 generate directed 1 0
 generate random 1 3000
 generate random 2 3000
 generate rate 1 200
 generate dispatch 1 1500
+generate single 1 3000 16
+generate single 2 3000 64
 
 # Build for three and four lanes
 for lanes in 3 4; do
@@ -45,6 +47,9 @@ run 3 random_2 +seed=5 +gap=60 +pose_delay=200 +frame_delay=300
 run 3 rate_1 +gap=0
 run 3 dispatch_1 +gap=0 +drop=30
 run 4 dispatch_1 +gap=0 +seed=6
+run 3 single_1 +gap=0 +seed=7
+run 4 single_1 +gap=0 +seed=8
+run 4 single_2 +gap=0 +seed=9
 if [ $status -ne 0 ]; then
   echo "transform_run: failures"
   exit 1

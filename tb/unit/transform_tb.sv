@@ -181,6 +181,8 @@ module transform_tb;
   int unsigned last_point_pop;
   int unsigned point_pops;
   int unsigned interval_errors;
+  int unsigned steady_first;
+  int unsigned steady_last;
   int unsigned last_flush_done [8];
   logic [5:0]  last_phase;
 
@@ -317,6 +319,12 @@ module transform_tb;
             flight_drop[slot_index] = chance(drop_percent);
             held[disp_pair[PAIR_CAMERA_LO +: 3]][disp_pair[PAIR_SLOT]]++;
           end
+        end
+        if (dispatched == 10) begin
+          steady_first = cycle;
+        end
+        if (dispatched + 10 == pair_count) begin
+          steady_last = cycle;
         end
         dispatched++;
       end
@@ -613,6 +621,10 @@ module transform_tb;
     end
     if (misses != 0) begin
       fail($sformatf("%0d lane issue cycles without a pair", misses));
+    end
+    if (full_dispatch && steady_last > steady_first) begin
+      $display("transform_tb: %0d pairs dispatched in %0d cycles after the first 10, %0.3f per 1,000 cycles, %0d issue cycles without a pair",
+               pair_count - 20, steady_last - steady_first, (pair_count - 20) * 1000.0 / (steady_last - steady_first), misses);
     end
     $display("transform_tb: %0d cycles, %0d pairs, %0d lane drops, %0d closures, %0d closures right after a flush, %0d point drops, %0d pair drops",
              cycle, dispatched, lane_drops_total, closes_seen, held_closures, point_drops_seen, pair_drops_seen);

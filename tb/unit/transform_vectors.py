@@ -284,12 +284,26 @@ def case_dispatch(stream, count):
         stream.point_entry()
 
 
+def case_single(stream, count, column_points):
+    # Camera 0 holds every column and the others only 0xFFFF, so every point makes one pair
+    stream.calib_entry(0, 0, 0xFFFF)
+    for camera in range(1, CAMERAS):
+        stream.calib_entry(camera, 0xFFFF, 0xFFFF)
+    for camera in range(CAMERAS):
+        stream.frame_entry(camera)
+    for point in range(count):
+        if point % column_points == 0:
+            stream.column_entry(point // column_points)
+        stream.point_entry()
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["directed", "random", "rate", "dispatch"])
+    parser.add_argument("case", choices=["directed", "random", "rate", "dispatch", "single"])
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=3000)
+    parser.add_argument("--column", type=int, default=16, help="points a column in the single case")
     arguments = parser.parse_args()
 
     stream = Stream(random.Random(arguments.seed))
@@ -301,8 +315,11 @@ def main():
     elif arguments.case == "rate":
         case_rate(stream, arguments.count)
         flags = [16, 0]
-    else:
+    elif arguments.case == "dispatch":
         case_dispatch(stream, arguments.count)
+        flags = [0, 1]
+    else:
+        case_single(stream, arguments.count, arguments.column)
         flags = [0, 1]
     stream.write(arguments.folder, flags)
 
