@@ -75,10 +75,13 @@ First review
    * - R8
      - ``in_ready`` stayed high for up to three ingest cycles after a reset pin fell.
      - moderate
-     - ``in_ready`` is gated directly by the ingest reset synchronizer, which asserts
-       asynchronously. For the core reset see case S4 below.
+     - ``in_ready`` is gated directly by the ingest reset synchronizer and by a second synchronizer
+       of ``rst_core_n`` on ``clk_ingest``, both of which assert with their pins. The pins' paths
+       to ``in_ready`` are timed in the flow and by ``scripts/reset_in_ready.tcl``, since
+       sign-off's one-period bound leaves 150 ps after the port's output delay.
      - ``+test=resets_phase`` (each pin falling at several ingest clock phases with ``in_valid``
-       high), ``+test=resets_crossing``
+       high), ``+test=resets_crossing``, ``+test=resets_core_sweep`` (48 phases of
+       ``rst_core_n``), ingest unit bench ``core_phase``
    * - R9
      - The band flush was planned at one beat per cycle, but every address needs a read and a
        write on one port.
@@ -154,9 +157,9 @@ Second review
        edges: ``in_ready`` can fall inside the source's setup window on a core reset, and a core
        reset copy used synchronously clears some decoder flops and not others.
      - serious
-     - Each reset reaches the other domain through a synchronizer that is synchronous on both
-       edges, so ``in_ready`` falls on an ingest edge after a core reset. The FIFO is cleared by
-       a handshake, and the minimum reset length covers it.
+     - Each reset reaches the other domain's registers through a synchronizer that is synchronous
+       on both edges. ``in_ready``, a port, closes with the core reset pin (R8). The FIFO is
+       cleared by a handshake, and the minimum reset length covers it.
      - ingest unit testbench, ``+test=resets_crossing``, ``+test=resets_traffic``
    * - S5
      - After an ingest reset that lost a COLUMN beat, the next POINT beats attach to the previous

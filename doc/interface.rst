@@ -198,11 +198,11 @@ A reset pin must stay low for at least 16 core cycles and 8 ingest cycles, which
 (20 ns at the functional clocks). That covers the two-stage synchronizers of both domains and the
 handshake that clears the FIFO.
 
-``in_ready`` is gated directly by the reset synchronizers of both domains, so it falls as soon as
-either pin falls, between ingest edges. It is then low at every rising edge of ``clk_ingest``, and
-no beat is transferred, until it rises again. The path from each pin to ``in_ready`` is
-asynchronous. The constraints bound it at 2.0 ns, of which the port's output delay takes 1.1 ns
-and the block 0.9 ns. A pin that falls at least 2.0 ns before a rising edge of ``clk_ingest`` has
+``in_ready`` is gated directly by a reset synchronizer of each pin on ``clk_ingest``, so it falls
+as soon as either pin falls, between ingest edges. It is then low at every rising edge of
+``clk_ingest``, and no beat is transferred, until it rises again. The path from each pin to
+``in_ready`` is asynchronous. The flow bounds it at 2.0 ns, of which the port's output delay takes
+1.1 ns and the block 0.9 ns. A pin that falls at least 2.0 ns before a rising edge of ``clk_ingest`` has
 closed the port at that edge. A fall closer to the edge leaves the transfer at that edge undefined
 for the source, so the SoC's reset controller should assert either pin within 0.5 ns after a
 rising edge of ``clk_ingest``. The block's part of the path measured |reset-to-in_ready| at the

@@ -381,12 +381,13 @@ clears its pointer only when it sees that signal, and the core side keeps signal
 synchronized copy of the write pointer reads zero. ``in_ready`` rises only after this has ended.
 Both pointers therefore always agree.
 
-``in_ready`` is also gated directly by the outputs of both reset synchronizers, so it falls as soon
-as either pin falls, between ingest edges. The write side's registers see the core reset only
-through their synchronized copy, so in the ingest cycles before that copy rises they may still
-write a beat that the source offers. That beat has not been transferred, because ``in_ready`` is
-already low, and it is cleared with the FIFO. When the core synchronizer releases at a core edge,
-the synchronized copy still holds ``in_ready`` low.
+``in_ready`` is also gated directly by the ingest reset synchronizer and by a third synchronizer,
+``u_core_reset_ingest``, which is fed by ``rst_core_n`` and clocked by ``clk_ingest``. Both assert
+with their pins, so ``in_ready`` falls as soon as either pin falls, between ingest edges, and both
+release on an ingest edge. The write side's registers see the core reset only through their
+synchronized copy, so in the ingest cycles before that copy rises they may still write a beat that
+the source offers. That beat has not been transferred, because ``in_ready`` is already low, and it
+is cleared with the FIFO.
 
 The minimum reset length of 16 core cycles and 8 ingest cycles covers two synchronizer stages of
 each domain, one more cycle of the other domain, and the FIFO handshake.
@@ -396,7 +397,7 @@ Scan and clock gating
 
 Every functional flop is a scan flop (SDFH, whose only output is QN, so the chains invert). The
 flops of the synchronizers (``ldp_reset_sync`` and ``ldp_sync_bit``) are the only ones that are
-not scanned: the two reset synchronizers, the 14 Gray pointer bits and the copies of the resets,
+not scanned: the three reset synchronizers, the 14 Gray pointer bits and the copies of the resets,
 the clear handshake and the bank clear. There are eight chains: chain 0
 holds the ``clk_ingest`` flops and chains 1 to 7 the ``clk_core`` flops, balanced within 10%. No
 chain crosses a clock domain, so none needs a lockup latch, and no chain ends on a synchronizer's
@@ -433,9 +434,9 @@ must reach the ingest side less than one step apart:
 * the FIFO words, written on ``clk_ingest`` and read on ``clk_core`` from the register file
   only after the write pointer that covers them has passed its synchronizer.
 
-The core reset synchronizer's output also holds ``in_ready`` low directly. That path, like each
-reset pin's own path to ``in_ready``, is bounded at 2.0 ns including the port's 1.1 ns output
-delay (see the interface, section Resets).
+Each reset pin also reaches ``in_ready`` through the preset pin of a synchronizer on
+``clk_ingest``. The flow bounds that path at 2.0 ns including the port's 1.1 ns output delay (see
+the interface, section Resets). Sign-off leaves it untimed.
 
 ``clk_core`` is one tree from the south centre, balanced to the flops' mean arrival. The SRAM
 clock pins are taken off before the tree is built and hung on it afterwards, about 40 ps (at the
@@ -520,8 +521,8 @@ Change record
      - The same failing testbench run as release 1.2. Release 1.3 is a new layout on the same
        outline, so the change no longer needs to be an ECO.
    * - 1.3
-     - ``in_ready`` is gated directly by the core reset synchronizer too, so it is low at every
-       ingest edge after either reset pin falls (see Resets).
+     - ``in_ready`` is gated directly by a synchronizer of ``rst_core_n`` on ``clk_ingest`` too, so
+       it is low at every ingest edge after either reset pin falls (see Resets).
      - With ``rst_core_n`` falling alone, ``in_ready`` stayed high for up to two ingest edges, and
        the beats taken there were cleared with the FIFO, against the rule that no port accepts a
        transfer while the logic behind it is in reset.

@@ -73,12 +73,12 @@ band time                                        129 beats with ``out_ready`` hi
                                                  cycles from header to ``out_last``, inclusive
 ingest reset                                     ``in_ready`` low at every ingest edge from the fall
                                                  of ``rst_ingest_n`` to the third edge after its rise
-core reset, ingest side                          ``in_ready`` low from the fourth ingest edge after
-                                                 ``rst_core_n`` falls, and until 128 core cycles after
-                                                 it rises, then high within 200 core cycles and four
-                                                 ingest cycles
+core reset, ingest side                          ``in_ready`` low at every ingest edge from the fall
+                                                 of ``rst_core_n`` until 128 core cycles after it
+                                                 rises, and no beat taken in that time, then high
+                                                 within 200 core cycles and four ingest cycles
 ``in_ready`` timing                              changes only at a ``clk_ingest`` rising edge, or falls
-                                                 with ``rst_ingest_n``
+                                                 while a reset pin is low
 core reset, core side                            from the second core edge after ``rst_core_n`` falls,
                                                  ``out_valid`` and every status output low, and
                                                  ``out_valid`` low until ``in_ready`` rises again
@@ -138,6 +138,34 @@ Run                  What it does                                               
                      dropped points of the decoder and of the transform, each after a
                      core reset (see below)
 ===================  =====================================================================  ============
+
+``tb/lanes_run.sh`` builds the same bench with ``+define+LDP_BENCH_LANES=N`` for three and four
+lanes (``LANES_LIST``), since sign-off builds it only at the default, and runs the four reset runs
+above and two more at each lane count:
+
+========================  ================================================================  ========
+Run                       What it does                                                      Rows
+========================  ================================================================  ========
+``resets_core_sweep``     ``rst_core_n`` falls alone at 48 phases, 52 ps apart, against     R8, S4
+                          ``clk_ingest`` while POINT beats are offered. Fails if any beat
+                          is taken at an ingest edge after the fall
+``lane_rate``             camera 0's sector holds every column and the others' only         R5
+                          column 0xFFFF, so each point makes one pair. 16 (or 64 with
+                          ``+column_points=64``) POINT beats a column with the FIFO kept
+                          full. Counts depth writes over 150,000 core cycles and fails
+                          below LANES x 150,000 / 64 less one pair, then checks the eight
+                          bands of the closing FLUSH
+========================  ================================================================  ========
+
+On commit a91a743 all 14 runs pass (about 4.5 minutes with the two builds). ``lane_rate`` gives
+46.873 pairs per 1,000 cycles at three lanes and 62.500 at four, with 16 and with 64 points a
+column, and ``resets_core_sweep`` takes no beat after the fall at any phase. On the RTL before the
+two repairs of release 1.3 (commit 4ad29aa) ``resets_core_sweep`` took 96 beats after the fall
+over the 48 phases, and ``lane_rate`` at four lanes gave 58.393 and 61.420.
+
+The unit benches ``tb/unit/ingest_run.sh`` (14 runs, among them ``core_phase``, the same sweep at
+the FIFO alone) and ``tb/unit/transform_run.sh`` (the ``single`` case gives one pair a point at
+three and four lanes) run in CI too.
 
 The throughput window
 ---------------------
@@ -216,13 +244,14 @@ Run                            Result   Core cycles  Time     Figures and measur
                                                               ``depth_loop_cycles`` 4, 17 bands of 257 cycles
 ``workload_gap``, seed 2       pass     28,561       0.37 s   input held for 3,958 cycles, 45.247
 ``wrap``, seed 3               pass     28,139       0.29 s   bands equal to the workload's
-``resets_crossing``, seed 4    pass     21,649       0.20 s
-``resets_phase``, seed 5       pass     62,599       0.31 s   12 to 14 queued points counted
+``resets_crossing``, seed 4    pass     21,665       0.20 s
+``resets_phase``, seed 5       pass     62,623       0.31 s   12 to 14 queued points counted
 ``resets_traffic``, seed 6     pass     14,604       0.13 s
 ``resets_packet``, seed 7      pass     31,815       0.22 s
 ``flush``, seed 8              pass     11,093       0.15 s   ``band_time``: 257 cycles
 ``directed``, seed 9           pass     27,953       0.19 s
 ``directed``, seed 10          pass     28,429       0.32 s
+``status_drop``, seed 11       pass     32,514       n/a
 =============================  =======  ===========  =======  ==============================================
 
 The ten runs take 2.5 s of processor time together. Every run also passed with seeds 11 to 18, and
@@ -231,7 +260,7 @@ the ``test_mode`` reset and the ``unit_cells``, ``bank_fill`` and ``reset_geomet
 added. The ``directed`` and ``resets_crossing`` runs were repeated with seeds 11 to 18 from both
 starts after that change, and pass.
 
-Sign-off's gate-level check runs the same ten runs on the synthesized and on the final netlist,
+Sign-off's gate-level check runs the same runs on the synthesized and on the final netlist,
 from three random starts and from all ones. On the first routed database all of them passed, and
 the workload run printed ``pairs_per_kcycle`` 46.875 and ``depth_loop_cycles`` 4 on the final
 netlist (first sign-off run). Sign-off's coverage check measured 99.6% of lines and 98.9% of
