@@ -130,7 +130,9 @@ proc scan_order::head_net {chain first} {
     return $net
 }
 
-# Follow the scan_out port back through its buffers to the pin on the last QN net
+# Follow the scan_out port back through its buffers to the last QN net, and return the pin where
+# the port's own buffers start. Repair may have buffered the QN net, so the port's buffers can hang
+# on a buffer that also drives functional loads. That buffer stays with them.
 proc scan_order::tail_pin {chain last} {
     variable block
 
@@ -140,14 +142,21 @@ proc scan_order::tail_pin {chain last} {
     }
     set wanted [[$last findITerm QN] getNet]
     set pin $bterm
+    set own 1
     set net [$bterm getNet]
     while {$net ne $wanted} {
         set driver [driver_of $net]
-        if {$driver eq "" || ![is_buffer [$driver getInst]] || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
             error "scan_out\[$chain\] is not driven through buffers by the QN of [$last getName]"
         }
-        set pin [[$driver getInst] findITerm A]
-        set net [$pin getNet]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+            set own 0
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$own} {
+            set pin $input
+        }
+        set net [$input getNet]
         if {$net eq "NULL"} {
             error "a buffer ahead of scan_out\[$chain\] has no input"
         }
