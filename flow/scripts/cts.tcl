@@ -6,9 +6,9 @@ load_stage 3_4_place.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Move the ingest reset synchronizer beside the FIFO's write side, which holds every other ingest
-# flop. Placed by its pin on the south edge, it gave the small ingest tree a 110 um branch and
-# 150 ps of clock slew.
+# Move the two reset synchronizers on clk_ingest beside the FIFO's write side, which holds every
+# other ingest flop. Placed by its pin on the south edge, one gave the small ingest tree a 110 um
+# branch and 150 ps of clock slew.
 set write_x 0.0
 set write_y 0.0
 set count 0
@@ -20,10 +20,11 @@ foreach inst [$block getInsts] {
     set write_y [expr {$write_y + $y}]
     incr count
 }
-foreach name {u_ingest_reset.u_first_stage u_ingest_reset.u_second_stage} {
+foreach name {u_ingest_reset.u_first_stage u_ingest_reset.u_second_stage u_core_reset_ingest.u_first_stage
+              u_core_reset_ingest.u_second_stage} {
     [$block findInst $name] setLocation [expr {round($write_x / $count)}] [expr {round($write_y / $count)}]
 }
-puts [format "moved the ingest reset synchronizer to (%.1f, %.1f) um, the centre of %d write-side flops" \
+puts [format "moved the ingest-clock reset synchronizers to (%.1f, %.1f) um, the centre of %d write-side flops" \
     [expr {$write_x / $count / [$block getDbUnitsPerMicron]}] [expr {$write_y / $count / [$block getDbUnitsPerMicron]}] $count]
 detailed_placement
 
