@@ -24,7 +24,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 COMMON := flow/scripts/setup.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 
 .PHONY: check-files all memories synth floorplan place cts route final eco views model-compare signoff signoff-checks scan model test ci-flow clean-flow \
-	eco-source eco-synth eco-patch hold-report release-targets
+	eco-source eco-synth eco-patch hold-report reset-paths release-targets
 
 all: final
 
@@ -158,7 +158,17 @@ signoff-checks: views
 	NETLIST=$(FLOW_DIR)/7_eco.v CHAINS=$(FLOW_DIR)/scan_chains.tcl scripts/scan_shift.sh || status=1; \
 	scripts/fourstate_reset.sh || status=1; \
 	TARGET_DB=7_eco.odb $(OPENROAD) scripts/layout_targets.tcl || status=1; \
+	$(MAKE) --no-print-directory reset-paths || status=1; \
 	$(MAKE) --no-print-directory hold-report || status=1; \
+	exit $$status
+
+# Each reset pin's path to in_ready, which sign-off leaves untimed, at both corners
+reset-paths:
+	@mkdir -p $(FLOW_DIR)/reports; status=0; \
+	for corner in slow fast; do \
+		VIEW_CORNER=$$corner $(OPENROAD) scripts/reset_in_ready.tcl > $(FLOW_DIR)/reports/reset_in_ready_$$corner.txt 2>&1 || status=1; \
+		grep -h "^reset_in_ready" $(FLOW_DIR)/reports/reset_in_ready_$$corner.txt || status=1; \
+	done; \
 	exit $$status
 
 # Hold-repair cells by stage and endpoint class, with the flow-against-sign-off gap of each class
