@@ -127,10 +127,54 @@ ideal, as yours are before the tree. On the slow models at 30 ps clock slew it t
 slew (``runs/2026-12-23-boundary-models.rst``). Once your trees are built, propagate the clocks, and the arcs count as
 written.
 
-``rst_core_n``, ``rst_ingest_n``, ``test_mode`` and ``scan_en`` have no arcs. The resets are
-asynchronous and reach only their synchronizers, within 1.25 ns of the pin (see `Clocks and port
-timing`_). ``test_mode`` and ``scan_en`` are held at 0 in functional mode. ``VDD`` and ``VSS``
-are power and ground pins of the cell, while the routed netlist has no supply ports.
+``test_mode`` and ``scan_en`` have no arcs, because they are held at 0 in functional mode.
+``VDD`` and ``VSS`` are power and ground pins of the cell, while the routed netlist has no supply
+ports.
+
+Each reset synchronizer (``ldp_reset_sync``) is two ``DFFASRHQNx1`` flops. Its pin clears the
+first stage and sets the second, and the second stage's ``QN``, inverted, is the synchronizer's
+reset. ``rst_ingest_n`` drives the ingest domain's synchronizer (``u_ingest_reset``), and
+``rst_core_n`` drives the core domain's (``u_core_reset``) and one on ``clk_ingest``
+(``u_core_reset_ingest``). The two synchronizers on ``clk_ingest`` gate ``in_ready`` directly, so
+a falling pin makes ``in_ready`` fall between clock edges through a second stage's ``SETN`` to
+``QN`` arc. Every other port that a reset pin reaches, it reaches through clocked flops. The reset
+pins have no setup or hold arcs, because they are asynchronous to both clocks, and each has one
+arc to ``in_ready``:
+
+==================  ============  ==============================  ================================
+Pin                 Output        Arc                             Table axes
+==================  ============  ==============================  ================================
+``rst_core_n``      ``in_ready``  ``combinational_fall``,         data slew at the pin, 5 to 250
+                                  positive unate                  ps, and output load, 1 to 128 fF
+``rst_ingest_n``    ``in_ready``  ``combinational_fall``,         data slew at the pin, 5 to 250
+                                  positive unate                  ps, and output load, 1 to 128 fF
+==================  ============  ==============================  ================================
+
+OpenSTA reads ``combinational_fall`` as a single arc from a falling pin to a falling port and
+times it like any combinational cell arc, late from the late library and early from the early
+one. A rising pin only releases the second stage's set, which leaves ``in_ready`` as it is, so the
+models have no arc for it. Flat timing still shows that release through the flop's unconditional
+set arc. The arc's output transition is the port's own, which OpenSTA takes from the worst of all
+arcs to ``in_ready``.
+
+The arc starts at the pin with no clock, so your timer reports it as unconstrained unless your
+constraints bound it. The flow bounds the path from either reset pin to ``in_ready`` at 2000 ps,
+including the port's 1100 ps output delay, which leaves 900 ps for the arc. Sign-off does not time
+this path, because it runs through the synchronizers' preset and clear arcs, which sign-off leaves
+off. The arcs at 20 ps and 8 fF, the grid point nearest the 10 fF load of the constraints:
+
+================  ======  ======================  ======================
+Pin               Corner  Late ps                 Early ps
+================  ======  ======================  ======================
+``rst_core_n``    slow    (not yet measured)      (not yet measured)
+``rst_ingest_n``  slow    (not yet measured)      (not yet measured)
+``rst_core_n``    fast    (not yet measured)      (not yet measured)
+``rst_ingest_n``  fast    (not yet measured)      (not yet measured)
+================  ======  ======================  ======================
+
+The release of the two synchronizers at a ``clk_ingest`` edge is part of the clock-to-output arcs
+of ``in_ready``. No path from ``clk_core`` reaches the port, and the measurement stops on any output
+that two clocks reach.
 
 Scan shift at the top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -162,6 +206,12 @@ model side instantiates the two libraries once in an empty top with the same clo
 top's cells by 5% and sets the block's instance back to 1 as shown above. The points
 lie between the grid points of the models: 12 and 48 ps on every input, clocks included, and 3,
 10 and 40 fF on every output.
+
+Both sides also time each reset pin's arc, late and early, from a falling pin to a falling
+``in_ready`` at every load. The flat side keeps the flow's preset and clear arcs and removes the
+reset pins' exceptions, as the models were measured, because the 2000 ps bound would otherwise set
+the slack of ``in_ready`` and the hold exception would hide the early path. The worst difference
+on the reset arcs is (not yet measured).
 
 The figures below come from the views of the fourth flow run, the release 1.1 build
 (``make signoff`` at commit 46867ad, record ``runs/2026-12-23-fourth-signoff.rst``). Each of the
@@ -291,7 +341,8 @@ Ports                    Clock                Budget inside the block
 ``out_*`` (east)         ``clk_core``         0.5 ns of the 1.25 ns period is outside
 ``status_*``, scan       their chain's clock  40% of the period is outside
 ``rst_core_n``,          none                 asynchronous, at most 1.25 ns to the
-``rst_ingest_n``                              synchronizers
+``rst_ingest_n``                              synchronizers, and in the flow 2 ns to
+                                              ``in_ready`` with its 1.1 ns output delay
 =======================  ===================  =============================================
 
 Resets

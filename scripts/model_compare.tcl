@@ -5,6 +5,9 @@ set side $::env(COMPARE_SIDE)
 set slew $::env(COMPARE_SLEW)
 set loads $::env(COMPARE_LOADS)
 
+# Reset pins and the output each reaches
+set resets {rst_core_n in_ready rst_ingest_n in_ready}
+
 # Measure one port's arcs from the slack of its worst path for each edge
 proc worst_slack {args} {
     set paths [find_timing_paths {*}$args]
@@ -23,6 +26,21 @@ proc input_arcs {name period} {
             error "model_compare: $name has no path for a $edge input"
         }
         lappend values [list setup $edge [expr {$period - $setup}]] [list hold $edge [expr {-$hold}]]
+    }
+    return $values
+}
+
+# Measure a reset pin's arc from the arrival of its falling path at the output, late and early
+proc reset_arcs {name output} {
+    set values {}
+    foreach side {late early} path_delay {max min} {
+        set paths [find_timing_paths -fall_from [get_ports $name] -fall_to [get_ports $output] \
+                       -path_delay $path_delay -unconstrained]
+        if {![llength $paths]} {
+            error "model_compare: $name has no $side path to $output"
+        }
+        set arrival [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+        lappend values [list "reset to output, $side" fall $arrival]
     }
     return $values
 }
@@ -69,11 +87,16 @@ if {$side eq "flat"} {
     read_spef $flow_dir/[file rootname $view_db].spef
 
     # Read the sign-off form of the constraints as if before the tree, so that no port delay has a
-    # reference pin, and propagate the clocks through the routed tree
+    # reference pin, and propagate the clocks through the routed tree. Keep the flow's preset and
+    # clear arcs, which carry the reset pins' arcs.
     set ::scan_free 0
     set ::clock_tree_built 0
+    set ::reset_arcs 1
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
+    if {!$::sta_preset_clear_arcs_enabled} {
+        error "model_compare: the constraints left the preset and clear arcs off"
+    }
 
     # Set every slew and load before the first timing, since OpenSTA does not recompute a net's
     # reduced parasitics for a later change of its port load
@@ -83,14 +106,17 @@ if {$side eq "flat"} {
     set_input_transition $slew [all_inputs]
     set_load $load [all_outputs]
 
-    # Find the clock of every signal port from its worst path. The resets, which are asynchronous,
-    # and the mode pins, which are held by case analysis, have no arc.
-    set untimed {rst_core_n rst_ingest_n test_mode scan_en}
+    # Time the reset pins as bare arcs, as the models do
+    unset_path_exceptions -from [get_ports [dict keys $resets]]
+
+    # Find the clock of every signal port from its worst path. The mode pins, which are held by case
+    # analysis, have no arc.
+    set untimed {test_mode scan_en}
     set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
     set related {}
     foreach port [concat [all_inputs] [all_outputs]] {
         set name [get_full_name $port]
-        if {$name in $untimed || $name in $clock_ports} {
+        if {$name in $untimed || $name in $clock_ports || [dict exists $resets $name]} {
             continue
         }
         if {[get_property $port direction] eq "input"} {
@@ -122,6 +148,11 @@ if {$side eq "flat"} {
             foreach arc [output_arcs $name $period] {
                 puts $output [list $name $load {*}$arc]
             }
+        }
+    }
+    dict for {name output_name} $resets {
+        foreach arc [reset_arcs $name $output_name] {
+            puts $output [list $name $load {*}$arc]
         }
     }
     close $output
@@ -210,16 +241,22 @@ set failed 0
 set worst {}
 foreach load $loads {
     set_load $load [all_outputs]
+    set measured {}
     dict for {name clock} $related {
         set period [get_property [get_clocks $clock] period]
         if {[get_property [get_ports $name] direction] eq "input"} {
             if {$load != [lindex $loads 0]} {
                 continue
             }
-            set arcs [input_arcs $name $period]
+            dict set measured $name [input_arcs $name $period]
         } else {
-            set arcs [output_arcs $name $period]
+            dict set measured $name [output_arcs $name $period]
         }
+    }
+    dict for {name output} $resets {
+        dict set measured $name [reset_arcs $name $output]
+    }
+    dict for {name arcs} $measured {
         foreach arc $arcs {
             lassign $arc kind edge model
             set key $name,$load,$kind,$edge

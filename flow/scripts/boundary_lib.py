@@ -17,8 +17,9 @@ def tcl_words(line):
 
 
 def read_table(paths):
-    table = {"inputs": {}, "outputs": {}, "untimed": {}, "capacitance": {}, "clocks": {},
-             "check": defaultdict(dict), "delay": defaultdict(dict), "insertion": defaultdict(dict)}
+    table = {"inputs": {}, "outputs": {}, "untimed": {}, "resets": {}, "capacitance": {}, "clocks": {},
+             "check": defaultdict(dict), "delay": defaultdict(dict), "reset_delay": defaultdict(dict),
+             "insertion": defaultdict(dict)}
     for path in paths:
         read_records(path, table)
     return table
@@ -45,6 +46,8 @@ def read_records(path, table):
                 table["outputs"][rest[0]] = rest[1]
             elif kind == "untimed":
                 table["untimed"][rest[0]] = rest[1]
+            elif kind == "reset":
+                table["resets"][rest[0]] = {"output": rest[1], "reason": rest[2]}
             elif kind == "capacitance":
                 table["capacitance"][rest[0]] = float(rest[1])
             elif kind == "check":
@@ -53,6 +56,9 @@ def read_records(path, table):
             elif kind == "delay":
                 name, clock_slew, load = rest[0], float(rest[1]), float(rest[2])
                 table["delay"][name][clock_slew, load] = [float(value) for value in rest[3:11]]
+            elif kind == "reset_delay":
+                name, data_slew, load = rest[0], float(rest[2]), float(rest[3])
+                table["reset_delay"][name][data_slew, load] = [float(value) for value in rest[4:8]]
             elif kind == "insertion":
                 clock, clock_slew = rest[0], float(rest[1])
                 table["insertion"][clock][clock_slew] = [float(value) for value in rest[3:7]]
@@ -95,6 +101,7 @@ def write_library(table, side, path, generator_line):
     ports.update({name: "input" for name in table["inputs"]})
     ports.update({name: "output" for name in table["outputs"]})
     ports.update({name: "untimed" for name in table["untimed"]})
+    ports.update({name: "reset" for name in table["resets"]})
     clock_ports = {clock["port"]: name for name, clock in table["clocks"].items()}
     out = []
     emit = out.append
@@ -133,6 +140,12 @@ def write_library(table, side, path, generator_line):
     emit("    variable_1 : input_net_transition;")
     emit("    variable_2 : total_output_net_capacitance;")
     emit(f'    index_1 ("{index(clock_slews)}");')
+    emit(f'    index_2 ("{index(loads)}");')
+    emit("  }")
+    emit("  lu_table_template (reset_template) {")
+    emit("    variable_1 : input_net_transition;")
+    emit("    variable_2 : total_output_net_capacitance;")
+    emit(f'    index_1 ("{index(data_slews)}");')
     emit(f'    index_2 ("{index(loads)}");')
     emit("  }")
     emit("  lu_table_template (insertion_template) {")
@@ -232,6 +245,18 @@ def write_library(table, side, path, generator_line):
                 table_group(indent + "    ", group, "delay_template", clock_slews, loads,
                             lambda clock, load: delays[clock, load][offset + column])
         emit(f"{indent}  }}")
+
+        # Reset arcs, falling only
+        for reset in sorted(reset for reset, entry in table["resets"].items() if entry["output"] == name):
+            reset_delays = table["reset_delay"][reset]
+            emit(f"{indent}  timing () {{")
+            emit(f'{indent}    related_pin : "{reset}";')
+            emit(f"{indent}    timing_type : combinational_fall;")
+            emit(f"{indent}    timing_sense : positive_unate;")
+            for group, offset in (("cell_fall", 0 if late else 1), ("fall_transition", 2 if late else 3)):
+                table_group(indent + "    ", group, "reset_template", data_slews, loads,
+                            lambda data, load: reset_delays[data, load][offset])
+            emit(f"{indent}  }}")
         emit(f"{indent}}}")
 
     def untimed_pin(name, indent):
@@ -241,6 +266,14 @@ def write_library(table, side, path, generator_line):
         emit(f"{indent}  capacitance : {table['capacitance'][name]:.4f};")
         emit(f"{indent}}}")
 
+    def reset_pin(name, indent):
+        emit(f"{indent}/* {name}: {table['resets'][name]['reason']} */")
+        emit(f"{indent}pin ({name}) {{")
+        emit(f"{indent}  direction : input;")
+        emit(f"{indent}  capacitance : {table['capacitance'][name]:.4f};")
+        emit(f"{indent}  max_transition : {max(data_slews):g};")
+        emit(f"{indent}}}")
+
     def any_pin(name, indent):
         if name in clock_ports:
             clock_pin(name, indent)
@@ -248,6 +281,8 @@ def write_library(table, side, path, generator_line):
             input_pin(name, indent)
         elif ports[name] == "output":
             output_pin(name, indent)
+        elif ports[name] == "reset":
+            reset_pin(name, indent)
         else:
             untimed_pin(name, indent)
 
@@ -293,6 +328,13 @@ def main():
                    if (clock, load) not in table["delay"][name]]
         if missing:
             sys.exit(f"boundary_lib: {name} lacks delays at {missing}")
+    for name, entry in table["resets"].items():
+        if entry["output"] not in table["outputs"]:
+            sys.exit(f"boundary_lib: reset {name} reaches {entry['output']}, which has no clock arc")
+        missing = [(data, load) for data in data_slews for load in loads
+                   if (data, load) not in table["reset_delay"][name]]
+        if missing:
+            sys.exit(f"boundary_lib: {name} lacks reset delays at {missing}")
     for clock in table["clocks"]:
         missing = [clock_slew for clock_slew in clock_slews if clock_slew not in table["insertion"][clock]]
         if missing:

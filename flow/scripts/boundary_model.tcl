@@ -22,11 +22,15 @@ if {$load ni $loads} {
 
 # Ports without arcs, with the reason written into the model
 set untimed {
-    rst_core_n {asynchronous reset, bounded by a maximum delay to its synchronizer}
-    rst_ingest_n {asynchronous reset, bounded by a maximum delay to its synchronizer}
     test_mode {held at 0 in functional mode}
     scan_en {held at 0 in functional mode}
 }
+
+# Reset pins with their one output and the reason written into the model
+set reset_reason "asynchronous, so no setup or hold arc. A falling pin reaches in_ready through the\
+    asynchronous set of a reset synchronizer's second stage, and all other logic through clocked\
+    flops. The flow bounds the path to in_ready with a maximum delay"
+set resets [list rst_core_n [list in_ready $reset_reason] rst_ingest_n [list in_ready $reset_reason]]
 
 # Load the database and the stage's parasitics
 puts "boundary_model: reading $flow_dir/$view_db at the $view_corner corner"
@@ -35,11 +39,16 @@ read_spef $flow_dir/$stem.spef
 report_parasitic_annotation
 
 # Read the sign-off form of the constraints as if before the tree, so that no port delay has a
-# reference pin, then propagate the clocks through the routed tree
+# reference pin, then propagate the clocks through the routed tree. The preset and clear arcs of the
+# flow stay on, since sign-off leaves them off and the reset pins' arcs run through them.
 set ::scan_free 0
 set ::clock_tree_built 0
+set ::reset_arcs 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+if {!$::sta_preset_clear_arcs_enabled} {
+    error "boundary_model: the constraints left the preset and clear arcs off"
+}
 
 # Measure bare arcs, with every port delay at 0 against the clock edge at the clock port
 set clock_ports {}
@@ -66,17 +75,71 @@ set_input_transition [lindex $clock_slews 0] [get_ports $clock_ports]
 if {[llength [all_registers -fall_clock [all_clocks]]]} {
     error "boundary_model: registers on a falling clock edge need falling-edge arcs"
 }
-if {[llength [find_timing_paths -from [all_inputs] -to [all_outputs] -unconstrained]]} {
+set reset_ports [get_ports [dict keys $resets]]
+set other_inputs {}
+foreach port [all_inputs] {
+    if {![dict exists $resets [get_full_name $port]]} {
+        lappend other_inputs $port
+    }
+}
+if {[llength [find_timing_paths -from $other_inputs -to [all_outputs] -unconstrained]]} {
     error "boundary_model: a combinational path from an input to an output needs a delay arc"
 }
 
-# Sort the signal ports by direction and find each one's clock from its worst paths
+# Check each reset pin's paths to the outputs
+dict for {name entry} $resets {
+    set port [get_ports $name]
+    set output_name [lindex $entry 0]
+    set output [get_ports $output_name]
+    set others {}
+    foreach other [all_outputs] {
+        if {[get_full_name $other] ne $output_name} {
+            lappend others $other
+        }
+    }
+    if {[llength [find_timing_paths -from $port -to $others -unconstrained]]} {
+        error "boundary_model: $name reaches an output other than $output_name without a register"
+    }
+    if {[llength [find_timing_paths -fall_from $port -rise_to $output -unconstrained]]} {
+        error "boundary_model: $name reaches $output_name with a rise for a fall"
+    }
+
+    # A rising pin releases the second stage's set, which leaves its output as it is. OpenSTA still
+    # times the release through the cell's unconditional set arc, so a rising path is accepted only
+    # where it passes a set pin and the output of the same flop.
+    foreach path [find_timing_paths -rise_from $port -to $output -unconstrained \
+                      -group_path_count 100 -endpoint_path_count 100] {
+        set pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+        set released 0
+        foreach pin [lrange $pins 0 end-1] next [lrange $pins 1 end] {
+            if {[string match */SETN $pin] && $next eq [regsub {/SETN$} $pin /QN]} {
+                set released 1
+            }
+        }
+        if {!$released} {
+            error "boundary_model: a rising $name reaches $output_name other than through a set release"
+        }
+    }
+    if {![llength [find_timing_paths -fall_from $port -fall_to $output -unconstrained]]} {
+        error "boundary_model: $name does not reach $output_name"
+    }
+}
+
+# Time the reset pins as bare arcs. Their maximum delay and hold exceptions would otherwise set the
+# slack of the output they reach and hide their early paths.
+unset_path_exceptions -from $reset_ports
+if {[llength [find_timing_paths -from $reset_ports -path_delay min_max]]} {
+    error "boundary_model: the reset pins still have constrained paths after their exceptions were removed"
+}
+
+# Sort the signal ports by direction and find each one's clock from its worst paths, at both ends
+# of each path, so that a port reached from another clock is refused
 set inputs {}
 set outputs {}
 set related {}
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
-    if {$name in $clock_ports || [dict exists $untimed $name]} {
+    if {$name in $clock_ports || [dict exists $untimed $name] || [dict exists $resets $name]} {
         continue
     }
     set direction [get_property $port direction]
@@ -87,7 +150,10 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
     set clocks {}
     foreach path $paths {
-        lappend clocks [get_name [get_property $path endpoint_clock]]
+        foreach end {startpoint_clock endpoint_clock} {
+            set clock [get_property $path $end]
+            lappend clocks [expr {$clock eq "" ? "none" : [get_name $clock]}]
+        }
     }
     set clocks [lsort -unique $clocks]
     if {[llength $clocks] != 1} {
@@ -133,11 +199,14 @@ if {$first_session} {
     dict for {name reason} $untimed {
         puts $file [list untimed $name $reason]
     }
+    dict for {name entry} $resets {
+        puts $file [list reset $name {*}$entry]
+    }
 }
 
 # Record the capacitance that each input presents, pins and wire, in fF
 if {$first_session} {
-    foreach name [concat $clock_ports $inputs [dict keys $untimed]] {
+    foreach name [concat $clock_ports $inputs [dict keys $untimed] [dict keys $resets]] {
         set capacitance [[get_nets $name] capacitance [sta::cmd_scene] max]
         puts $file [list capacitance $name [expr {$capacitance * 1e15}]]
     }
@@ -207,6 +276,30 @@ foreach clock_slew $clock_slews {
                             [expr {-[port_slack $name slack_min_rise]}] \
                             [expr {-[port_slack $name slack_min_fall]}]]
         }
+    }
+}
+
+# Measure each reset arc at this load and each data slew, with the clocks at their first slew. The
+# output transition is that of the port, which OpenSTA keeps for the worst of all arcs to it.
+set_input_transition [lindex $clock_slews 0] [get_ports $clock_ports]
+foreach data_slew $data_slews {
+    puts "boundary_model: reset slew $data_slew ps"
+    set_input_transition $data_slew $reset_ports
+    check_slew [lindex [dict keys $resets] 0] $data_slew
+    dict for {name entry} $resets {
+        set output [lindex $entry 0]
+        set delays {}
+        foreach side {max min} {
+            set path [find_timing_paths -fall_from [get_ports $name] -fall_to [get_ports $output] \
+                          -path_delay $side -unconstrained]
+            if {![llength $path]} {
+                error "boundary_model: $name has no $side path to $output at $data_slew ps"
+            }
+            lappend delays [get_property [lindex [get_property $path points] end] arrival]
+        }
+        set port [get_ports $output]
+        puts $file [list reset_delay $name $output $data_slew $load {*}$delays \
+                        [get_property $port slew_max_fall] [get_property $port slew_min_fall]]
     }
 }
 close $file
