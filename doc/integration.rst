@@ -161,15 +161,16 @@ The arc starts at the pin with no clock, so your timer reports it as unconstrain
 constraints bound it. The flow bounds the path from either reset pin to ``in_ready`` at 2000 ps,
 including the port's 1100 ps output delay, which leaves 900 ps for the arc. Sign-off does not time
 this path, because it runs through the synchronizers' preset and clear arcs, which sign-off leaves
-off. The arcs at 20 ps and 8 fF, the grid point nearest the 10 fF load of the constraints:
+off. The arcs of release 1.3's models at 20 ps and 8 fF, the grid point nearest the 10 fF load of
+the constraints:
 
 ================  ======  ======================  ======================
 Pin               Corner  Late ps                 Early ps
 ================  ======  ======================  ======================
-``rst_core_n``    slow    (not yet measured)      (not yet measured)
-``rst_ingest_n``  slow    (not yet measured)      (not yet measured)
-``rst_core_n``    fast    (not yet measured)      (not yet measured)
-``rst_ingest_n``  fast    (not yet measured)      (not yet measured)
+``rst_core_n``    slow    487.7                   414.5
+``rst_ingest_n``  slow    538.7                   440.6
+``rst_core_n``    fast    295.9                   252.8
+``rst_ingest_n``  fast    319.4                   264.9
 ================  ======  ======================  ======================
 
 The release of the two synchronizers at a ``clk_ingest`` edge is part of the clock-to-output arcs
@@ -211,7 +212,7 @@ Both sides also time each reset pin's arc, late and early, from a falling pin to
 ``in_ready`` at every load. The flat side keeps the flow's preset and clear arcs and removes the
 reset pins' exceptions, as the models were measured, because the 2000 ps bound would otherwise set
 the slack of ``in_ready`` and the hold exception would hide the early path. The worst difference
-on the reset arcs is (not yet measured).
+on the reset arcs is -0.3 ps, on release 1.3's build (run record ``2026-12-25-release13-build.rst``).
 
 The figures below come from the views of the fourth flow run, the release 1.1 build
 (``make signoff`` at commit 46867ad, record ``runs/2026-12-23-fourth-signoff.rst``). Each of the

@@ -205,8 +205,9 @@ as soon as either pin falls, between ingest edges. It is then low at every risin
 1.1 ns and the block 0.9 ns. A pin that falls at least 2.0 ns before a rising edge of ``clk_ingest`` has
 closed the port at that edge. A fall closer to the edge leaves the transfer at that edge undefined
 for the source, so the SoC's reset controller should assert either pin within 0.5 ns after a
-rising edge of ``clk_ingest``. The block's part of the path measured |reset-to-in_ready| at the
-slow corner.
+rising edge of ``clk_ingest``. On release 1.3's routed database the block's part of the path is
+556 ps from ``rst_ingest_n`` and 510 ps from ``rst_core_n`` at the slow corner (``make
+reset-paths``).
 
 After either reset, ``in_ready`` stays low until both sides of the FIFO have left reset and been
 cleared, and after core reset until the bank clear has finished (at most 200 core cycles after
@@ -219,8 +220,6 @@ finished. A reset of the ingest domain alone leaves the core running: the pose h
 calibrations, z-buffers and bands in progress are kept. If the decoder holds a partial packet, it
 drops it and sets ``status_error``. It also drops every POINT beat (counting it) until the next
 COLUMN beat, so points never attach to a column whose COLUMN beat was lost.
-
-.. |reset-to-in_ready| replace:: (not yet measured)
 
 Errors
 ------

@@ -4,62 +4,77 @@ Themisto-LDP release notes
 Release 1.3
 -----------
 
-Release 1.3 is a new base on release 1.2's outline, clocks, constraints and locked limits, with
-release 1.2's function. Its RTL is release 1.2's, with the ``status_drop`` patches now part of the
-sources, and its layout is built anew to fix three weaknesses of the earlier layout: no lane lay
-beside its calibration RAM, 7,825 hold-repair buffers made up 6.8% of the placed cells, and two
-builds of the base could differ from the scan stitch on. It is not released yet. Its
-release build, one ``make signoff NUM_CORES=8`` on a fresh clone of commit 5c97321 with no build
-folder, had not finished detailed routing when this landed (run record
-``2026-12-25-release13.rst``).
+Release 1.3 is a new layout on release 1.2's outline, clocks and locked limits. Its RTL is release
+1.2's with the ``status_drop`` patches part of the sources and two repairs:
+
+* ``in_ready`` closes as soon as either reset pin falls. With ``rst_core_n`` falling alone it had
+  stayed high for up to two ingest edges, and the beats taken there were cleared with the FIFO.
+  A third reset synchronizer, ``u_core_reset_ingest``, on ``clk_ingest`` and fed by
+  ``rst_core_n``, now gates the port beside the ingest domain's own (specification, section
+  Resets).
+* With four lanes the transform starts a point every 13 cycles in place of 16, so four lanes fed
+  one pair a point retire 62.5 pairs per 1,000 cycles (58.39 before). Two and three lanes are
+  unchanged, and so is the default build.
+
+Its figures come from the release build described in run record ``2026-12-25-release13-build.rst``.
 
 Changes
 ~~~~~~~
 
-* The ``status_drop`` RTL, model, case and design patches are part of the sources (specification,
-  section Change record). The bench is the one that sign-off locks. The ``status_drop`` ECO, its
-  sign-off configuration and its CI step are gone, since its patches no longer apply. Releases
-  1.1 and 1.2 are rebuilt from their commits (flow guide, section Earlier releases).
-* ``macro_place.tcl`` puts the lanes in a column between the transform and the z-buffer array,
-  each calibration RAM at the centre of its lane's band, and holds each lane's cells to its band
-  with an inclusive region during global placement only (run record
-  ``2026-12-25-lane-floorplan.rst``). ``scan_swap.tcl`` keeps each flop's region.
-* ``scan_order.tcl`` orders every scan chain along the clock tree's leaves after the tree, before
-  the hold repair (run record ``2026-12-25-hold-classes.rst``).
-* ``scan_stitch.tcl`` deletes its tie cells in name order.
-* ``floorplan.tcl`` builds the frozen outline and prints the derivation as a check.
-* ``make signoff`` signs off ``7_eco.odb`` with ``signoff/themisto_ldp.toml``, which records
-  ``power_mw``, ``cell_area_um2``, ``wire_length_um`` and ``setup_slack_ns`` as goals without
-  bounds, and then runs ``make release-targets``: ``scripts/hold_report.tcl`` (hold cells by
-  stage and class, and the gap between the flow's hold timing and sign-off's),
-  ``scripts/lane_report.py`` and ``scripts/release_targets.py``.
-* The locked ``tb/pending`` is the one list of open items, since sign-off takes one list.
+* RTL: the two repairs above, and release 1.2's ``status_drop`` rule as part of the sources
+  (specification, section Change record). The ``status_drop`` ECO, its sign-off configuration and
+  its CI step are gone.
+* Constraints: the end of the bank clear (``u_core_ready_sync``) gets the crossings' 1250 ps bound
+  and hold exception in both modes, and so in the hand-off SDC. In the flow, the reset pins' paths
+  to ``in_ready`` through the synchronizers' preset pins are timed against 2000 ps with the port's
+  1100 ps output delay (``::reset_arcs``). Sign-off holds every ``set_max_delay`` to one core
+  period, which leaves that path 150 ps, so sign-off reads the constraints without it and
+  ``scripts/reset_in_ready.tcl`` times it on the signed-off database.
+* Boundary models: each reset pin has a ``combinational_fall`` arc to ``in_ready`` (integration
+  note, section Timing models), and ``make model-compare`` checks it.
+* Flow: the scan chains are ordered along the clock tree's leaves after the tree
+  (``scan_order.tcl``), the scan stitch deletes its tie cells in name order, the outline is the
+  frozen one, and both reset synchronizers on ``clk_ingest`` are moved beside the FIFO's write
+  side before the tree. The floorplan is release 1.2's. A lane column between the transform and
+  the z-buffer array was tried (commit 5c97321, run records ``2026-12-25-lane-floorplan.rst`` and
+  ``2026-12-25-release13.rst``), and withdrawn because its detailed route had not converged after
+  15 passes.
+* Bench: ``in_ready`` must be low at every ingest edge after either pin falls. New runs
+  ``resets_core_sweep`` and ``lane_rate`` (``tb/lanes_run.sh``, at three and four lanes), the
+  ingest unit bench's ``core_phase`` and the transform unit bench's ``single`` case. CI runs them
+  with both unit benches.
+* ``make signoff`` ends with ``make reset-paths`` and ``make hold-report`` in place of the lane
+  column's release targets.
 
 Figures
 ~~~~~~~
 
 =================================  =====================  ======================================
-Figure                             Release 1.2            Release 1.3 so far
+Figure (sign-off, ``--record``)    Release 1.2            Release 1.3 build
 =================================  =====================  ======================================
-hold-repair cells                  7,825 (4,875 + 2,950)  3,349 after global route (2,472 + 877)
-lane checks of ``lane_report.py``  3 of 9                 9 of 9 after placement
-lane-to-RAM nets                   13.7 mm routed         4.2 mm half-perimeter after placement
-placement half-perimeter           610.6 mm               640.8 mm
-global-route wire                  962.2 mm               1,016.6 mm
-detailed-route wire                767.2 mm               818.1 mm after pass 9, not finished
-setup after global route (flow)    +7.2 ps                +2.3 ps
+verdict                            SIGNOFF PASS           SIGNOFF FAIL on ``rtl`` (26 passed)
+setup, func, SS                    +4.3 ps                +23.3 ps
+hold, func, FF                     +7.0 ps                +8.2 ps
+power at TT                        116.573 mW             116.397 mW
+cell area                          16,001.2 um2           15,677.8 um2
+wire length                        767,186 um             781,454 um
+hold-repair cells                  7,825                  3,150 (1,883 + 1,267)
+reset pins to ``in_ready``         not timed              556 and 510 ps at SS (flow's bound
+                                                          900 ps)
+throughput, loop (RTL and final)   46.875, 4 cycles       46.875, 4 cycles
 =================================  =====================  ======================================
 
 Open items
 ~~~~~~~~~~
 
-* The release build's detailed route, the stages after it, sign-off, the own scripts and
-  ``signoff run --release``. Its route converged more slowly than release 1.2's.
-* The wire-length target is missed (``tb/pending``): holding the lanes in bands costs wire against
-  the free placement of release 1.2.
-* The functional ECO stage has not run on the new base.
-* Two builds were equal up to ``5_1_global_route.odb``; no second detailed route was made.
-* CI takes about 38 minutes against its 20-minute aim.
+* Sign-off's ``rtl`` check fails: 5,463 registers' next states, mostly in the lanes, and the
+  FIFO register files' read enables differ from the RTL in its comparison, while ``equiv`` (final
+  against synthesized netlist) and the gate-level bench on both netlists pass. The cause is not
+  found. Release 1.3 is therefore not signed off, and ``signoff run --release`` has not run.
+* The reset pins' paths to ``in_ready`` are timed by the flow and ``make reset-paths``, not by
+  sign-off, whose one-period bound for reset inputs leaves 150 ps after the port's output delay.
+* ``.ci/run`` was not run whole on a clean clone; its steps passed one by one.
+* No second build was made to compare databases.
 
 Release 1.2
 -----------

@@ -245,6 +245,17 @@ by ``signoff run --record`` and holds the main figures of release 1.2's sign-off
      - router violations left (see the record)
      - 
      - ``2026-12-25-release13.rst``
+   * - release 1.3 build, repairs
+     - 90ef0a4 to 445eff1
+     - ``make signoff`` on a fresh clone, resumed after two flow fixes; SIGNOFF FAIL on ``rtl``
+       alone (26 passed), own scripts pass
+     - +23.3
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 
+     - 
+     - ``2026-12-25-release13-build.rst``
    * - CI, clean clone
      - c9c5d34
      - ``.ci/run`` with an empty ``HOME``, beside the release 1.3 build: 5 of 5 steps passed in

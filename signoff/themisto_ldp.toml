@@ -9,8 +9,7 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/7_eco.odb"
 gds = "build/flow/7_eco.gds"
 
-# Release 1.3's own figures, recorded without bounds. scripts/release_targets.py holds them to
-# their targets against release 1.2's row in runs/signoff.csv.
+# Figures recorded without bounds, to compare releases
 [[goal]]
 figure = "power_mw"
 
