@@ -24,7 +24,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 COMMON := flow/scripts/setup.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 
 .PHONY: check-files all memories synth floorplan place cts route final eco views model-compare signoff signoff-checks scan model test ci-flow clean-flow \
-	eco-source eco-synth eco-patch hold-report reset-paths release-targets
+	eco-source eco-synth eco-patch hold-report reset-paths release-targets lockstep
 
 all: final
 
@@ -160,7 +160,13 @@ signoff-checks: views
 	TARGET_DB=7_eco.odb $(OPENROAD) scripts/layout_targets.tcl || status=1; \
 	$(MAKE) --no-print-directory reset-paths || status=1; \
 	$(MAKE) --no-print-directory hold-report || status=1; \
+	$(MAKE) --no-print-directory lockstep || status=1; \
 	exit $$status
+
+# The bench on the RTL and the signed-off netlist side by side, every output compared at every clock
+# edge, in place of sign-off's rtl check (tb/pending)
+lockstep:
+	NETLIST=$(FLOW_DIR)/7_eco.v bash tb/lockstep/lockstep_run.sh
 
 # Each reset pin's path to in_ready, which sign-off leaves untimed, at both corners
 reset-paths:
