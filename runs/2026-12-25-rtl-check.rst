@@ -1,0 +1,159 @@
+Sign-off's rtl check on release 1.3
+===================================
+
+Release 1.3's sign-off run failed ``rtl`` alone (record "Release 1.3 build"): 5,463 registers'
+next states and the read enables of the two ingest register files differed from the RTL, while
+``equiv`` and ``gatesim`` passed on the same netlists. This record finds what makes the check
+fail. The comparison was run on synthesized netlists of several RTL variants, each linked into a
+database with no placement, so that one variant took about 13 minutes: synthesis by ``make synth
+NUM_CORES=8`` in a clone of 445eff1 with the variant's change, ``read_verilog`` and
+``link_design`` in OpenROAD, and ``signoff run --only rtl`` on a copy of the configuration whose
+``odb`` names that database. Sign-off 1.6d and Yosys 0.69 ran every variant.
+
+Result
+------
+
+The check passes on every variant whose ``in_ready`` is the ingest write side's own term (``ready
+& ~rst & ~core_reset_seen``), and fails on every variant where one more term gates ``in_ready``.
+The term may come from the core reset, from the ingest reset, from a synchronizer on either, or
+from ``in_valid``, which is no reset at all. The failing points are spread over units that none of
+these changes touches: the lanes, the pose interpolator, the transform's per-camera tables and the
+decoder's point queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - ``in_ready``
+     - FIFO pointers
+     - rtl registers
+     - rtl macros
+   * - release 1.2 sources (ad119ab)
+     - own term
+     - as written
+     - pass
+     - pass
+   * - 1.3 with the ingest repair taken out
+     - own term
+     - as written
+     - pass
+     - pass
+   * - the same, ABC clock period 1,249 ps in place of 1,250
+     - own term
+     - as written
+     - pass
+     - pass
+   * - 1.3 as released (445eff1)
+     - & ``u_core_reset_ingest``
+     - as written
+     - 6,218 of 16,699 differ
+     - 2 differ
+   * - 1.3 with the ``status_drop`` fold taken out
+     - & ``u_core_reset_ingest``
+     - as written
+     - 6,247 differ
+     - 2 differ
+   * - 1.3, write enable from ``in_ready``
+     - & ``u_core_reset_ingest``
+     - as written
+     - 6,250 differ
+     - 2 differ
+   * - 1.3, synthesis without FSM recoding
+     - & ``u_core_reset_ingest``
+     - as written
+     - 1,695 differ
+     - 2 differ
+   * - 1.3
+     - & ``u_core_reset_ingest``
+     - top bit from Gray
+     - 6,294 differ
+     - pass
+   * - 1.3, synthesis without FSM recoding
+     - & ``u_core_reset_ingest``
+     - top bit from Gray
+     - 2,342 differ
+     - pass
+   * - 1.3, synchronizer fed by ``rst_core``
+     - & ``u_core_reset_ingest``
+     - top bit from Gray
+     - 6,244 differ
+     - pass
+   * - 1.3, ``ready`` register also closed by the gate
+     - & ``u_core_reset_ingest``
+     - top bit from Gray
+     - 6,243 differ
+     - pass
+   * - 1.3, gate from the core domain's synchronizer
+     - & ``~rst_core``
+     - top bit from Gray
+     - 6,488 differ
+     - pass
+   * - 1.3, gate taken straight from the pin
+     - & ``rst_core_n``
+     - as written
+     - 6,108 differ
+     - 2 differ
+   * - repair taken out, second ingest reset synchronizer added
+     - & ``u_ingest_reset_again``
+     - as written
+     - 6,537 differ
+     - 2 differ
+   * - repair taken out, gate from the ingest pin
+     - & ``rst_ingest_n``
+     - as written
+     - 5,927 differ
+     - 2 differ
+   * - repair taken out, gate from ``in_valid``
+     - & ``in_valid``
+     - as written
+     - 6,470 differ
+     - 2 differ
+
+Two further comparisons used the RTL with the repair taken out (the second row, which passes with
+its own synthesis) against release 1.3's netlists. Its registers have the same next-state
+functions as release 1.3's RTL, because the repair changes only the ``in_ready`` output and adds
+the two flops of ``u_core_reset_ingest``, which drive nothing else. Against release 1.3's
+synthesized netlist the check reported ``in_ready`` different, as it must, and 6,286 registers
+different. Against the routed netlist it reported 6,254. Naming ``rst_ingest_n`` as the main reset
+in ``design.json`` changed nothing (6,218 differ).
+
+The read enables are a separate, smaller effect. Synthesis merges the top bit of each FIFO pointer
+with the top bit of its Gray copy, since both take the same next value, and the check finds no
+partner for the RTL's ``write_pointer[6]`` and ``read_pointer[6]`` when it fails. With the top bit
+taken from the Gray register in the RTL (``top bit from Gray`` above) the macro item passed in every
+variant tried. That rewrite is not in the sources, because it does not make the check pass.
+
+Reading
+-------
+
+If the failures were real, release 1.3's netlist would compute thousands of lane and interpolator
+registers differently from the RTL that the unchanged lanes were synthesized from, and the
+``gatesim`` runs of all 11 bench tests on that netlist, from four start states each, would not
+match the reference model bit for bit. They do. The check's verdict therefore depends on the
+structure of the ``in_ready`` cone and not on the design's function, so it cannot judge this
+design, which must close ``in_ready`` within the cycle in which a reset pin falls. The check is
+listed in ``signoff/pending`` with a reason that starts with "tool:", and the lockstep bench
+(``tb/lockstep``) stands in for it.
+
+Stand-in
+--------
+
+``make lockstep`` (commit 4186b18) runs the bench on the RTL and a netlist side by side and
+compares every output but ``scan_out`` at every falling clock edge after both resets. On release
+1.3's ``7_eco.v`` and ``1_synth.v`` all 12 runs passed, 11 from ``design.json`` and
+``resets_core_sweep``:
+
+.. code-block:: text
+
+   LOCKSTEP PASS: 42177 edges compared (clk_core 28118, clk_ingest 14059) from 21.250 ns, 0 mismatches on 0 edges, test_mode high on 0, scan_en high on 0
+
+Between 16,616 (``flush``) and 93,910 (``resets_phase``) edges were compared in a run. With the
+AND3 that forms ``in_ready`` made an OR3 in the netlist copy (``DAMAGE=1``) every run failed, with
+198 to 1,263 mismatches. The lockstep bench sees only what reaches an output under the bench's
+stimulus, so it is weaker than the proof that it stands in for.
+
+Not run
+-------
+
+The check's own folder (``points.txt``) was read for each run, but its scripts were not, so the
+mechanism behind the failure is not known. No variant was laid out.
