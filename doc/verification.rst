@@ -405,7 +405,20 @@ Script                              What it checks                              
                                     signal port, both corners, two input slews     arcs off), release 1.0's model
                                     and three loads, within 5 ps                   (up to 445 ps off), and models
                                                                                    measured with stale port loads
+``tb/lockstep/lockstep_run.sh``     the RTL and a netlist under the bench side by  a netlist copy whose ``in_ready``
+                                    side, every output but ``scan_out`` equal at   AND3 is an OR3 (``DAMAGE=1``):
+                                    every falling clock edge after both resets     every run failed
 ==================================  =============================================  ===================================
+
+The lockstep bench (``make lockstep``) stands in for sign-off's ``rtl`` check, which cannot judge
+this design (run record "Sign-off's rtl check on release 1.3"). It runs every plusarg line of the
+sign-off bench and ``resets_core_sweep`` on a wrapper that holds both copies, the netlist driving
+the ports, so the bench's own checks judge the netlist. ``out_data`` and ``out_last`` are compared
+while ``out_valid`` is high, and comparing starts once each reset pin has been low at an edge of
+both clocks and both are high again. It sees only what reaches an output under the bench's
+stimulus, in two-state zero-delay simulation, and the memories, the clock gate and the
+asynchronous flop share one model in both copies. On release 1.3's routed and synthesized
+netlists all 12 runs passed, with 16,616 to 93,910 edges compared in a run.
 
 The insertion budget of 500 ps is 40% of a core period, which keeps the block's tree inside what
 the SoC's clock tree can balance against the fabric's registers at the port budgets.

@@ -86,7 +86,8 @@ the synthesized and the final netlists with every run passing, 46.875 pairs per 
 was not found when this landed: the differing registers lie mostly in the lanes, whose RTL did not
 change, and the RTL registers without a partner are ones that synthesis removed in every lane. No
 release before this one had a fresh synthesis of the folded ``status_drop`` sources checked by
-``rtl``. ``lock`` was N/A because the clone's folder has no lock beside it; ``signoff lock`` run
+``rtl``. The run record "Sign-off's rtl check on release 1.3" traces the failure to the check.
+``lock`` was N/A because the clone's folder has no lock beside it; ``signoff lock`` run
 in the same clone afterwards gave LOCK PASS.
 
 ==============================  ===================  ===================

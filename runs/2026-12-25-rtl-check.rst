@@ -147,10 +147,31 @@ compares every output but ``scan_out`` at every falling clock edge after both re
 
    LOCKSTEP PASS: 42177 edges compared (clk_core 28118, clk_ingest 14059) from 21.250 ns, 0 mismatches on 0 edges, test_mode high on 0, scan_en high on 0
 
+``make lockstep`` at 6a4ac9e in the clone that holds the release build gave the same 12 passes
+(``lockstep_run: 12 passed, 0 failed, netlist build/flow/7_eco.v, damage 0, 434 s``).
 Between 16,616 (``flush``) and 93,910 (``resets_phase``) edges were compared in a run. With the
 AND3 that forms ``in_ready`` made an OR3 in the netlist copy (``DAMAGE=1``) every run failed, with
 198 to 1,263 mismatches. The lockstep bench sees only what reaches an output under the bench's
 stimulus, so it is weaker than the proof that it stands in for.
+
+Sign-off with the tool rows
+---------------------------
+
+With both items in ``tb/pending``, ``signoff run signoff/themisto_ldp.toml -j 7 --record`` at
+6a4ac9e on the release build took 34 minutes. Every other check passed with the figures of the
+release build record. ``signoff run --release`` beside it failed on ``rtl`` alone, because a
+release allows no open item. Its record check compared with the figures that the ``--record``
+run had just written to ``signoff.csv``, so its pass says nothing. Against release 1.2's figures
+``excepted_endpoints`` (84 against 76) would have been out of bounds.
+
+.. code-block:: text
+
+   OPEN  rtl          4 of 6 items passed, 2026 s
+   PASS  gatesim      22 of 22 items passed, 1536 s
+   PASS  mutants      2 of 2 items passed, 1994 s
+   SIGNOFF OPEN themisto_ldp (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   SIGNOFF FAIL themisto_ldp (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not run
 -------

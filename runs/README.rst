@@ -6,8 +6,9 @@ Each row is one run of the flow or of a deciding check. Timing is at the slow co
 clocks are ideal and parasitics are estimated from placement. After routing, the figures are
 sign-off's own, from parasitics that it extracts. The pictures in ``pictures/`` are written by
 ``scripts/layout_picture.py`` from the database named in their record. ``signoff.csv`` is written
-by ``signoff run --record`` and holds the main figures of release 1.2's sign-off run
-(``2026-12-24-release12-uninterrupted.rst``), which ``signoff run --release`` compares with.
+by ``signoff run --record`` and holds the main figures of release 1.3's sign-off run
+(``2026-12-25-rtl-check.rst``, SIGNOFF OPEN), which ``signoff run --release`` compares with. Its
+``themisto_ldp_status_drop`` rows are release 1.2's ECO run, which release 1.3 no longer builds.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +261,39 @@ by ``signoff run --record`` and holds the main figures of release 1.2's sign-off
      - c9c5d34
      - ``.ci/run`` with an empty ``HOME``, beside the release 1.3 build: 5 of 5 steps passed in
        2,300 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rtl check on synthesized variants
+     - 445eff1 and 16 variants
+     - synthesis, ``signoff run --only rtl`` on each netlist: passes without a further ``in_ready``
+       term, fails with one
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-25-rtl-check.rst``
+   * - release 1.3 sign-off, tool rows
+     - 6a4ac9e on the 445eff1 build
+     - ``signoff run --record``: SIGNOFF OPEN, 27 passed, ``rtl`` open as a tool row; ``make
+       lockstep`` 12 of 12
+     - +23.3
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 
+     - 15,677.8
+     - ``2026-12-25-rtl-check.rst``
+   * - CI, clean clone
+     - 3353cf7
+     - ``.ci/run`` with an empty ``HOME``, beside synthesis and simulation runs: 8 of 8 steps
+       passed in 2,357 s
      - 
      - 
      - 

@@ -21,8 +21,13 @@ from any placed or routed database and prints each unit's centroid.
 
 **Status: release 1.3 is not signed off.** Its build (`make signoff NUM_CORES=8` on a fresh clone
 of 90ef0a4, resumed after two flow fixes, run record `runs/2026-12-25-release13-build.rst`) routed
-clean and met timing, and sign-off passed 26 checks but failed `rtl` (see Open). Releases 1.1 and
-1.2 were signed off before it (SIGNOFF PASS, `doc/release_notes.rst`).
+clean and met timing. Sign-off passes every check on it but `rtl`, which cannot judge this design:
+it fails on any synthesized netlist whose `in_ready` has a term beyond the FIFO write side's own,
+as the reset repair below needs, and passes without one (`runs/2026-12-25-rtl-check.rst`). Its two
+items stand in `tb/pending` as tool rows, the lockstep bench (`make lockstep`) stands in for it,
+and sign-off reads SIGNOFF OPEN (27 passed, `rtl` open, `signoff run --record` at 6a4ac9e on the
+release build). Releases 1.1 and 1.2 were signed off before it (SIGNOFF PASS,
+`doc/release_notes.rst`).
 
 Release 1.3 is a new layout on release 1.2's outline, floorplan, clocks and locked limits. Its RTL
 is release 1.2's (with the `status_drop` rule now part of the sources) and two repairs:
@@ -56,18 +61,19 @@ Closed:
 
 Open:
 
-- sign-off's `rtl` check fails on release 1.3's build: 5,463 registers' next states, mostly in
-  the lanes, and the FIFO register files' read enables differ from the RTL in its comparison,
-  while `equiv` (final against synthesized netlist) and the gate-level bench on both netlists
-  pass; the cause is not found, so the release is not signed off and `signoff run --release` has
-  not run;
+- sign-off's `rtl` check fails on release 1.3's build, on 5,463 registers' next states and the
+  FIFO register files' read enables. On 16 synthesized variants it failed exactly when `in_ready`
+  had a further term, even one from `in_valid`, and reported lane and interpolator registers
+  different even against an RTL with the same register functions as the netlist, while `equiv`,
+  `gatesim` and the lockstep bench pass. It is listed as a tool row in `tb/pending`, so the
+  release is not signed off;
 - the reset pins' paths to `in_ready` are not timed by sign-off: they run through the
   synchronizers' preset pins, and sign-off's one-period bound on reset inputs leaves 150 ps after
   the port's 1.1 ns output delay, where the routed paths take 556 ps (`rst_ingest_n`) and 510 ps
   (`rst_core_n`) at the slow corner; the flow and `make reset-paths` hold them to 900 ps, listed
   in `tb/pending`;
-- `.ci/run` was not run whole on a clean clone after these changes; its steps passed one by one
-  on this build (record);
+- `signoff run --release` gives SIGNOFF FAIL on `rtl` alone (28 passed), since a release allows
+  no open item;
 - no second build was made to show that the new base repeats.
 
 Scripts and patches that the release 1.3 layout no longer runs stay in the tree, outside the build
@@ -85,7 +91,7 @@ and CI:
 
 The table gives release 1.1's signed-off figures: `signoff`'s own, on `7_eco.odb` of the fourth
 flow run (`runs/2026-12-23-fourth-signoff.rst`, commit 46867ad), unless the row names another run.
-Release 1.3's build, which failed sign-off only on `rtl`, gave setup +23.3 ps (func, SS), hold
+Release 1.3's build, which sign-off leaves open only on `rtl`, gave setup +23.3 ps (func, SS), hold
 +8.2 ps at FF, 116.4 mW at TT, 15,677.8 um2 of cells, 781,454 um of wire, IR drop 1.80%, clock pin
 slew 39.5 ps, 46.875 pairs per 1,000 cycles and a 4-cycle loop on RTL and on the routed netlist,
 coverage 99.55% and 98.85%, mutants 26 of 30 and 19 of 20, and the boundary models within 2 ps of
@@ -130,9 +136,10 @@ Python 3 and, for `make model` only, the Debian package `rumur`.
 | `make model-compare` | the boundary timing models against flat timing at every signal port, both corners, two slews and three loads (`scripts/model_compare.sh`) |
 | `make eco-source ECO=NAME`, `make eco-synth ECO=NAME` | a functional ECO's source patches in `eco/NAME` applied to a copy of the sources, and that copy synthesized |
 | `make eco-patch ECO=NAME` | the gate-level patch `eco/NAME/netlist.eco` applied to `7_eco.odb`, giving `build/eco/NAME/flow/8_eco.odb` and `.gds` |
-| `make signoff` | a clean rebuild through the views, `signoff run --record` on `signoff/themisto_ldp.toml`, the model comparison, the own scripts below, `make reset-paths` and `make hold-report` |
+| `make signoff` | a clean rebuild through the views, `signoff run --record` on `signoff/themisto_ldp.toml`, the model comparison, the own scripts below, `make reset-paths`, `make hold-report` and `make lockstep` |
 | `make signoff-checks` | the same on the build as it stands, after rerunning every stage whose inputs changed |
 | `make reset-paths` | each reset pin's path to `in_ready` on `7_eco.odb` at the slow and fast corners, with the preset and clear arcs that sign-off leaves off, against 900 ps inside the block (`scripts/reset_in_ready.tcl`) |
+| `make lockstep` | the bench on the RTL and `7_eco.v` side by side, every output compared at every clock edge (`tb/lockstep/lockstep_run.sh`); it stands in for sign-off's `rtl` check |
 | `make hold-report` | hold-repair cells by stage and endpoint class, with the flow-against-sign-off gap of each class (`scripts/hold_report.tcl`) |
 | `bash tb/lanes_run.sh` | the top-level bench at three and four lanes (`LANES_LIST`): `lane_rate`, `resets_core_sweep` and the four reset runs |
 | `make scan` | the scan shift run through every chain of `7_eco.v` (`scripts/scan_shift.sh`) |
@@ -144,10 +151,9 @@ Python 3 and, for `make model` only, the Debian package `rumur`.
 `build/` holds every generated file and is never committed. Detailed routing needs about 40 GB
 of memory. The scan shift run is zero-delay and two-state and drives both clocks from one tester
 clock, and the DRC check samples 94 of the die's 468 windows. CI (`.ci/run`) runs the bench,
-coverage and mutants beside the flow through placement and took 2,300 s on a clean clone of
-c9c5d34, with global placement 1,323 s of it, while a release build ran beside it. It now also
-runs the lane bench (about 4.5 minutes) and the two unit benches (under a minute); the whole of it
-has not been timed since.
+coverage and mutants beside the flow through placement, the lane bench and the two unit benches.
+On a clean clone of 3353cf7 with an empty `HOME` its 8 steps passed in 2,357 s, while other
+synthesis and simulation runs shared the machine.
 
 ## Documents
 
