@@ -108,6 +108,11 @@ decoder's point queue.
      - as written
      - 6,470 differ
      - 2 differ
+   * - 1.3, write side reset by either synchronizer, its own ``in_ready`` expression
+     - & ``~(rst_ingest | rst_core_ingest)``
+     - as written
+     - 5,512 differ
+     - 2 differ
 
 Two further comparisons used the RTL with the repair taken out (the second row, which passes with
 its own synthesis) against release 1.3's netlists. Its registers have the same next-state

@@ -269,7 +269,7 @@ by ``signoff run --record`` and holds the main figures of release 1.3's sign-off
      - 
      - 
    * - rtl check on synthesized variants
-     - 445eff1 and 16 variants
+     - 445eff1 and 17 variants
      - synthesis, ``signoff run --only rtl`` on each netlist: passes without a further ``in_ready``
        term, fails with one
      - 

@@ -62,7 +62,7 @@ Closed:
 Open:
 
 - sign-off's `rtl` check fails on release 1.3's build, on 5,463 registers' next states and the
-  FIFO register files' read enables. On 16 synthesized variants it failed exactly when `in_ready`
+  FIFO register files' read enables. On 17 synthesized variants it failed exactly when `in_ready`
   had a further term, even one from `in_valid`, and reported lane and interpolator registers
   different even against an RTL with the same register functions as the netlist, while `equiv`,
   `gatesim` and the lockstep bench pass. It is listed as a tool row in `tb/pending`, so the
