@@ -301,3 +301,14 @@ by ``signoff run --record`` and holds the main figures of release 1.3's sign-off
      - 
      - 
      - 
+   * - CI, clean clone
+     - 438d4c7
+     - ``.ci/run`` with an empty ``HOME``, alone on the machine: 8 of 8 steps passed in 2,630 s,
+       the flow through placement 2,201 s of it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

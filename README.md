@@ -152,8 +152,9 @@ Python 3 and, for `make model` only, the Debian package `rumur`.
 of memory. The scan shift run is zero-delay and two-state and drives both clocks from one tester
 clock, and the DRC check samples 94 of the die's 468 windows. CI (`.ci/run`) runs the bench,
 coverage and mutants beside the flow through placement, the lane bench and the two unit benches.
-On a clean clone of 3353cf7 with an empty `HOME` its 8 steps passed in 2,357 s, while other
-synthesis and simulation runs shared the machine.
+On clean clones with an empty `HOME` its 8 steps passed in 2,357 s (3353cf7, beside other
+synthesis and simulation runs) and in 2,630 s (438d4c7, alone, the flow through placement taking
+2,201 s of it).
 
 ## Documents
 
