@@ -11,11 +11,11 @@ Changes in release 1.3
 
 Release 1.3 is a new layout with release 1.2's ports, pins, outline, floorplan, clocks and
 constraints. Its function differs in two places. ``in_ready`` falls as soon as either reset pin
-falls (section Resets), and a four-lane build starts a point every 13 cycles in place of 16. The
-scan chains are ordered along the clock tree's leaves, and the block has fewer hold-repair
-buffers. The scan chains keep their ports, clocks and lengths, but the flops in each chain and
-their order are new, so take ``build/flow/scan_chains.tcl`` of this release for the top's scan
-shift.
+falls (section Resets), and a four-lane build starts points at least 13 cycles apart in place
+of 16. The scan chains are ordered along the clock tree's leaves, and the block has fewer
+hold-repair buffers. The scan chains keep their ports, clocks and lengths, but the flops in
+each chain and their order are new, so take ``build/flow/scan_chains.tcl`` of this release for
+the top's scan shift.
 
 Release 1.3 is not signed off, because sign-off's ``rtl`` check stays open (release notes,
 section Release 1.3). Its power, IR and clock figures are therefore not given here, and the

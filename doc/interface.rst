@@ -131,9 +131,10 @@ Bits        Header field
 
 Bands leave in the order in which they were closed. A FLUSH beat closes the eight bands in
 camera order, and a COLUMN beat that closes several bands closes them in camera order. With
-``out_ready`` held high, a band takes 257 core cycles from its header to ``out_last``, and the
-bands of one FLUSH beat start 260 cycles apart once their cameras have no pair in flight (2,077
-cycles for the eight).
+``out_ready`` held high, a band takes 257 core cycles from its header to ``out_last`` (fewer if
+``out_ready`` was low during the band before it, since the four-beat output buffer then fills),
+and the bands of one FLUSH beat start 260 cycles apart once their cameras have no pair in flight
+(2,077 cycles for the eight).
 
 Normal operation
 ----------------

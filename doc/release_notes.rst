@@ -12,9 +12,9 @@ Release 1.3 is a new layout on release 1.2's outline, clocks and locked limits. 
   A third reset synchronizer, ``u_core_reset_ingest``, on ``clk_ingest`` and fed by
   ``rst_core_n``, now gates the port beside the ingest domain's own (specification, section
   Resets).
-* With four lanes the transform starts a point every 13 cycles in place of 16, so four lanes fed
-  one pair a point retire 62.5 pairs per 1,000 cycles (58.39 before). Two and three lanes are
-  unchanged, and so is the default build.
+* With four lanes the transform starts points at least 13 cycles apart in place of 16, so four
+  lanes fed one pair a point retire 62.5 pairs per 1,000 cycles (58.39 before). Two and three
+  lanes are unchanged, and so is the default build.
 
 Its figures come from the release build described in run record ``2026-12-25-release13-build.rst``.
 Release 1.3 is not signed off. Sign-off's ``rtl`` check fails on it and cannot judge this design

@@ -52,10 +52,11 @@ Data flow
      - one column job in under 256 cycles
    * - ``ldp_transform``
      - p_w = R p_s + T, sector pre-test, band closing, pair dispatch, in-flight counts
-     - one point every 16 cycles, or 13 with four lanes. A COLUMN entry waits until the points
-       in flight have made their pairs, so with its pose ready and room in the pair FIFO the
-       points on either side of it start 33 cycles apart, plus one cycle for each pair of the
-       earlier point and each band that the entry closes
+     - one point every 16 cycles, or with four lanes every 13.5 cycles plus half a cycle for
+       each pair of the point. A COLUMN entry waits until the points in flight have made their
+       pairs, so with its pose ready and room in the pair FIFO the points on either side of it
+       start 33 cycles apart, plus one cycle for each pair of the earlier point and each band
+       that the entry closes
    * - ``ldp_lane``
      - projection, two rolling-shutter passes, exact frustum test, cell address and depth
      - one pair every 64 cycles
@@ -527,7 +528,7 @@ Change record
        the beats taken there were cleared with the FIFO, against the rule that no port accepts a
        transfer while the logic behind it is in reset.
    * - 1.3
-     - With four lanes the transform starts a point every 13 cycles in place of 16 (see the unit
-       table). Two and three lanes are unchanged.
+     - With four lanes the transform starts points at least 13 cycles apart in place of 16 (see
+       the unit table). Two and three lanes are unchanged.
      - At four lanes with one pair a point the block retired 58.39 pairs per 1,000 cycles with 16
        points a column, against 62.5.

@@ -91,7 +91,11 @@ watchdog                                         each run ends within 1,000,000 
 ===============================================  ===================================================
 
 The 273-cycle bound on a band allows 16 cycles for the start of the flush pipeline over the
-257 cycles of one beat every two cycles.
+257 cycles of one beat every two cycles. The check counts a band as held whenever ``out_ready``
+was high at each of its own beats, so it would fail a band that follows a stalled band and
+starts with beats already in the output buffer, which may take fewer than 257 cycles
+(interface, section Band output). No run of the table fails it, and whether any run makes that
+case was not measured; the check is left as it is.
 
 Runs
 ----

@@ -10,7 +10,7 @@ withdrew the 256x64 shape: each camera's z-buffer is two 128x64 banks.
 
 ![Units of the routed block](runs/pictures/units.png)
 
-The picture shows release 1.3's signed-off database, with each standard cell coloured by its unit
+The picture shows release 1.3's routed database, with each standard cell coloured by its unit
 and each SRAM macro drawn darker in the same colour, with the lane or depth index on it. Only
 registers and macros keep their unit's name after synthesis, so every other cell is given the unit
 of the registers it feeds. Clock tree and repair buffers are grey. Ingest and the decoder lie west
@@ -36,9 +36,9 @@ is release 1.2's (with the `status_drop` rule now part of the sources) and two r
   `u_core_reset_ingest`, on `clk_ingest` and fed by `rst_core_n`, gates it beside the ingest
   reset's own, so no beat transfers at an ingest edge after `rst_core_n` falls (the bench's
   `resets_core_sweep` took 96 beats over 48 phases on the RTL before, and none now);
-- with four lanes the transform starts a point every 13 cycles in place of 16, and four lanes fed
-  one pair a point retire 62.500 pairs per 1,000 cycles in place of 58.393 (`lane_rate` with 16
-  points a column); the default build of three lanes is unchanged.
+- with four lanes the transform starts points at least 13 cycles apart in place of 16, and four
+  lanes fed one pair a point retire 62.500 pairs per 1,000 cycles in place of 58.393 (`lane_rate`
+  with 16 points a column); the default build of three lanes is unchanged.
 
 The constraints bound the end of the bank clear (`u_core_ready_sync`) like the other ingest-side
 synchronizers in both modes, and `shift.sdc` names `scan_en` as the clock gates' test enable. Each reset
