@@ -178,6 +178,31 @@ run had just written to ``signoff.csv``, so its pass says nothing. Against relea
 
    SIGNOFF FAIL themisto_ldp (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Retried
+-------
+
+On 2026-12-26 ``signoff run signoff/themisto_ldp.toml -j 4 --only rtl`` ran again on the routed
+database of the release build, with the same sign-off 1.6d, and gave the same verdict in 596 s:
+5,463 of 16,693 registers and the two read enables differ, and both items stay open under their
+tool rows.
+
+.. code-block:: text
+
+   OPEN  rtl          4 of 6 items passed, 596 s
+           note: 366 registers of the RTL have no partner: g_lane[2].u_lane.u_mul.s1_exponent[2][0], ...
+           note: 303 registers of the final netlist have no partner: _188257_, _188258_, ...
+
+Its ``points.txt`` holds 2,824 registers that differ, 2,639 without a proved partner and 2 left
+undecided. The registers without a proved partner include the ingest read side's
+(``read_pointer``, ``read_gray``, ``inflight``), the decoder's point queue, the transform's pair
+FIFO and tables, the interpolator's stored values and lane registers; those that differ are
+mostly lane registers. Of the registers without any partner, 224 of the RTL's and 224 of the
+netlist's are the transform's per-camera ``sector_first`` and ``sector_last`` tables: the RTL
+reading names them as eight words of 16 bits and the netlist as two words of 64 bits, so only
+the first 16 bits of each word share a name. The interpolator's ``head`` and ``add_tag`` tables
+differ in their names in the same way. Whether this naming plays any part in the failure was not
+tested.
+
 Not run
 -------
 

@@ -2,7 +2,7 @@
 # Transform unit testbench on Verilator
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/dispatch
+work=${BUILD:-$root/build/dispatch}
 mkdir -p "$work"
 sources="$root/rtl/ldp_pkg.sv $root/rtl/ldp_fp_pkg.sv $root/rtl/ldp_fp_lzc.sv $root/rtl/ldp_fp_increment.sv
   $root/rtl/ldp_fp_mul.sv $root/rtl/ldp_fp_add.sv $root/rtl/ldp_clock_gate.sv $root/tb/cells/ICGx1_ASAP7_75t_L.sv
