@@ -73,11 +73,12 @@ Open items
 ~~~~~~~~~~
 
 * Sign-off's ``rtl`` check fails on 5,463 registers' next states and the FIFO register files'
-  read enables. It failed on every synthesized variant whose ``in_ready`` had a term beyond the
-  write side's own, even one from ``in_valid``, and passed on every variant without one, so it
-  cannot judge this design. ``equiv``, ``gatesim`` and the lockstep bench (12 runs, every output
-  equal at every clock edge) pass. Both items are tool rows in ``tb/pending``. ``signoff run --release``
-  fails on ``rtl`` alone (28 passed), since a release allows no open item.
+  read enables. It passed only on release 1.2's RTL and on release 1.3's without the reset
+  repair, each with its own synthesis. Against the second one's netlist, the same RTL with an
+  unused reset synchronizer added failed on 6,104 registers, so the check cannot judge this
+  design. ``equiv``, ``gatesim`` and the lockstep bench (12 runs, every output equal at every
+  clock edge) pass. Both items are tool rows in ``tb/pending``. ``signoff run --release`` fails
+  on ``rtl`` alone (28 passed), since a release allows no open item.
 * The reset pins' paths to ``in_ready`` are timed by the flow and ``make reset-paths``, not by
   sign-off, whose one-period bound for reset inputs leaves 150 ps after the port's output delay.
 * ``.ci/run`` passed whole on a clean clone of 3353cf7 (8 steps, 2,357 s).

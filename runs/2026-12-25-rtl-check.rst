@@ -13,12 +13,14 @@ NUM_CORES=8`` in a clone of 445eff1 with the variant's change, ``read_verilog`` 
 Result
 ------
 
-The check passes on every variant whose ``in_ready`` is the ingest write side's own term (``ready
-& ~rst & ~core_reset_seen``), and fails on every variant where one more term gates ``in_ready``.
-The term may come from the core reset, from the ingest reset, from a synchronizer on either, or
-from ``in_valid``, which is no reset at all. The failing points are spread over units that none of
-these changes touches: the lanes, the pose interpolator, the transform's per-camera tables and the
-decoder's point queue.
+Of the variants below, the check passed on release 1.2's sources and on release 1.3's with the
+``in_ready`` repair taken out, and failed on every variant with a further term gating
+``in_ready``. The term may come from the core reset, from the ingest reset, from a synchronizer on
+either, or from ``in_valid``, which is no reset at all. The failing points are spread over units
+that none of these changes touches: the lanes, the pose interpolator, the transform's per-camera
+tables and the decoder's point queue. Later variants (section Variants without a new term) show
+that no new term is needed: a reset synchronizer whose output drives nothing also makes the check
+fail, on the RTL side alone.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +130,49 @@ partner for the RTL's ``write_pointer[6]`` and ``read_pointer[6]`` when it fails
 taken from the Gray register in the RTL (``top bit from Gray`` above) the macro item passed in every
 variant tried. That rewrite is not in the sources, because it does not make the check pass.
 
+Variants without a new term
+---------------------------
+
+Three more variants were synthesized and checked on 2026-12-26 in the same way, in clones of
+82ab8a0 (whose RTL is 445eff1's), and two comparisons crossed their RTL and netlists. The check
+ran with ``-j 4``, 554 to 621 s each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Netlist
+     - rtl registers
+     - rtl macros
+   * - A: 1.3 with ``in_ready`` the write side's own term, the third synchronizer kept and unused
+     - A's
+     - 5,640 of 16,682 differ
+     - 2 differ
+   * - B: 1.3 with the repair taken out (ingest and top files of 8a61309)
+     - B's
+     - pass
+     - pass
+   * - C: B with the third synchronizer added, its output driving nothing
+     - C's
+     - 6,298 of 16,504 differ
+     - 2 differ
+   * - B
+     - C's
+     - 6,298 of 16,504 differ
+     - 2 differ
+   * - C
+     - B's
+     - 6,104 of 16,697 differ
+     - 2 differ
+
+B repeats the second row of the table above and passes again. B's and C's RTL have the same
+registers with the same next-state functions and the same outputs; C's adds two flops that drive
+nothing, and synthesis removes them. Against B's netlist, which passes with B's RTL, C's RTL fails
+on 6,104 registers. Against C's netlist, whose synthesis was perturbed by the added instance, B's
+RTL fails as well. The passing run notes no register without a partner; each failing run notes
+between 303 and 500 registers of the netlist and 366 to 563 of the RTL without one, among them
+the transform's ``sector_first`` and ``sector_last`` tables.
+
 Reading
 -------
 
@@ -135,9 +180,10 @@ If the failures were real, release 1.3's netlist would compute thousands of lane
 registers differently from the RTL that the unchanged lanes were synthesized from, and the
 ``gatesim`` runs of all 11 bench tests on that netlist, from four start states each, would not
 match the reference model bit for bit. They do. The check's verdict therefore depends on the
-structure of the ``in_ready`` cone and not on the design's function, so it cannot judge this
-design, which must close ``in_ready`` within the cycle in which a reset pin falls. The check is
-listed in ``signoff/pending`` with a reason that starts with "tool:", and the lockstep bench
+structure of the RTL and of the netlist and not on the design's function: against one netlist, an
+unused synchronizer in the RTL turns a pass into 6,104 failing registers. It cannot judge this
+design, which must close ``in_ready`` within the cycle in which a reset pin falls. Its two items
+are listed in ``tb/pending`` with reasons that start with "tool:", and the lockstep bench
 (``tb/lockstep``) stands in for it.
 
 Stand-in

@@ -22,8 +22,9 @@ from any placed or routed database and prints each unit's centroid.
 **Status: release 1.3 is not signed off.** Its build (`make signoff NUM_CORES=8` on a fresh clone
 of 90ef0a4, resumed after two flow fixes, run record `runs/2026-12-25-release13-build.rst`) routed
 clean and met timing. Sign-off passes every check on it but `rtl`, which cannot judge this design:
-it fails on any synthesized netlist whose `in_ready` has a term beyond the FIFO write side's own,
-as the reset repair below needs, and passes without one (`runs/2026-12-25-rtl-check.rst`). Its two
+its verdict turns on structure that leaves every register and output unchanged. Against one
+synthesized netlist, the RTL without the reset repair below passes and the same RTL with an
+unused reset synchronizer added fails on 6,104 registers (`runs/2026-12-25-rtl-check.rst`). Its two
 items stand in `tb/pending` as tool rows, the lockstep bench (`make lockstep`) stands in for it,
 and sign-off reads SIGNOFF OPEN (27 passed, `rtl` open, `signoff run --record` at 6a4ac9e on the
 release build). Releases 1.1 and 1.2 were signed off before it (SIGNOFF PASS,
@@ -62,11 +63,11 @@ Closed:
 Open:
 
 - sign-off's `rtl` check fails on release 1.3's build, on 5,463 registers' next states and the
-  FIFO register files' read enables. On 17 synthesized variants it failed exactly when `in_ready`
-  had a further term, even one from `in_valid`, and reported lane and interpolator registers
-  different even against an RTL with the same register functions as the netlist, while `equiv`,
-  `gatesim` and the lockstep bench pass. It is listed as a tool row in `tb/pending`, so the
-  release is not signed off;
+  FIFO register files' read enables. Of 19 synthesized variants it passed only on release 1.2's
+  RTL and on 1.3's without the reset repair, and an unused reset synchronizer added to the latter
+  made it fail on 6,104 lane, interpolator and transform registers against the same netlist, while
+  `equiv`, `gatesim` and the lockstep bench pass. It is listed as a tool row in `tb/pending`, so
+  the release is not signed off;
 - the reset pins' paths to `in_ready` are not timed by sign-off: they run through the
   synchronizers' preset pins, and sign-off's one-period bound on reset inputs leaves 150 ps after
   the port's 1.1 ns output delay, where the routed paths take 556 ps (`rst_ingest_n`) and 510 ps
