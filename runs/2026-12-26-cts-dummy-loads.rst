@@ -23,9 +23,10 @@ Tree without dummy loads
 82ab8a0, which was given the release build's placed databases (the flow's inputs up to placement
 are the same at 6eb9368 and 82ab8a0). The tree stage and global routing then ran with
 ``NUM_CORES=8``. The clone's ``scan_chains.tcl`` was the one that the release build's tree stage
-had written, not the one from scan stitching, so the chains' membership was the same but their
-starting order was not. Both databases were counted in one OpenROAD probe each (typical corner,
-placement-estimated parasitics, OpenSTA's default activity).
+had written, not the one from scan stitching; ``scan_order.tcl`` checks only the chains'
+membership against it, which is the same, and takes the order from the netlist. Both databases
+were counted in one OpenROAD probe each (typical corner, placement-estimated parasitics,
+OpenSTA's default activity).
 
 .. list-table::
    :header-rows: 1
