@@ -290,6 +290,27 @@ by ``signoff run --record`` and holds the main figures of release 1.3's sign-off
      - 
      - 15,677.8
      - ``2026-12-25-rtl-check.rst``
+   * - rtl check, retried and three more variants
+     - 82ab8a0 (RTL of 445eff1), variants A to C
+     - ``signoff run --only rtl``: release build 5,463 registers differ again; B passes, A and C
+       fail, and C's RTL fails against B's netlist (6,104)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-25-rtl-check.rst``
+   * - tree without dummy loads
+     - 82ab8a0 with ``-dont_use_dummy_load``, on the release build's placement
+     - tree stage and global routing
+     - +0.6 (flow)
+     - 0
+     - +15.0 (flow)
+     - 0
+     - not routed
+     - 1,660 cells and 201.1 um2 fewer than the release build at global route
+     - ``2026-12-26-cts-dummy-loads.rst``
    * - CI, clean clone
      - 3353cf7
      - ``.ci/run`` with an empty ``HOME``, beside synthesis and simulation runs: 8 of 8 steps
