@@ -82,7 +82,12 @@ Open items
 * The reset pins' paths to ``in_ready`` are timed by the flow and ``make reset-paths``, not by
   sign-off, whose one-period bound for reset inputs leaves 150 ps after the port's output delay.
 * ``.ci/run`` passed whole on a clean clone of 3353cf7 (8 steps, 2,357 s).
-* No second build was made to compare databases.
+* The clock trees carry 1,660 dummy loads from the tree builder (201 um2). A tree without them
+  held timing at global route and is proposed for the next layout (run record "The clock tree's
+  dummy loads").
+* A second build from a fresh clone gave every stage's result equal to the release build's, from
+  the synthesized netlist to the ECO database, its GDS and the views (run record "Release 1.3,
+  second build").
 
 Release 1.2
 -----------

@@ -311,6 +311,17 @@ by ``signoff run --record`` and holds the main figures of release 1.3's sign-off
      - not routed
      - 1,660 cells and 201.1 um2 fewer than the release build at global route
      - ``2026-12-26-cts-dummy-loads.rst``
+   * - release 1.3, second build
+     - 82ab8a0
+     - ``make signoff NUM_CORES=8`` on a fresh clone: every stage's result equal to the release
+       build's, through ``7_eco`` and the views
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``2026-12-26-second-build.rst``
    * - CI, clean clone
      - 3353cf7
      - ``.ci/run`` with an empty ``HOME``, beside synthesis and simulation runs: 8 of 8 steps

@@ -75,7 +75,13 @@ Open:
   in `tb/pending`;
 - `signoff run --release` gives SIGNOFF FAIL on `rtl` alone (28 passed), since a release allows
   no open item;
-- no second build was made to show that the new base repeats.
+- the clock trees carry 1,660 dummy loads from the tree builder (201 um2, 1.3% of the cell area).
+  A tree built without them held timing at global route; it is proposed for the next layout and
+  is not in the flow (`runs/2026-12-26-cts-dummy-loads.rst`).
+
+A second build (`make signoff NUM_CORES=8` on a fresh clone of 82ab8a0, run record
+`runs/2026-12-26-second-build.rst`) gave every stage's result equal to the release build's, from
+`1_synth.v` through `7_eco.odb`, its GDS and the SDC and abstract views.
 
 Scripts and patches that the release 1.3 layout no longer runs stay in the tree, outside the build
 and CI:
