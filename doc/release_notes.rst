@@ -86,7 +86,7 @@ Open items
   held timing at global route and is proposed for the next layout (run record "The clock tree's
   dummy loads").
 * A second build from a fresh clone gave every stage's result equal to the release build's, from
-  the synthesized netlist to the ECO database, its GDS and the views (run record "Release 1.3,
+  the synthesized netlist to the ECO database, its GDS and every view (run record "Release 1.3,
   second build").
 
 Release 1.2

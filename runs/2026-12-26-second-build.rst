@@ -22,7 +22,7 @@ Files                                                           Result
 ``5_2_route.odb``                                               equal
 ``6_final`` odb, gds, spef, v, def                              equal
 ``7_eco`` odb, gds, spef, v, def                                equal
-``views/``: abstract LEF, four SDC views                        equal
+``views/``: LEF, four SDC, four Liberty, netlist, GDS, SPEF     equal
 ==============================================================  ===========================
 
 SPEF files are compared without their date line and GDS files without their record dates, as the
@@ -45,4 +45,5 @@ detailed route                                  6,099 s
 final                                           255 s
 timing ECO                                      3,759 s
 views, four sessions                            280 s
+boundary models                                 517 s
 ==============================================  ===========

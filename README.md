@@ -81,7 +81,7 @@ Open:
 
 A second build (`make signoff NUM_CORES=8` on a fresh clone of 82ab8a0, run record
 `runs/2026-12-26-second-build.rst`) gave every stage's result equal to the release build's, from
-`1_synth.v` through `7_eco.odb`, its GDS and the SDC and abstract views.
+`1_synth.v` through `7_eco.odb`, its GDS and every hand-off view, the Liberty models included.
 
 Scripts and patches that the release 1.3 layout no longer runs stay in the tree, outside the build
 and CI:
