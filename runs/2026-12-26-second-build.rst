@@ -46,4 +46,31 @@ final                                           255 s
 timing ECO                                      3,759 s
 views, four sessions                            280 s
 boundary models                                 517 s
+sign-off (``--record``, ``-j 7``)               about 31 min
 ==============================================  ===========
+
+Sign-off
+--------
+
+``signoff run signoff/themisto_ldp.toml -j 7 --record`` in the clone gave the release build's
+verdict, SIGNOFF OPEN with 27 checks passed and ``rtl`` open under its tool rows, and wrote a
+``signoff.csv`` equal byte for byte to the release build's (setup +23.3 ps, hold +8.2 ps,
+116.397 mW, 15,677.8 um2 of cells, 781,454 um of wire).
+
+.. code-block:: text
+
+   OPEN  rtl          4 of 6 items passed, 1837 s
+   SIGNOFF OPEN themisto_ldp (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own scripts that ``make signoff`` runs after it passed as well: the model comparison (4,380
+arcs at each of four corner and slew sets, none beyond 5.0 ps), the scan shift (8 passed), the
+four-state reset run (11,864 edges, 0 errors), the layout targets and the reset paths (509.8 ps
+from ``rst_core_n`` and 555.9 ps from ``rst_ingest_n`` at the slow corner, against the flow's
+900 ps). ``make hold-report`` ran in 403 s, and ``make lockstep`` passed 12 of 12 runs on
+``7_eco.v`` in 342 s. ``make signoff`` exited 0.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 800653b with an empty ``HOME``, beside this build's sign-off,
+passed 8 of 8 steps in 2,359 s.

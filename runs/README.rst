@@ -314,14 +314,26 @@ by ``signoff run --record`` and holds the main figures of release 1.3's sign-off
    * - release 1.3, second build
      - 82ab8a0
      - ``make signoff NUM_CORES=8`` on a fresh clone: every stage's result equal to the release
-       build's, through ``7_eco`` and the views
-     - 
-     - 
-     - 
+       build's, through ``7_eco`` and the views; SIGNOFF OPEN (27 passed, ``rtl`` open), the same
+       ``signoff.csv``; own scripts and ``make lockstep`` (12 of 12) pass
+     - +23.3
+     - 0
+     - +8.2 (FF)
      - 0
      - 
-     - 
+     - 15,677.8
      - ``2026-12-26-second-build.rst``
+   * - CI, clean clone
+     - 800653b
+     - ``.ci/run`` with an empty ``HOME``, beside the second build's sign-off: 8 of 8 steps passed
+       in 2,359 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - CI, clean clone
      - 3353cf7
      - ``.ci/run`` with an empty ``HOME``, beside synthesis and simulation runs: 8 of 8 steps

@@ -81,7 +81,8 @@ Open:
 
 A second build (`make signoff NUM_CORES=8` on a fresh clone of 82ab8a0, run record
 `runs/2026-12-26-second-build.rst`) gave every stage's result equal to the release build's, from
-`1_synth.v` through `7_eco.odb`, its GDS and every hand-off view, the Liberty models included.
+`1_synth.v` through `7_eco.odb`, its GDS and every hand-off view, the Liberty models included,
+and sign-off there wrote the same verdict and the same `signoff.csv`.
 
 Scripts and patches that the release 1.3 layout no longer runs stay in the tree, outside the build
 and CI:
@@ -160,8 +161,8 @@ of memory. The scan shift run is zero-delay and two-state and drives both clocks
 clock, and the DRC check samples 94 of the die's 468 windows. CI (`.ci/run`) runs the bench,
 coverage and mutants beside the flow through placement, the lane bench and the two unit benches.
 On clean clones with an empty `HOME` its 8 steps passed in 2,357 s (3353cf7, beside other
-synthesis and simulation runs) and in 2,630 s (438d4c7, alone, the flow through placement taking
-2,201 s of it).
+synthesis and simulation runs), in 2,630 s (438d4c7, alone, the flow through placement taking
+2,201 s of it) and in 2,359 s (800653b, beside a sign-off run).
 
 ## Documents
 
