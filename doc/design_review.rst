@@ -208,7 +208,9 @@ specification and interface were reviewed again in the same way.
      - Every gate enable includes the unit's reset and its incoming valids and pulses. The
        handshake flags that must see a pulse (``frame_apply``, in-flight counts, flush pending)
        are on free clocks.
-     - four-state reset run, every bench run from random and all-ones starts
+     - four-state reset run, every bench run from random and all-ones starts, and
+       ``+test=resets_phase`` (core reset while a finished FRAME job waits for its
+       ``frame_apply``)
    * - T3
      - The plan had no floorplan, pin plan or IR budget to check area and pins against.
      - serious

@@ -118,11 +118,13 @@ Run                  What it does                                               
                      first beat was taken, then six more POINT beats offered through the
                      reset, and a FLUSH after the last of each kind. Then a core reset
                      with ``test_mode`` high, followed by a FLUSH
-``resets_phase``     a stream of POINT beats with a reset pin falling 0.15 to 2.15 ns       R8, S4, S5
-                     after an ingest edge, for each pin and both, then a reset of each
+``resets_phase``     a stream of POINT beats with a reset pin falling 0.15 to 2.15 ns       R8, S4, S5,
+                     after an ingest edge, for each pin and both, then a reset of each      T2
                      kind while a FLUSH streams its bands, a reset of each kind while 60
-                     beats wait in the FIFO behind a band held by ``out_ready`` low, and
-                     an ingest reset while a COLUMN beat waits for room in the point queue
+                     beats wait in the FIFO behind a band held by ``out_ready`` low, an
+                     ingest reset while a COLUMN beat waits for room in the point queue,
+                     and a core reset, then both resets, while a finished FRAME job waits
+                     for its entry behind a held band, each followed by ``short``
 ``resets_traffic``   resets in the middle of the ``traffic`` case: core alone and both (at  S4, S5
                      random and at minimum length) followed by the ``short`` case offered
                      through the reset, and the ingest domain alone while filler beats
@@ -222,6 +224,15 @@ has made those cameras ready, and both band headers must count 20 dropped pairs.
 over from the lost COLUMN would instead drop the points themselves, and would keep
 ``status_busy`` high.
 
+The FRAME part of ``resets_phase`` holds ``out_ready`` low during a FLUSH, so a second FLUSH waits in
+the transform, and sends a FRAME beat for camera 0 behind it. Camera 0 has no CALIB packet, so the
+interpolator finishes the FRAME job at once, while its entry waits behind the second FLUSH and the
+transform does not yet apply it. The interpolator starts no FRAME job until the earlier one has
+been applied (specification, section Pose interpolator), so a core reset in this state must also
+clear that wait. After the reset, ``short`` is played whole with random backpressure and
+its bands and status are checked. Had the wait survived the reset, the first FRAME job of
+``short`` would never start, and the run stops on the progress check.
+
 ``resets_crossing`` ends with a core reset while ``test_mode`` is high, which bypasses the reset
 synchronizers. The block must then leave reset with the pin, clear its banks and answer a FLUSH
 with eight empty bands. The bench sets ``test_mode`` low again inside the next core reset.
@@ -249,7 +260,7 @@ Run                            Result   Core cycles  Time     Figures and measur
 ``workload_gap``, seed 2       pass     28,561       0.37 s   input held for 3,958 cycles, 45.247
 ``wrap``, seed 3               pass     28,139       0.29 s   bands equal to the workload's
 ``resets_crossing``, seed 4    pass     21,665       0.20 s
-``resets_phase``, seed 5       pass     62,623       0.31 s   12 to 14 queued points counted
+``resets_phase``, seed 5       pass     66,719       0.41 s   12 to 14 queued points counted
 ``resets_traffic``, seed 6     pass     14,604       0.13 s
 ``resets_packet``, seed 7      pass     31,815       0.22 s
 ``flush``, seed 8              pass     11,093       0.15 s   ``band_time``: 257 cycles
@@ -298,6 +309,15 @@ bit 2 of the near-path leading-zero count           ``unit_cells``, camera 1, wh
 (lane 0)                                            addition cancels 20 to 22 bits
 core reset held while ``test_mode`` is high         ``resets_crossing``, ``test_mode`` reset
 ==================================================  ==========================================
+
+A mutant outside the draw was answered in the same way: the reset of the interpolator's flag
+``outstanding`` (a FRAME job finished and not yet applied) taken out, in ``ldp_pose_interp.sv``.
+Every run of the bench, and every other step of CI, passed on it. The FRAME part of
+``resets_phase`` was added for it, and on the mutated RTL that run stops at core cycle 69,242 with
+no progress for 6,000 cycles, the band of ``short`` still expected (run record "A FRAME job left
+waiting across a core reset"). With that part, sign-off's coverage check measured 99.70% of lines
+(1,340 of 1,344) and 99.01% of branches (603 of 609), and its mutant check still catches 26 of 30
+and 19 of 20, with the five survivors below.
 
 No test at the ports can catch the five survivors that remain.
 

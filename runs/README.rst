@@ -323,6 +323,17 @@ by ``signoff run --record`` and holds the main figures of release 1.3's sign-off
      - 
      - 15,677.8
      - ``2026-12-26-second-build.rst``
+   * - FRAME reset test and its mutant
+     - 06a386e and the bench's FRAME part
+     - bench, coverage and mutants (``signoff run --only lock,design,bench,coverage,mutants``);
+       the mutant without the reset of ``outstanding`` fails ``resets_phase``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-frame-reset.rst``
    * - CI, clean clone
      - 800653b
      - ``.ci/run`` with an empty ``HOME``, beside the second build's sign-off: 8 of 8 steps passed

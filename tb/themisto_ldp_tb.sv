@@ -1279,6 +1279,16 @@ module themisto_ldp_tb;
     $display("themisto_ldp_tb: %s: %0d band beats taken, core cycle %0d", what, sink_beats, core_cycle);
   endtask
 
+  // Hold the band stream with out_ready low, so that a second FLUSH waits in the transform and what
+  // follows it backs up behind it
+  task automatic stall_transform();
+    ready_mode = READY_NEVER;
+    push_beat(flush_beat());
+    expect_empty_bands();
+    push_beat(flush_beat());
+    expect_empty_bands();
+  endtask
+
   // A reset while beats wait in the FIFO behind a stalled band: they must be lost, not counted
   task automatic fifo_reset(reset_kind_t kind);
     string what;
@@ -1289,11 +1299,7 @@ module themisto_ldp_tb;
     counted_before = status_point_drops;
 
     // Hold the band stream so that the second FLUSH, then the COLUMN jobs and entries, back up to the decoder
-    ready_mode = READY_NEVER;
-    push_beat(flush_beat());
-    expect_empty_bands();
-    push_beat(flush_beat());
-    expect_empty_bands();
+    stall_transform();
     for (int i = 0; i < 20; i++) push_beat(column_beat(i));
     for (int i = 0; i < 40; i++) push_beat(point_beat(i));
     wait_source_empty(what);
@@ -1327,11 +1333,7 @@ module themisto_ldp_tb;
     fresh_start(what);
 
     // Stall the transform on a second FLUSH, then queue points of a column that has no pose
-    ready_mode = READY_NEVER;
-    push_beat(flush_beat());
-    expect_empty_bands();
-    push_beat(flush_beat());
-    expect_empty_bands();
+    stall_transform();
     push_beat(column_beat(1, 32'd1500));
     for (int i = 0; i < queued; i++) push_beat(point_beat(i));
     push_beat(column_beat(2, 32'd1500));
@@ -1357,6 +1359,35 @@ module themisto_ldp_tb;
                      status_point_drops, queued));
     check_status(what, -1, 0, 1, -1);
     $display("themisto_ldp_tb: %s: %0d points counted, core cycle %0d", what, status_point_drops, core_cycle);
+  endtask
+
+  // A core reset while a finished FRAME job waits for its entry behind a stalled band. The interpolator
+  // starts no FRAME job while an earlier one is not yet applied by the transform, so after the reset
+  // the FRAME beats of a fresh case must run as if nothing was pending.
+  task automatic frame_reset(reset_kind_t kind);
+    string what;
+    bench_case fresh;
+    logic [119:0] body;
+    what = $sformatf("%s reset with a FRAME waiting behind a band", kind_name(kind));
+    start_label(what);
+    fresh_start(what);
+
+    // The second FLUSH waits in the transform, and the FRAME entry behind it. Camera 0 has no CALIB,
+    // so its job finishes at once and is left waiting for the entry.
+    stall_transform();
+    body = '0;
+    body[63:32] = 32'd1000;
+    push_beat(make_beat(1'b1, TYPE_FRAME, 4'd0, body));
+    wait_source_empty(what);
+    wait_core(400);
+    if (out_valid !== 1'b1) fail($sformatf("%s: no band beat offered while out_ready is low", what));
+
+    pulse_reset(kind, reset_random_ns());
+    wait_in_ready(what);
+    if (expect_queue.size() != 0) fail($sformatf("%s: band beats still expected", what));
+    ready_mode = READY_RANDOM;
+    fresh = load_case("short");
+    play_case(fresh, {what, ", then ", fresh.name});
   endtask
 
   // A core reset taken straight from the pin, as in the scan modes
@@ -1568,6 +1599,8 @@ module themisto_ldp_tb;
         for (int kind = 0; kind < 3; kind++) band_reset(reset_kind_t'(kind));
         for (int kind = 0; kind < 3; kind++) fifo_reset(reset_kind_t'(kind));
         for (int queued = 12; queued <= 16; queued++) column_reset(queued);
+        frame_reset(RESET_CORE);
+        frame_reset(RESET_BOTH);
       end
       "resets_core_sweep": begin
         int taken;

@@ -58,7 +58,10 @@ Closed:
 - the reset pins' arcs to `in_ready` in the boundary models, checked by `make model-compare`, and
   the integration note's account of what each reset reaches;
 - the interface, specification and verification guide: fourteen gaps and two false statements,
-  and the reset and rate text above.
+  and the reset and rate text above;
+- a core reset while a finished FRAME job waits for its entry: `resets_phase` now resets the core,
+  and both domains, in that state and plays `short` after it, and it fails on an RTL copy whose
+  interpolator keeps that wait across the reset (`runs/2026-12-26-frame-reset.rst`).
 
 Open:
 
