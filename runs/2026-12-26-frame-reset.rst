@@ -64,6 +64,27 @@ processor time; the other ten runs took the same core cycles as before. The two 
 core cycles 64,371 and 66,419, each with 129 band beats in one band and 8 depth updates. Before the
 change, coverage was 99.55% of lines (1,338 of 1,344) and 98.85% of branches (602 of 609).
 
-Not run here: sign-off's gatesim check and the lockstep bench run every plusarg line on netlists,
-and so run the new part too. They need a routed build, and their results on one are given below
-when it has run.
+The routed build
+----------------
+
+The machine had no build, so ``make views NUM_CORES=8`` ran in a fresh clone of 06a386e, whose
+flow inputs are those of release 1.3, and ``make signoff-checks NUM_CORES=8`` followed there once
+the clone was brought to 9e8f8e1 (every flow stage was skipped as unchanged). Detailed
+routing ended with 0 violations.
+
+* Sign-off: SIGNOFF OPEN, 27 passed, ``rtl`` open on its two tool rows with the same 5,463
+  registers and 2 read enables as before (sign-off 1.6d). ``gatesim`` passed 22 of 22 items, so
+  ``resets_phase`` with its FRAME part passed on the synthesized and on the final netlist from
+  three random starts and from all ones. The ``signoff.csv`` that ``--record`` wrote is equal
+  byte for byte to the committed one (setup +23.3 ps, hold +8.2 ps, 116.4 mW, 15,678 um2).
+* Own scripts: model comparison, scan shift (8 of 8 chains), four-state reset (0 errors), layout
+  targets, reset paths (509.8 and 555.9 ps at the slow corner against 900 ps) and the hold report
+  passed.
+* ``make lockstep``: 12 of 12 passed; ``resets_phase`` compared 100,054 clock edges with no
+  mismatch.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 9e8f8e1, with an empty ``HOME``, pinned to seven cores
+beside the routed build's placement and routing: 8 of 8 steps passed in 2,706 s.

@@ -334,6 +334,29 @@ by ``signoff run --record`` and holds the main figures of release 1.3's sign-off
      - 
      - 
      - ``2026-12-26-frame-reset.rst``
+   * - routed build for the FRAME reset test
+     - 06a386e, checks at 9e8f8e1
+     - ``make views`` and ``make signoff-checks`` on a fresh clone: SIGNOFF OPEN (27 passed,
+       ``rtl`` open), gatesim 22 of 22, the same ``signoff.csv``; own scripts and ``make
+       lockstep`` (12 of 12) pass
+     - +23.3
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 
+     - 15,677.8
+     - ``2026-12-26-frame-reset.rst``
+   * - CI, clean clone
+     - 9e8f8e1
+     - ``.ci/run`` with an empty ``HOME``, on seven cores beside the routed build: 8 of 8 steps
+       passed in 2,706 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-frame-reset.rst``
    * - CI, clean clone
      - 800653b
      - ``.ci/run`` with an empty ``HOME``, beside the second build's sign-off: 8 of 8 steps passed
